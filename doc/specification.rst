@@ -9,11 +9,11 @@ the LDPC decoder. The modem carries two instances, one for each
 polarization. The block is one flat ASAP7 layout clocked at 800 MHz, with
 nine SRAM macros.
 
-The search is the real-valued K-best list search of *VLSI Implementation
-of the List Sphere Algorithm* (section III) and *K-Best List Sphere
-Decoder with Distributed Arithmetic*, applied to a sequence instead of a
-MIMO channel: the triangular channel matrix becomes the tap vector of the
-residual intersymbol interference, and each level of the tree is one
+The search is a breadth-first form of the list sphere decoding of *VLSI
+Implementation of the List Sphere Algorithm* (section II, with the max-log
+LLRs of its section I), applied to a sequence instead of a MIMO channel.
+The triangular channel matrix becomes the tap vector of the residual
+intersymbol interference, and each level of the tree is one
 symbol period. The reference model in ``model/`` is the bit-exact
 statement of everything in the sections on arithmetic below. Ports,
 registers, handshakes and resets are in the interface description

@@ -55,6 +55,25 @@ is 750 real symbols per 1,000 cycles. Four lanes deliver 3,000 symbols per
 one beat a cycle, so bursts are absorbed and back-pressure works in both
 directions.
 
+Lane count
+~~~~~~~~~~
+
+The lane count moves the size most. The first synthesis (Yosys, ASAP7 SS
+Liberty, before scan insertion, from the RTL at commit ``a880fb6``)
+counted:
+
+=======  ======  ===============  ==============================
+lanes    cells   cell area (um2)  throughput (symbols/1,000 cycles)
+=======  ======  ===============  ==============================
+4        86,935  12,721           3,000
+3        66,516  9,736            2,250
+=======  ======  ===============  ==============================
+
+Three lanes come nearer the planned 51,000 cells, so ``LANES`` defaults to
+3. The block then delivers 2.25 real symbols a cycle, which is 1.8 Gsymbol/s
+or 0.9 GBaud of 16-QAM (3.6 Gb/s) at 800 MHz. Four lanes stay available
+through the parameter.
+
 The profile index and the gain of the beat that carries a window's first
 delivered sample (beat ``12n``) apply to the whole window, to its I and Q
 rails alike.
@@ -248,17 +267,19 @@ the prefix ``loop_``.
 =====  ============================================================
 stage  work
 =====  ============================================================
-1      select the tap multiples (h or 3h, negated by the symbol's
-       sign, zero for an empty position) for the six history symbols
-2      compress the six products of each survivor
-3      finish the interference sum and form the residual
-4      slice the residual against the main cursor and form the two
-       child distances
-5      truncate and clamp the distances, start the eight squarers
-6      finish the squares and add them to the parent metrics
-7      rank the eight candidates
-8      select the best four in order, prune by radius, renormalize,
-       shift the histories, write the survivor memory
+1      finish the residual from the carry-save interference terms and
+       pick the slot's main cursor
+2      slice against the main cursor, form the two child distances,
+       truncate and clamp them
+3      square the distances and add them to the parent metrics
+4      rank the eight candidates and pick the slot's radius
+5      select the best four in order, prune by radius, renormalize,
+       shift the histories and form the survivor memory word
+6      carry the state
+7      finish the level, admit a new window into the slot and read
+       the window buffer
+8      form the interference terms of the next level and the scaled
+       sample in carry-save form
 =====  ============================================================
 
 The ranking compares every pair of valid candidates in one step, and the
@@ -266,7 +287,10 @@ rank of a candidate is the number of candidates ahead of it. The two
 children of one parent need no comparator, since child 0 is always ahead.
 This replaces the five compare-exchange levels that a sorted merge of
 four pairs needs with one comparator level, a 3-bit count and a one-hot
-select, and so fits stages 7 and 8.
+select, so the ranking fits stage 4 and the selection stage 5. Stage 6
+holds no logic of its own. It keeps the recurrence at eight cycles, which
+the interleaving of eight windows needs, and gives the wires between the
+folded stages a cycle of their own.
 
 Window entry
 ~~~~~~~~~~~~
@@ -286,7 +310,11 @@ When level 31 ends, the four final metrics, their valid bits, the
 window's tag and its LLR scale go into the final-state register. The LLR
 stage traces the window, frees its survivor memory region and final-state
 register, and holds at most two finished beats for the packer. The pool
-has nine final-state registers and the survivor memory 16 regions. A
+has nine final-state registers. A window's survivor memory region is the
+index of its final-state register, so regions 0 to 8 of the 16 are in use.
+The final metrics are held clamped at 2,048, which changes no LLR, since
+any metric of 2,048 or more scales to the clip value at every scale other
+than zero. A
 stalled output port fills the final-state pool, then the window buffers,
 and then lowers ``in_ready``. The loop never stops inside a window.
 

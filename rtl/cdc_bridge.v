@@ -1,7 +1,7 @@
 // Clock-domain crossings
 
 module cdc_bridge #(
-  parameter LANES = 4
+  parameter LANES = 3
 ) (
   input              clk,
   input              ctl_clk,

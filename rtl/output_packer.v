@@ -1,7 +1,7 @@
 // Output packer
 
 module output_packer #(
-  parameter LANES = 4
+  parameter LANES = 3
 ) (
   input                  clk,
   input                  rst,

@@ -1,7 +1,7 @@
 // Profile table
 
 module profile_table #(
-  parameter LANES = 4
+  parameter LANES = 3
 ) (
   input                   clk,
   input                   rst,

@@ -1,7 +1,7 @@
 // Register block
 
 module reg_block #(
-  parameter LANES = 4
+  parameter LANES = 3
 ) (
   input              ctl_clk,
   input              ctl_rst,

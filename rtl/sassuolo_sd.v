@@ -1,7 +1,7 @@
 // Sassuolo-SD top level
 
 module sassuolo_sd #(
-  parameter LANES = 4
+  parameter LANES = 3
 ) (
   input         clk,
   input         rst_n,

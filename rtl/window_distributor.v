@@ -1,7 +1,7 @@
 // Window distributor
 
 module window_distributor #(
-  parameter LANES = 4
+  parameter LANES = 3
 ) (
   input                   clk,
   input                   rst,

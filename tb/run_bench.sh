@@ -7,7 +7,14 @@ cd "$root"
 build=${BENCH_BUILD:-/var/cache/sassuolo/tb/build}
 jobs=${BENCH_JOBS:-4}
 tests=${BENCH_TESTS:-"workload stalls profiles core_reset ctl_reset corners wrap regmap decoder_depth"}
-read -r -a rtl <<< "${BENCH_RTL:-$(ls rtl/*.v rtl/models/*.v 2>/dev/null | tr '\n' ' ')}"
+# Take the design files and macro models that the sign-off tool builds
+listed=$(python3 -c '
+import json, tomllib
+design = json.load(open("design.json"))
+config = tomllib.load(open("signoff/sassuolo_sd.toml", "rb"))
+models = [path for macro in config.get("macro", []) for path in macro.get("model", [])]
+print(" ".join(design["files"] + models))')
+read -r -a rtl <<< "${BENCH_RTL:-$listed}"
 read -r -a extra <<< "${BENCH_ARGS:-}"
 mkdir -p "$build"
 

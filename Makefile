@@ -1,0 +1,76 @@
+# Sassuolo-SD build
+
+DESIGN := sassuolo_sd
+DESIGN_JSON ?= design.json
+FLOW_HOME ?= /opt/orfs/flow
+
+# The lane count follows the RTL's default. A run at another count builds
+# in a folder of its own.
+RTL_LANES := $(shell sed -n 's/^ *parameter LANES *= *\([0-9]*\).*/\1/p' rtl/$(DESIGN).v)
+LANES ?= $(RTL_LANES)
+OUT ?= build/$(DESIGN)$(if $(filter-out $(RTL_LANES),$(LANES)),_lanes$(LANES))
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+
+OPENROAD := openroad -no_splash -no_init -exit
+YOSYS := yosys -q
+
+export LANES OUT FLOW_HOME RTL_FILES
+
+SETTINGS := flow/settings.tcl flow/open.tcl
+
+.PHONY: all synth floorplan place ci ci-flow check-floorplan clean-flow
+
+all: place
+
+synth: $(OUT)/1_synth.v
+floorplan: $(OUT)/2_3_pdn.odb
+place: $(OUT)/3_place.odb
+
+# Synthesis
+$(OUT)/1_synth.v: flow/synth.tcl $(SETTINGS) $(RTL_FILES)
+	@mkdir -p $(OUT)/logs
+	$(YOSYS) -l $(OUT)/logs/1_synth.log -c flow/synth.tcl
+	@head -5 $(OUT)/1_synth.stat
+
+# Floorplan, scan flops and power grid
+$(OUT)/2_1_floorplan.odb: flow/floorplan.tcl $(SETTINGS) $(OUT)/1_synth.v
+	$(OPENROAD) -log $(OUT)/logs/2_1_floorplan.log flow/floorplan.tcl
+
+$(OUT)/2_2_scan.odb: flow/scan_swap.tcl $(SETTINGS) $(OUT)/2_1_floorplan.odb
+	$(OPENROAD) -log $(OUT)/logs/2_2_scan.log flow/scan_swap.tcl
+
+$(OUT)/2_3_pdn.odb: flow/pdn.tcl $(SETTINGS) $(OUT)/2_2_scan.odb
+	$(OPENROAD) -log $(OUT)/logs/2_3_pdn.log flow/pdn.tcl
+
+# Placement
+$(OUT)/3_1_global.odb: flow/global_place.tcl $(SETTINGS) constraints/func.sdc $(OUT)/2_3_pdn.odb
+	$(OPENROAD) -log $(OUT)/logs/3_1_global.log flow/global_place.tcl
+
+$(OUT)/3_2_slice.odb: flow/slice_place.tcl $(SETTINGS) $(OUT)/3_1_global.odb
+	$(OPENROAD) -log $(OUT)/logs/3_2_slice.log flow/slice_place.tcl
+
+$(OUT)/3_3_stitch.odb: flow/scan_stitch.tcl $(SETTINGS) constraints/func.sdc $(OUT)/3_2_slice.odb
+	$(OPENROAD) -log $(OUT)/logs/3_3_stitch.log flow/scan_stitch.tcl
+
+$(OUT)/3_place.odb: flow/place.tcl $(SETTINGS) constraints/func.sdc $(OUT)/3_3_stitch.odb
+	$(OPENROAD) -log $(OUT)/logs/3_place.log flow/place.tcl
+
+# Checks
+ci-flow: $(OUT)/3_3_stitch.odb
+	CHECK_MODE=func $(OPENROAD) -log $(OUT)/logs/check_flow_func.log flow/check_flow.tcl
+	CHECK_MODE=shift $(OPENROAD) -log $(OUT)/logs/check_flow_shift.log flow/check_flow.tcl
+	$(OPENROAD) -log $(OUT)/logs/check_floorplan.log scripts/check_floorplan.tcl
+
+check-floorplan: $(OUT)/3_place.odb
+	CHECK_INPUT=3_place.odb $(OPENROAD) -log $(OUT)/logs/check_floorplan.log scripts/check_floorplan.tcl
+
+clean-flow:
+	rm -rf $(OUT)
+
+# Continuous integration, the README's test command
+ci:
+	scripts/ci.sh
+
+# Back end
+include flow/backend.mk

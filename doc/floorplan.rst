@@ -1,0 +1,229 @@
+Sassuolo-SD floorplan
+=====================
+
+Sassuolo-SD is a rectangular ASAP7 block, 1.2 times as wide as it is high.
+The lanes stand side by side as vertical bands from west to east. Each band
+has its window buffer at the top and its survivor memory at the south edge,
+with the search loop in between. The profile table sits on the north edge,
+across the boundary between lanes 1 and 2, with the register block in the
+gap beside it. Samples enter on the upper west edge and LLRs leave on the
+lower east edge, so data flows from the north-west corner down through the
+lanes and out at the south-east.
+
+The floorplan script (``flow/floorplan.tcl``) derives every size below from
+the synthesized netlist and ``flow/settings.tcl``. It finds the macros by
+their master and lane name, so the same script writes the three-lane and
+the four-lane floorplan. You select the lane count with ``LANES``.
+
+Outline
+-------
+
+The core area is the cell area with scan plus the macro area, divided by
+the starting utilization of 0.56. The cell area counts every flop at the
+size of its scan twin (SDFHx1 is 0.27 um wider than DFFHQNx1), because the
+flops are swapped right after the floorplan. The width is the square root
+of 1.2 times that area, rounded down to the 0.054 um site, and the height
+is the width over 1.2, rounded down to the 0.27 um row. Five rows of margin
+(1.35 um) surround the core for the pins' escape.
+
+=====================  ===============  ===============
+quantity               three lanes      four lanes
+=====================  ===============  ===============
+cells with scan        10,845 um2       14,167 um2
+macros                 3,101 um2        3,616 um2
+core                   172.85 x 143.91  195.21 x 162.54
+die                    175.55 x 146.61  197.91 x 165.24
+utilization            56.1%            56.1%
+=====================  ===============  ===============
+
+The outline is fixed at RTL freeze. After that, a netlist that grows only
+raises the utilization, which ``scripts/check_floorplan.tcl`` holds under
+70% at placement.
+
+Lane bands
+----------
+
+Every lane gets the same full-width loop area, that is the area below the
+macros at the top of its band and above its survivor memory. The table is
+46.8 um high and a window buffer 28 um, and both carry a halo of 2.16 um,
+so the two lanes under the table lose more height. The survivor memory and
+its halo take 35.76 um at the bottom of every band. With core height *H*,
+the loop height of lane *i* is
+
+* *h*\ :sub:`i` = *H* - 48.96 - 35.76 for lanes 1 and 2, and
+* *h*\ :sub:`i` = *H* - 30.16 - 35.76 for the others,
+
+and the band width *w*\ :sub:`i` is the core width shared in proportion to
+1/*h*\ :sub:`i`. The middle bands are therefore wider.
+
+=====  ===========================  ===========================
+lane   three lanes (w x h, um)      four lanes (w x h, um)
+=====  ===========================  ===========================
+0      47.55 x 77.99                43.54 x 96.62
+1      62.65 x 59.19                54.06 x 77.82
+2      62.65 x 59.19                54.06 x 77.82
+3                                   43.54 x 96.62
+=====  ===========================  ===========================
+
+Each loop area is 3,708 um2 with three lanes and 4,207 um2 with four.
+
+Macros
+------
+
+All macros have their signal pins on one side edge, on M4, and each is
+turned so that those pins face the logic that uses them.
+
+* The profile table is centred on the boundary between lanes 1 and 2, flush
+  with the north edge, with its pins facing west (R0).
+* The window buffers stand flush with the north edge. Lane 1's buffer sits
+  at the west side of its band and faces east (MY), into the gap beside the
+  table that holds the register block and the crossings. Every other
+  buffer sits at the east side of its band and faces west (R0), towards the
+  distributor's bus, which runs east along the north edge.
+* The survivor memories stand flush with the south edge at the west side of
+  their bands and face east (MY), towards the LLR stage.
+
+A macro beside an inner band edge stands half a halo (1.08 um) from it.
+Lane 0's and lane 1's window buffers therefore stand back to back, one halo
+apart. The halo is eight rows (2.16 um), which leaves room in front of the
+pins for the first hold buffers. Rows are cut under every macro and its
+halo, and any row left narrower than 14 um is removed, since such a row
+gets no tap cell. Placement is also blocked over every macro, its halo and
+any channel under 14 um, because the global placer does not see the cut
+rows and would otherwise spread logic over the macros. The gap in front of the table pins must be at least 14 um
+wide, or the script stops. It is 32.3 um with three lanes and 23.6 um with
+four.
+
+Taps stand in a checkerboard 25 um apart, which keeps every cell within
+the kit's 30 um of a tap.
+
+Loop columns
+------------
+
+The search loop of each lane is a bit-sliced datapath of 17 columns, one
+for each bit of the 17-bit residual. The loop area is inset by four sites
+(0.216 um) on each side, and the rest is shared equally.
+
+=====  =============  ============
+lane   three lanes    four lanes
+=====  =============  ============
+outer  2.772 um       2.434 um
+middle 3.660 um       3.053 um
+=====  =============  ============
+
+The registers of a column sit in a strip at its west side, one SDFHx1
+(1.35 um) and one tap (0.108 um) wide, so a row of the strip holds one
+flop. The rest of the column is left to the logic. A column narrower than
+the strip plus one BUFx2 (1.728 um) cannot hold both, and
+``flow/slice_place.tcl`` stops on it.
+
+The script finds the loop registers by their ``loop_`` prefix and reads the
+stage and the bit from the name (``loop_s3_candidate_5[12]`` is stage 3,
+bit 12). Registers of 9 bits or more keep bit *b* in column *b*. History,
+symbol and narrower registers are dealt to the emptiest column of their
+stage, so they add no columns. The stages are folded from top to bottom in
+the order 1, 8, 2, 7, 3, 6, 4, 5, so that no stage-to-stage wire crosses the
+whole loop, and each stage band is as high as its share of the register
+area. Every column and stage gets its own region. The script runs after
+global placement, moves each register into its strip, and the legalizer
+then holds the registers there and keeps other cells out. Global placement
+itself runs without the regions, because the placer spreads logic over the
+macros when regions are present. The script stops if a strip is more than
+60% full of registers.
+
+Pins
+----
+
+Pins stand on the die edge, M4 on the west and east edges and M5 on the
+north and south edges, spread evenly over the span of their interface.
+
+=============================  =====  ===============================================
+ports                          edge   span
+=============================  =====  ===============================================
+``in_valid``, ``in_data``,     west   from mid-height to the top of the core
+``in_ready``
+``out_ready``, ``out_data``,   east   from the bottom of the core to mid-height
+``out_valid``
+``ctl_rst_n``, ``ctl_clk``,    north  the register gap, from lane 1's window buffer
+``reg_*``                             to the table
+``rst_n``, ``clk``             north  2 um either side of the lane 1 and 2 boundary
+``scan_en``, ``scan_in``,      south  the whole edge, each chain's input beside its
+``scan_out``                          output
+=============================  =====  ===============================================
+
+Power grid
+----------
+
+Signals route on M1 to M7. The supply uses the cell rails on M1 and M2 and
+a mesh on M8 and M9.
+
+=====  ===========  ==========  ==========================================
+layer  direction    width (um)  pitch of one VDD and VSS pair (um)
+=====  ===========  ==========  ==========================================
+M1/M2  horizontal   0.018       0.54 (the cell rails)
+M8     horizontal   0.08        1.08, midway between two rails
+M9     vertical     1.6         6.48
+=====  ===========  ==========  ==========================================
+
+The M9 pitch comes from the register files. A register file is 8.36 um
+wide, and two neighbouring straps with the gap between them take
+2 x 3.24 + 1.6 = 8.08 um, so every register file lies under one VDD and one
+VSS strap wherever it stands. The grid script checks this by query for
+each register file, and also that both straps are joined to the file's M4
+supply pins, and stops otherwise. At the slow corner a register file draws
+2.9 mA (1.8 mW at 0.63 V). The table is 33.25 um wide and lies under five
+pairs.
+
+The rails join M9 through stacked vias wherever they cross a strap of their
+own net, two cut columns wide, so that most M3 to M7 tracks under a strap
+stay free. No cell rail is more than 3.24 um from a stack. M8 and M9 meet
+with a cut pitch of 0.114 um. M8 stays under 0.5 um wide on purpose. At
+that width M8 needs only 0.04 um of spacing, so the rail stacks pass beside
+every M8 strap. A wider strap needs 0.5 um or more and would cut the rails
+beneath it off from M9.
+
+M9 carries block pins for sign-off, which feeds each rail from points on
+the M9 straps at the bump pitch (start from 50 um). The flow's own grid
+check needs a resistance for M8 and M9, which the kit leaves out, so it
+sets 8.4e-3 and 8.9e-3 ohm per square from the extraction rules.
+
+Scan chains
+-----------
+
+Every flop is swapped for its scan twin (SDFHx1 to SDFHx3) under the same
+name right after the floorplan. SDFH has only a QN output, so each chain
+inverts at every flop. After global placement, the flops on ``clk`` are
+ordered along vertical strips 21.6 um wide, up one strip and down the next,
+and cut into eight chains of equal length. The flops on ``ctl_clk`` form
+chain 8. No chain ends on the first stage of a synchronizer. The order of
+every chain is written to ``scan_chains.txt`` in the build folder.
+
+Running the flow
+----------------
+
+``make`` runs the stages in order and saves a database after each, so a
+change restarts the flow at the stage it affects. The build folder is
+``build/sassuolo_sd``, or ``build/sassuolo_sd_lanes3`` and so on for a lane
+count other than the RTL's default.
+
+==================  ============================  ===================================
+stage               script                        result
+==================  ============================  ===================================
+synthesis           ``flow/synth.tcl``            ``1_synth.v``, ``1_synth.stat``
+floorplan           ``flow/floorplan.tcl``        ``2_1_floorplan.odb``
+scan flops          ``flow/scan_swap.tcl``        ``2_2_scan.odb``
+power grid          ``flow/pdn.tcl``              ``2_3_pdn.odb``
+global placement    ``flow/global_place.tcl``     ``3_1_global.odb``
+slice placement     ``flow/slice_place.tcl``      ``3_2_slice.odb``
+scan chains         ``flow/scan_stitch.tcl``      ``3_3_stitch.odb``, ``scan_chains.txt``
+placement, repair   ``flow/place.tcl``            ``3_place.odb``, ``3_place_timing.txt``
+==================  ============================  ===================================
+
+``make ci-flow`` runs the flow through global placement and the scan
+chains, then ``flow/check_flow.tcl`` and ``scripts/check_floorplan.tcl``.
+The first fails on an unconstrained endpoint, a constraint that matches
+nothing, a macro that is loose, outside the core, off the grid or
+overlapping, and an unconnected supply pin or grid. The second holds the
+design to this document: outline and utilization, halos and channels, pin
+edges, macro orientation, signal and supply layers, the loop registers in
+their columns and the nine chains.

@@ -1,0 +1,43 @@
+# Back end: clock tree, routing, ECO, fill and hand-off views
+
+.PHONY: cts route eco finish views clock-report
+
+VIEWS := $(addprefix $(OUT)/views/$(DESIGN),.gds _SS.lib _FF.lib _func.sdc _shift.sdc)
+
+cts: $(OUT)/4_cts.odb
+route: $(OUT)/5_2_route.odb
+eco: $(OUT)/5_3_eco.odb
+finish: $(OUT)/6_final.odb
+views: $(VIEWS)
+
+# Clock tree and repair
+$(OUT)/4_cts.odb: flow/cts.tcl $(SETTINGS) constraints/func.sdc $(OUT)/3_place.odb
+	$(OPENROAD) -log $(OUT)/logs/4_cts.log flow/cts.tcl
+
+# Global and detailed routing
+$(OUT)/5_2_route.odb: flow/route.tcl $(SETTINGS) constraints/func.sdc $(OUT)/4_cts.odb
+	$(OPENROAD) -log $(OUT)/logs/5_route.log flow/route.tcl
+
+# Timing ECO on the routed database
+$(OUT)/5_3_eco.odb: flow/eco.tcl $(SETTINGS) constraints/func.sdc $(OUT)/5_2_route.odb
+	$(OPENROAD) -log $(OUT)/logs/5_3_eco.log flow/eco.tcl
+
+# Fill, extraction and final reports
+$(OUT)/6_final.odb: flow/finish.tcl scripts/clock_report.tcl $(SETTINGS) constraints/func.sdc $(OUT)/5_3_eco.odb
+	$(OPENROAD) -log $(OUT)/logs/6_finish.log flow/finish.tcl
+
+# GDS, abstract and netlist
+$(OUT)/views/$(DESIGN).gds: flow/views.tcl $(SETTINGS) $(OUT)/6_final.odb
+	VIEW=layout $(OPENROAD) -log $(OUT)/logs/7_views_layout.log flow/views.tcl
+
+# Liberty and parasitics, one corner a session
+$(OUT)/views/$(DESIGN)_%.lib: flow/views.tcl $(SETTINGS) constraints/func.sdc $(OUT)/6_final.odb
+	VIEW=$* $(OPENROAD) -log $(OUT)/logs/7_views_$*.log flow/views.tcl
+
+# Constraints of each mode
+$(OUT)/views/$(DESIGN)_%.sdc: flow/views.tcl $(SETTINGS) constraints/%.sdc $(OUT)/6_final.odb
+	VIEW=$* $(OPENROAD) -log $(OUT)/logs/7_views_$*.log flow/views.tcl
+
+# Clock skew and insertion delay of the final database
+clock-report: $(OUT)/6_final.odb
+	$(OPENROAD) -log $(OUT)/logs/clock_report.log scripts/clock_report.tcl

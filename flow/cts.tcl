@@ -1,0 +1,224 @@
+# Clock tree
+
+source flow/open.tcl
+if {[info exists ::env(THREADS)]} { set_thread_count $::env(THREADS) }
+
+# read both corners
+define_corners SS FF
+source $platform_dir/liberty_suppressions.tcl
+foreach corner {SS FF} {
+  foreach lib [concat [cell_libs $repair_flavours $corner] $macro_libs] {
+    read_liberty -corner $corner $lib
+  }
+}
+set cts_input [expr {[info exists ::env(CTS_INPUT)] ? $::env(CTS_INPUT) : "3_place.odb"}]
+read_db $out_dir/$cts_input
+puts "stage: read $cts_input"
+
+read_sdc constraints/func.sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+
+proc report_corners {label} {
+  foreach corner {SS FF} {
+    set scene [sta::find_scene $corner]
+    puts [format "cts: %s %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps" $label $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+}
+
+# take the macros off the clock
+# The tree builder puts macros on a tree of their own, which is clocked well
+# ahead of the registers. They are hung on the register tree afterwards.
+set macro_clock_pins {}
+foreach inst [[block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[clock_root $net] ni {clk ctl_clk}} continue
+    lappend macro_clock_pins [list $iterm [clock_root $net]]
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $macro_clock_pins] macro clock pins taken off the tree"
+
+# build the trees of clk and ctl_clk
+# Clock wires are estimated on M5, where the tree is routed, instead of the
+# platform's average over all layers (19 against 51 ohm/um).
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# Dummy loads are left out, since each costs a buffer in the crowded loop
+# area and the gated branches are balanced below instead.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12_ASAP7_75t_L \
+  -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# return the clock gate above a clock net, or nothing
+proc gate_above {net} {
+  while {1} {
+    if {[llength [$net getBTerms]]} { return "" }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    if {[string match ICG* [[$driver getMaster] getName]]} { return $driver }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# return the mean late arrival of the registers below each gate of a clock
+# The ungated registers are listed under an empty name.
+proc branch_latencies {clock} {
+  set times {}
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} continue
+    dict lappend times [gate_above [[$inst findITerm CLK] getNet]] [get_property $pin arrival_max_rise]
+  }
+  return [dict map {gate values} $times { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
+}
+
+# delay the early gated branches
+# The tree builder balances a gated branch against the ungated registers
+# only coarsely, and every scan path that leaves an early branch then needs
+# hold buffers. A branch more than half a buffer early gets one more buffer
+# in front of its gate in each round.
+set branch_buffer BUFx2_ASAP7_75t_L
+set branch_tolerance 10.0
+foreach clock {clk ctl_clk} {
+  for {set round 1} {$round <= 6} {incr round} {
+    set latencies [branch_latencies $clock]
+    if {![dict exists $latencies ""]} break
+    set target [dict get $latencies ""]
+    set delayed 0
+    dict for {gate latency} $latencies {
+      if {$gate eq "" || $target - $latency < $branch_tolerance} continue
+      lassign [$gate getLocation] x y
+      insert_buffer -buffer_cell $branch_buffer -load_pins [get_pins [$gate getName]/CLK] \
+        -location [list [microns $x] [microns $y]] -buffer_name gate_delay -net_name gate_delay
+      incr delayed
+    }
+    set spread [lmap latency [dict values $latencies] { expr {$latency - $target} }]
+    puts [format "cts: %s round %d, gated branches %+.1f to %+.1f ps from the ungated registers, %d delayed" \
+      $clock $round [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread] $delayed]
+    if {!$delayed} break
+    estimate_parasitics -placement
+  }
+}
+
+# list the ungated leaf nets of each clock with their drivers
+foreach net [[block] getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
+  set driver ""
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} { incr registers }
+  }
+  if {$driver eq "" || $registers == 0 || [gate_above $net] ne ""} continue
+  lappend leaves([clock_root $net]) [list $net $driver]
+}
+
+# hang each macro on the register tree through a buffer of its own
+# The buffer copies the nearest ungated leaf buffer and hangs on that leaf's
+# parent net, so the macro sees the registers' latency without loading a
+# leaf net with a long branch.
+set macro_index 0
+foreach entry $macro_clock_pins {
+  lassign $entry iterm clock
+  set macro [$iterm getInst]
+  if {![info exists macro_buffer($macro)]} {
+    lassign [$iterm getAvgXY] - pin_x pin_y
+    set best ""
+    foreach leaf $leaves($clock) {
+      lassign $leaf net driver
+      lassign [$driver getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $driver
+        set best_distance $distance
+      }
+    }
+    set name macro_clock_$macro_index
+    incr macro_index
+    set buffer [odb::dbInst_create [block] [$best getMaster] $name]
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    set macro_buffer($macro) [odb::dbNet_create [block] $name]
+    $macro_buffer($macro) setSigType CLOCK
+    [$buffer findITerm Y] connect $macro_buffer($macro)
+    puts [format "cts: %s clocked by %s beside %s, %.1f um away" [$macro getName] $name [$best getName] \
+      [microns $best_distance]]
+  }
+  $iterm connect $macro_buffer($macro)
+}
+estimate_parasitics -placement
+
+# read the constraints again so the port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+estimate_parasitics -placement
+report_corners "before repair"
+
+# legalize the tree
+detailed_placement
+estimate_parasitics -placement
+report_corners "after the tree"
+
+# repair setup, then hold at both corners
+# The hold margin covers the few ps by which flat timing at the top reads
+# worse than the block alone. The kit's delay cells are barred for their
+# weak drive, but serve hold well, so they are freed for the hold repair.
+repair_timing -setup -repair_tns 100 -max_utilization [expr {100 * $max_utilization}]
+set existing {}
+foreach inst [[block] getInsts] { dict set existing [$inst getName] 1 }
+set hold_margin 5
+unset_dont_use [get_lib_cells */HB*x*_ASAP7_75t_L]
+repair_timing -hold -hold_margin $hold_margin -max_utilization [expr {100 * $max_utilization}]
+set_dont_use $dont_use
+
+# return the column group of the register that a hold buffer feeds
+proc fed_group {inst} {
+  while {1} {
+    set loads {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+    }
+    if {[llength $loads] != 1} { return "NULL" }
+    set inst [lindex $loads 0]
+    if {![string match hold* [$inst getName]]} { return [$inst getGroup] }
+  }
+}
+
+# keep the hold buffers of a column's registers inside the column
+# Most hold buffers sit on scan paths into loop registers, and their column
+# strips have free rows, whereas the logic between the strips is full.
+set grouped 0
+foreach inst [[block] getInsts] {
+  if {[dict exists $existing [$inst getName]] || ![string match hold* [$inst getName]]} continue
+  set group [fed_group $inst]
+  if {$group eq "NULL"} continue
+  $group addInst $inst
+  incr grouped
+}
+puts "cts: $grouped hold buffers kept in the columns of their registers"
+
+# legalize the repair buffers and mend the setup that legalizing costs
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -max_utilization [expr {100 * $max_utilization}]
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_corners "after repair"
+
+global_connect
+save_stage 4_cts.odb

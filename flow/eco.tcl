@@ -1,0 +1,109 @@
+# Timing ECO on the routed database
+
+source flow/open.tcl
+if {[info exists ::env(THREADS)]} { set_thread_count $::env(THREADS) }
+
+# read both corners
+define_corners SS FF
+source $platform_dir/liberty_suppressions.tcl
+foreach corner {SS FF} {
+  foreach lib [concat [cell_libs $repair_flavours $corner] $macro_libs] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $out_dir/5_2_route.odb
+puts "stage: read 5_2_route.odb"
+
+# time the routed design with extracted parasitics
+define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/5_3_eco_input.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $out_dir/5_3_eco_input.spef
+}
+source $platform_dir/setRC.tcl
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+
+proc report_corners {label} {
+  set worst 0.0
+  foreach corner {SS FF} {
+    set scene [sta::find_scene $corner]
+    set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+    puts [format "eco: %s %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps" $label $corner $setup \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] $hold]
+    set worst [expr {min($worst, $setup, $hold)}]
+  }
+  return $worst
+}
+
+# pass the database on when nothing fails
+if {[report_corners "routed"] >= 0} {
+  puts "eco: nothing to repair"
+  save_stage 5_3_eco.odb
+  exit
+}
+
+# note each signal net's pins and their places
+proc net_pins {} {
+  set pins {}
+  foreach net [[block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set list {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend list [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]]
+    }
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
+}
+set before [net_pins]
+set masters {}
+foreach inst [[block] getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# repair hold, then setup, on the routed parasitics
+global_route -start_incremental
+repair_timing -hold -hold_margin 10 -skip_buffer_removal
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
+
+# move only new and resized cells
+# Every other cell is locked, so the routed wires around it stay valid.
+set locked {}
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# drop the wires of every net whose pins changed or moved
+set after [net_pins]
+set rerouted 0
+dict for {name pins} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  set wire [[[block] findNet $name] getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr rerouted
+}
+puts "eco: $rerouted nets to route again"
+global_route -end_incremental
+
+# route the changed nets in detail
+detailed_route -output_drc $out_dir/5_3_eco_drc.rpt -verbose 1
+set violations [drt::detailed_route_num_drvs]
+puts "eco: $violations routing violations"
+
+estimate_parasitics -global_routing
+report_corners "after repair"
+save_stage 5_3_eco.odb
+if {$violations} { error "eco: $violations routing violations left" }

@@ -1,0 +1,100 @@
+# Routing
+
+source flow/open.tcl
+if {[info exists ::env(THREADS)]} { set_thread_count $::env(THREADS) }
+
+# read both corners
+define_corners SS FF
+source $platform_dir/liberty_suppressions.tcl
+foreach corner {SS FF} {
+  foreach lib [concat [cell_libs $repair_flavours $corner] $macro_libs] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $out_dir/4_cts.odb
+puts "stage: read 4_cts.odb"
+
+# read the constraints with the tree built
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+
+proc report_corners {label} {
+  foreach corner {SS FF} {
+    set scene [sta::find_scene $corner]
+    puts [format "route: %s %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps" $label $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+}
+
+# reserve tracks by layer
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# route globally and stop on any overflow
+# A failed run keeps its database and congestion map for reading.
+set congestion $out_dir/5_1_congestion.rpt
+if {[catch {global_route -congestion_report_file $congestion -congestion_iterations 50 -verbose} message]} {
+  save_stage 5_1_grt_failed.odb
+  error "route: global routing left overflow, see $congestion ($message)"
+}
+puts "route: global routing has no overflow"
+
+# repair on global-route parasitics
+estimate_parasitics -global_routing
+report_corners "global route"
+repair_design
+repair_timing -setup -repair_tns 100 -max_utilization [expr {100 * $max_utilization}]
+set hold_margin 10
+unset_dont_use [get_lib_cells */HB*x*_ASAP7_75t_L]
+repair_timing -hold -hold_margin $hold_margin -max_utilization [expr {100 * $max_utilization}]
+set_dont_use $dont_use
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/5_1_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_corners "global route repaired"
+save_stage 5_1_grt.odb
+
+# go on to detailed routing only near timing closure
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {$setup_slack < -60} {
+  error [format "route: setup misses by %.1f ps at global route, too far to route" [expr {-$setup_slack}]]
+}
+
+# check antennas before detailed routing
+# The kit's technology LEF has no antenna rules, and without them the
+# checker has nothing to find, so it runs only where a layer has rules.
+set antenna_rules 0
+foreach layer [[[ord::get_db] getTech] getLayers] {
+  if {[$layer hasDefaultAntennaRule] || [$layer hasOxide2AntennaRule]} { incr antenna_rules }
+}
+set antennas 0
+if {$antenna_rules} {
+  set antennas [check_antennas]
+  if {$antennas} {
+    repair_antennas -iterations 5 -ratio_margin 10
+    check_placement
+  }
+}
+puts "route: $antenna_rules layers with antenna rules, $antennas antenna violations after global routing"
+
+# route in detail on the signal layers
+set violations_report $out_dir/5_2_route_drc.rpt
+detailed_route -output_drc $violations_report -verbose 1
+
+# count the router's violations and the antennas left
+set violations [drt::detailed_route_num_drvs]
+if {$antenna_rules} {
+  set antennas [check_antennas -report_file $out_dir/5_2_antennas.rpt]
+}
+puts "route: $violations routing violations, $antennas antenna violations"
+
+save_stage 5_2_route.odb
+if {$violations} { error "route: $violations routing violations left" }

@@ -7,7 +7,7 @@ I and Q rails as two independent PAM-4 sequences with a breadth-first list
 search over a six-symbol interference history, and sends max-log LLRs to
 the LDPC decoder. The modem carries two instances, one for each
 polarization. The block is one flat ASAP7 layout clocked at 800 MHz, with
-nine SRAM macros.
+seven SRAM macros at the default of three lanes (nine with four).
 
 The search is a breadth-first form of the list sphere decoding of *VLSI
 Implementation of the List Sphere Algorithm* (section II, with the max-log
@@ -43,7 +43,9 @@ this sense: window 4,096 has a head like any other.
 
 Windows are dealt one at a time in the sequence I0, Q0, I1, Q1 and so on.
 Sequence index ``k = 2n + q`` (``q`` is 0 for I and 1 for Q) goes to lane
-``k mod LANES``. With four lanes every beat writes each lane's buffer at
+``k mod LANES``. Here ``n`` counts windows since the core reset and does not
+wrap with the window number, so with three lanes the dealing goes on round
+the lanes across the wrap. With four lanes every beat writes each lane's buffer at
 most once. With three lanes, 4 of every 12 beats write two windows of one
 lane, and the distributor spends two cycles on such a beat (12 beats in 16
 cycles, against the 0.5625 beats a cycle that three lanes consume).

@@ -38,4 +38,4 @@ regions after global placement         8 min       -52.3       4.9 min with
 
 The logic around the registers is placed without knowing the columns, so
 the loop stages' wires are as long as the distance between a register's
-global position and its strip. Run 4 shows what that costs.
+global position and its strip. Run 5 shows what that costs.

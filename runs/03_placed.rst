@@ -1,7 +1,7 @@
 Placed design
 =============
 
-Run 4 is the flow of the three-lane RTL through detailed placement and
+Run 5 is the flow of the three-lane RTL through detailed placement and
 repair (``make place``), with scan flops, clock gates, 5% OCV and 35 ps of
 setup uncertainty, on estimated placement parasitics at the slow corner.
 

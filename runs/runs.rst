@@ -12,5 +12,20 @@ run  stage reached               WNS (ps)   TNS (ps)  hold (ps)   overflow  DRC 
 ===  ==========================  =========  ========  ==========  ========  ========  =====  ==========  ==========================
 1    synthesis                                                                        4      12,721      ``01_lane_count.rst``
 2    synthesis                                                                        3      9,736       ``01_lane_count.rst``
-3    global placement            -34.4      -783                                      3                  ``02_first_placement.rst``
+3    global placement, regions   -34.4      -783      not run     not run   not run   3                  ``02_slice_regions.rst``
+4    detailed placement stopped  -214       -30,616   not run     not run   not run   3                  ``02_slice_regions.rst``
+5    detailed placement, repair  -23.8      -243      not run     not run   not run   3      11,269      ``03_placed.rst``
 ===  ==========================  =========  ========  ==========  ========  ========  =====  ==========  ==========================
+
+Runs 3 and 4 differ in the power grid only. Run 4's slack is the global
+placement's, since its detailed placement was stopped after 20 minutes.
+Run 5 is the committed flow (``make place``) at commit ``95310d6``.
+
+CI
+--
+
+``make ci`` on a fresh clone of commit ``95310d6`` took 18.4 minutes and
+ended with ``5 passed, 0 failed``: the function checks (design, bench,
+coverage, mutants), the model self-test, the four-state simulation, the
+flow through global placement with its checks, and ``signoff --early`` on
+the placed database.

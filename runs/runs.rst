@@ -15,6 +15,8 @@ run  stage reached               WNS (ps)   TNS (ps)  hold (ps)   overflow  DRC 
 3    global placement, regions   -34.4      -783      not run     not run   not run   3                  ``02_slice_regions.rst``
 4    detailed placement stopped  -214       -30,616   not run     not run   not run   3                  ``02_slice_regions.rst``
 5    detailed placement, repair  -23.8      -243      not run     not run   not run   3      11,269      ``03_placed.rst``
+6    clock tree, repair          -24.2      -121      7.0 (SS),   not run   not run   3                  ``04_clock_tree.rst``
+                                                          -1.0 (FF)
 ===  ==========================  =========  ========  ==========  ========  ========  =====  ==========  ==========================
 
 Runs 3 and 4 differ in the power grid only. Run 4's slack is the global

@@ -34,7 +34,7 @@ sign-off figures.
 | throughput: 750 real symbols per 1,000 cycles a lane | 2,250 with 3 lanes (750 a lane) | bench run `workload`, `signoff --only design,bench` |
 | about 51,000 placed cells | 66,516 synthesized, 68,068 placed | run 5, `runs/03_placed.rst` |
 | 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | worst slack -23.8 ps, TNS -243 ps after placement (goal at this stage: no worse than -62 ps) | run 5 |
-| hold met at FF | not measured on the committed flow (no clock tree yet) | |
+| hold met at FF | -1.0 ps at FF and +7.0 ps at SS after the clock tree and repair, estimated parasitics; setup -24.2 ps at SS | run 6, `runs/04_clock_tree.rst` |
 | port budgets (500, 750, 625 ps; 2.0 ns; 3.0 ns in shift) | written in `constraints/`, `signoff --early` passes `sdc`, `constrained`, `exceptions` | `signoff --early` on run 5 |
 | outline 1.2:1 at 56% starting utilization | core 172.854 x 143.910 um (1.201:1), die 175.554 x 146.610 um, 56.1% at the floorplan, 57.8% after placement | run 5 |
 | signal routing M1 to M7, M8 and M9 for power | grid on M8 and M9; signal routing not run | |
@@ -56,9 +56,9 @@ placed worst slack within 5% of the period.
 
 Open, with the figure and cause in `signoff/pending`:
 
-- No clock tree, routing or GDS on the committed flow yet, so no whole
-  `signoff run`, no hold figure at FF and no IR drop figure. The back-end
-  scripts are in `flow/backend.mk`. A trial run of them on a placement
+- No routed database or GDS yet, so no whole `signoff run` and no IR drop
+  figure. The back-end scripts are in `flow/backend.mk`, and the clock tree
+  step has run on the placed design (run 6: hold 1 ps short at FF). A trial run of them on a placement
   without slice columns reached global route with no overflow and repaired
   setup and hold at both corners, but its detailed route failed to reach
   some write-mask pins of a survivor memory (DRT-0255), so the macro pin

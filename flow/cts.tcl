@@ -30,8 +30,36 @@ proc report_corners {label} {
   }
 }
 
+# strip buffers that an earlier repair left on the clock nets
+# A repair run before the clocks are defined treats clk as a plain net of
+# 5,000 loads and buffers it, and the tree builder would then build a tree
+# below each of those buffers.
+set clock_buffers {}
+set pending {}
+foreach port {clk ctl_clk} {
+  lappend pending [[[block] findBTerm $port] getNet]
+}
+foreach inst [[block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} { lappend pending [[$inst findITerm GCLK] getNet] }
+}
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    lappend clock_buffers [$inst getName]
+    lappend pending [[$inst findITerm Y] getNet]
+  }
+}
+set cells [get_cells $clock_buffers]
+if {[llength $cells]} {
+  remove_buffers {*}$cells
+}
+puts "cts: [llength $clock_buffers] buffers taken off the clock nets"
+
 # take the macros off the clock
-# The tree builder puts macros on a tree of their own, which is clocked well
+# The tree builder puts macros on a tree of their own, which is clocked
 # ahead of the registers. They are hung on the register tree afterwards.
 set macro_clock_pins {}
 foreach inst [[block] getInsts] {
@@ -199,8 +227,9 @@ proc fed_group {inst} {
 }
 
 # keep the hold buffers of a column's registers inside the column
-# Most hold buffers sit on scan paths into loop registers, and their column
-# strips have free rows, whereas the logic between the strips is full.
+# A hold buffer on the scan path into a loop register belongs beside it,
+# and the column strips have free rows, whereas the logic between the
+# strips is full.
 set grouped 0
 foreach inst [[block] getInsts] {
   if {[dict exists $existing [$inst getName]] || ![string match hold* [$inst getName]]} continue
@@ -211,14 +240,19 @@ foreach inst [[block] getInsts] {
 }
 puts "cts: $grouped hold buffers kept in the columns of their registers"
 
-# legalize the repair buffers and mend the setup that legalizing costs
-detailed_placement
-estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -max_utilization [expr {100 * $max_utilization}]
+# legalize the repair buffers
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+report_corners "after legalizing"
+
+# mend what legalizing cost without moving a cell
+# Only threshold swaps and sizing within a footprint are allowed here, so
+# the placement stays legal.
+repair_timing -setup -repair_tns 100 -sequence "vt_swap,sizeup_match"
 report_corners "after repair"
+
+source scripts/clock_report.tcl
 
 global_connect
 save_stage 4_cts.odb

@@ -70,7 +70,10 @@ foreach inst [[block] getInsts] {
 
 # repair hold, then setup, on the routed parasitics
 global_route -start_incremental
-repair_timing -hold -hold_margin 10 -skip_buffer_removal
+set hold_margin 5
+unset_dont_use [get_lib_cells */HB*x*_ASAP7_75t_L]
+repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
+set_dont_use $dont_use
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
 
 # move only new and resized cells
@@ -103,7 +106,13 @@ detailed_route -output_drc $out_dir/5_3_eco_drc.rpt -verbose 1
 set violations [drt::detailed_route_num_drvs]
 puts "eco: $violations routing violations"
 
-estimate_parasitics -global_routing
-report_corners "after repair"
 save_stage 5_3_eco.odb
+
+# time the repaired design with fresh parasitics
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/5_3_eco.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $out_dir/5_3_eco.spef
+}
+report_corners "after repair"
 if {$violations} { error "eco: $violations routing violations left" }

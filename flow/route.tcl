@@ -35,12 +35,15 @@ proc report_corners {label} {
 }
 
 # reserve tracks by layer
+# The stock quarter on every layer routes without overflow, with 54% of M2,
+# 57% of M3 and 18% of M7 in use. Reserving half of M2 and 40% of M3, to
+# lift nets to the upper layers, left overflow after 18 rip-up rounds.
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # route globally and stop on any overflow
 # A failed run keeps its database and congestion map for reading.
 set congestion $out_dir/5_1_congestion.rpt
-if {[catch {global_route -congestion_report_file $congestion -congestion_iterations 50 -verbose} message]} {
+if {[catch {global_route -congestion_report_file $congestion -congestion_iterations 30 -verbose} message]} {
   save_stage 5_1_grt_failed.odb
   error "route: global routing left overflow, see $congestion ($message)"
 }
@@ -51,14 +54,23 @@ estimate_parasitics -global_routing
 report_corners "global route"
 repair_design
 repair_timing -setup -repair_tns 100 -max_utilization [expr {100 * $max_utilization}]
-set hold_margin 10
+set hold_margin 5
 unset_dont_use [get_lib_cells */HB*x*_ASAP7_75t_L]
 repair_timing -hold -hold_margin $hold_margin -max_utilization [expr {100 * $max_utilization}]
 set_dont_use $dont_use
+
+# legalize the repair and route its nets again
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/5_1_congestion_repair.rpt
 estimate_parasitics -global_routing
+report_corners "global route legalized"
+
+# mend what legalizing cost without moving a cell
+# Legalizing the repair in the crowded loop area cost about 75 ps. Only
+# threshold swaps and sizing within a footprint are allowed here, so the
+# placement and the global routes stay valid.
+repair_timing -setup -repair_tns 100 -sequence "vt_swap,sizeup_match"
 report_corners "global route repaired"
 save_stage 5_1_grt.odb
 

@@ -17,6 +17,8 @@ run  stage reached               WNS (ps)   TNS (ps)  hold (ps)   overflow  DRC 
 5    detailed placement, repair  -23.8      -243      not run     not run   not run   3      11,269      ``03_placed.rst``
 6    clock tree, repair          -24.2      -121      7.0 (SS),   not run   not run   3                  ``04_clock_tree.rst``
                                                           -1.0 (FF)
+7    global route, repair        0.1        0         10.6 (SS),  0         not run   3                  ``05_global_route.rst``
+                                                          -1.2 (FF)
 ===  ==========================  =========  ========  ==========  ========  ========  =====  ==========  ==========================
 
 Runs 3 and 4 differ in the power grid only. Run 4's slack is the global

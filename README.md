@@ -57,12 +57,11 @@ placed worst slack within 5% of the period.
 Open, with the figure and cause in `signoff/pending`:
 
 - No routed database or GDS yet, so no whole `signoff run` and no IR drop
-  figure. The back-end scripts are in `flow/backend.mk`, and the clock tree
-  step has run on the placed design (run 6: hold 1 ps short at FF). A trial run of them on a placement
-  without slice columns reached global route with no overflow and repaired
-  setup and hold at both corners, but its detailed route failed to reach
-  some write-mask pins of a survivor memory (DRT-0255), so the macro pin
-  access needs work.
+  figure. The back-end scripts are in `flow/backend.mk`. The clock tree
+  step has run on the placed design (run 6), and a trial global route
+  (run 7) reached no overflow with setup repaired to +0.1 ps at SS and
+  hold 1.2 ps short at FF on global-route parasitics. Detailed routing had
+  not finished.
 - Narrow control registers are not behind clock gates.
 - One mutant survives the testbench: the write clock of a window buffer
   inverted. Writes then land half a cycle early, which no port shows,

@@ -1,10 +1,11 @@
 # Back end: clock tree, routing, ECO, fill and hand-off views
 
-.PHONY: cts route eco finish views clock-report
+.PHONY: cts global-route route eco finish views clock-report
 
 VIEWS := $(addprefix $(OUT)/views/$(DESIGN),.gds _SS.lib _FF.lib _func.sdc _shift.sdc)
 
 cts: $(OUT)/4_cts.odb
+global-route: $(OUT)/5_1_grt.odb
 route: $(OUT)/5_2_route.odb
 eco: $(OUT)/5_3_eco.odb
 finish: $(OUT)/6_final.odb
@@ -14,9 +15,13 @@ views: $(VIEWS)
 $(OUT)/4_cts.odb: flow/cts.tcl $(SETTINGS) constraints/func.sdc $(OUT)/3_place.odb
 	$(OPENROAD) -log $(OUT)/logs/4_cts.log flow/cts.tcl
 
-# Global and detailed routing
-$(OUT)/5_2_route.odb: flow/route.tcl $(SETTINGS) constraints/func.sdc $(OUT)/4_cts.odb
-	$(OPENROAD) -log $(OUT)/logs/5_route.log flow/route.tcl
+# Global routing and repair
+$(OUT)/5_1_grt.odb: flow/global_route.tcl $(SETTINGS) constraints/func.sdc $(OUT)/4_cts.odb
+	$(OPENROAD) -log $(OUT)/logs/5_1_grt.log flow/global_route.tcl
+
+# Antennas and detailed routing
+$(OUT)/5_2_route.odb: flow/detail_route.tcl $(SETTINGS) $(OUT)/5_1_grt.odb
+	$(OPENROAD) -log $(OUT)/logs/5_2_route.log flow/detail_route.tcl
 
 # Timing ECO on the routed database
 $(OUT)/5_3_eco.odb: flow/eco.tcl $(SETTINGS) constraints/func.sdc $(OUT)/5_2_route.odb

@@ -242,14 +242,16 @@ puts "cts: $grouped hold buffers kept in the columns of their registers"
 
 # legalize the repair buffers
 detailed_placement
-check_placement -verbose
 estimate_parasitics -placement
 report_corners "after legalizing"
 
-# mend what legalizing cost without moving a cell
+# mend what legalizing cost, moving few cells
 # Only threshold swaps and sizing within a footprint are allowed here, so
-# the placement stays legal.
+# just the few cells that grow wider move in the second legalization.
 repair_timing -setup -repair_tns 100 -sequence "vt_swap,sizeup_match"
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
 report_corners "after repair"
 
 source scripts/clock_report.tcl

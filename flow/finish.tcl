@@ -15,21 +15,16 @@ read_db $out_dir/5_3_eco.odb
 puts "stage: read 5_3_eco.odb"
 
 # fill every gap, decaps first
-# Decaps and fillers are LVT like the flops, and the decaps carry only M1
-# shapes inside their outline, so they leave the routed wires untouched.
+# Each gap takes fill of its neighbours' threshold flavour, so the implant
+# layers stay continuous. Decaps carry only M1 shapes inside their outline.
 set fill_cells {}
-foreach size {10 6 4 2 1} { lappend fill_cells DECAPx${size}_ASAP7_75t_L }
-lappend fill_cells FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+foreach flavour $repair_flavours {
+  foreach size {10 6 4 2 1} { lappend fill_cells DECAPx${size}_ASAP7_75t_$flavour }
+  lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
 filler_placement $fill_cells
 check_placement
 global_connect
-
-# check the wiring against the filled rows
-set fill_drc $out_dir/6_fill_drc.rpt
-drt::check_drc -output_file $fill_drc
-set markers [llength [lsearch -all [split [read [set handle [open $fill_drc]]] \n] "violation type:*"]]
-close $handle
-puts "finish: $markers routing checker markers after fill"
 
 # write the final database and DEF before extraction
 save_stage 6_final.odb

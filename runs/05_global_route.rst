@@ -1,7 +1,7 @@
 Global route of the placed design
 =================================
 
-Run 7 is a trial of ``flow/route.tcl`` on a clock-tree database of the
+Run 7 is a trial of the routing step (now ``flow/global_route.tcl`` and ``flow/detail_route.tcl``) on a clock-tree database of the
 placed design. That database was made by a working state of
 ``flow/cts.tcl`` between commit ``95310d6`` and the commit that adds this
 record, so the run is not yet a ``make route`` of one commit.

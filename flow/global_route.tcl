@@ -1,4 +1,4 @@
-# Routing
+# Global routing and repair on its parasitics
 
 source flow/open.tcl
 if {[info exists ::env(THREADS)]} { set_thread_count $::env(THREADS) }
@@ -66,11 +66,15 @@ global_route -end_incremental -congestion_report_file $out_dir/5_1_congestion_re
 estimate_parasitics -global_routing
 report_corners "global route legalized"
 
-# mend what legalizing cost without moving a cell
+# mend what legalizing cost, moving few cells
 # Legalizing the repair in the crowded loop area cost about 75 ps. Only
-# threshold swaps and sizing within a footprint are allowed here, so the
-# placement and the global routes stay valid.
+# threshold swaps and sizing within a footprint are allowed here, so just
+# the few cells that grow wider move in the second legalization.
 repair_timing -setup -repair_tns 100 -sequence "vt_swap,sizeup_match"
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/5_1_congestion_mend.rpt
+estimate_parasitics -global_routing
 report_corners "global route repaired"
 save_stage 5_1_grt.odb
 
@@ -79,34 +83,3 @@ set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 if {$setup_slack < -60} {
   error [format "route: setup misses by %.1f ps at global route, too far to route" [expr {-$setup_slack}]]
 }
-
-# check antennas before detailed routing
-# The kit's technology LEF has no antenna rules, and without them the
-# checker has nothing to find, so it runs only where a layer has rules.
-set antenna_rules 0
-foreach layer [[[ord::get_db] getTech] getLayers] {
-  if {[$layer hasDefaultAntennaRule] || [$layer hasOxide2AntennaRule]} { incr antenna_rules }
-}
-set antennas 0
-if {$antenna_rules} {
-  set antennas [check_antennas]
-  if {$antennas} {
-    repair_antennas -iterations 5 -ratio_margin 10
-    check_placement
-  }
-}
-puts "route: $antenna_rules layers with antenna rules, $antennas antenna violations after global routing"
-
-# route in detail on the signal layers
-set violations_report $out_dir/5_2_route_drc.rpt
-detailed_route -output_drc $violations_report -verbose 1
-
-# count the router's violations and the antennas left
-set violations [drt::detailed_route_num_drvs]
-if {$antenna_rules} {
-  set antennas [check_antennas -report_file $out_dir/5_2_antennas.rpt]
-}
-puts "route: $violations routing violations, $antennas antenna violations"
-
-save_stage 5_2_route.odb
-if {$violations} { error "route: $violations routing violations left" }

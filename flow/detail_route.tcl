@@ -1,0 +1,39 @@
+# Antenna check and detailed routing
+
+source flow/open.tcl
+if {[info exists ::env(THREADS)]} { set_thread_count $::env(THREADS) }
+read_liberty_views
+read_db $out_dir/5_1_grt.odb
+puts "stage: read 5_1_grt.odb"
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+
+# check antennas before detailed routing
+# The kit's technology LEF has no antenna rules, and without them the
+# checker has nothing to find, so it runs only where a layer has rules.
+set antenna_rules 0
+foreach layer [[[ord::get_db] getTech] getLayers] {
+  if {[$layer hasDefaultAntennaRule] || [$layer hasOxide2AntennaRule]} { incr antenna_rules }
+}
+set antennas 0
+if {$antenna_rules} {
+  set antennas [check_antennas]
+  if {$antennas} {
+    repair_antennas -iterations 5 -ratio_margin 10
+    check_placement
+  }
+}
+puts "route: $antenna_rules layers with antenna rules, $antennas antenna violations after global routing"
+
+# route in detail on the signal layers
+set violations_report $out_dir/5_2_route_drc.rpt
+detailed_route -output_drc $violations_report -verbose 1
+
+# count the router's violations and the antennas left
+set violations [drt::detailed_route_num_drvs]
+if {$antenna_rules} {
+  set antennas [check_antennas -report_file $out_dir/5_2_antennas.rpt]
+}
+puts "route: $violations routing violations, $antennas antenna violations"
+
+save_stage 5_2_route.odb
+if {$violations} { error "route: $violations routing violations left" }

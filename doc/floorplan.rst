@@ -36,9 +36,10 @@ die                    175.55 x 146.61  197.91 x 165.24
 utilization            56.1%            56.1%
 =====================  ===============  ===============
 
-The outline is fixed at RTL freeze. After that, a netlist that grows only
-raises the utilization, which ``scripts/check_floorplan.tcl`` holds under
-70% at placement.
+The outline is fixed at RTL freeze, as the specification states, and
+``scripts/check_floorplan.tcl`` fails on any other. After that, a netlist
+that grows only raises the utilization, which the same script holds under
+70%.
 
 Lane bands
 ----------

@@ -373,3 +373,24 @@ Floorplan
 ---------
 
 The floorplan is derived in ``doc/floorplan.rst``.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``63177c3``, the RTL of every layout run from
+run 5 on. From the freeze on, an RTL change needs a reason from a report,
+a review finding or a failing test, and the run record that gives the
+reason names the change.
+
+The freeze also fixes the outline that 56% starting utilization gave at
+three lanes. ``scripts/check_floorplan.tcl`` fails on any other outline.
+
+=======  ========  ========  ===========
+outline  width     height    area
+=======  ========  ========  ===========
+die      175.554   146.610   25,737.97
+core     172.854   143.910   24,875.42
+=======  ========  ========  ===========
+
+Widths, heights and areas are in um and um2. The core is 1.201:1 and sits
+1.35 um inside the die on every side.

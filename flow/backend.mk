@@ -1,6 +1,6 @@
 # Back end: clock tree, routing, ECO, fill and hand-off views
 
-.PHONY: cts global-route route eco finish views clock-report
+.PHONY: cts global-route route eco finish views clock-report power-sources signoff
 
 VIEWS := $(addprefix $(OUT)/views/$(DESIGN),.gds _SS.lib _FF.lib _func.sdc _shift.sdc)
 
@@ -46,3 +46,11 @@ $(OUT)/views/$(DESIGN)_%.sdc: flow/views.tcl $(SETTINGS) constraints/%.sdc $(OUT
 # Clock skew and insertion delay of the final database
 clock-report: $(OUT)/6_final.odb
 	$(OPENROAD) -log $(OUT)/logs/clock_report.log scripts/clock_report.tcl
+
+# Bump feed points for the drop analysis, from the power grid
+power-sources: $(OUT)/2_3_pdn.odb
+	SOURCES_INPUT=$(OUT)/2_3_pdn.odb $(OPENROAD) -log $(OUT)/logs/power_sources.log scripts/power_sources.tcl
+
+# Whole sign-off run and the project's own checks on the final database
+signoff: $(VIEWS) clock-report
+	OUT=$(OUT) scripts/signoff.sh

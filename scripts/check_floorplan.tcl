@@ -45,6 +45,41 @@ if {$utilization < $core_utilization - 0.01 || $utilization > $max_utilization} 
 pass [format "core %.2f x %.2f um, aspect %.3f, utilization %.1f%%" $core_width $core_height $aspect \
   [expr {100 * $utilization}]]
 
+# check the outline frozen with the RTL
+set frozen_die {175.554 146.610}
+set frozen_core {172.854 143.910}
+set die_size [list [microns [$die dx]] [microns [$die dy]]]
+set core_size [list $core_width $core_height]
+foreach kind {die core} {
+  lassign [set frozen_$kind] width height
+  lassign [set ${kind}_size] actual_width actual_height
+  if {abs($actual_width - $width) > 0.0005 || abs($actual_height - $height) > 0.0005} {
+    fail [format "%s %.3f x %.3f um, frozen at %.3f x %.3f um" $kind $actual_width $actual_height $width $height]
+  } else {
+    pass [format "%s %.3f x %.3f um as frozen" $kind $width $height]
+  }
+}
+
+# check the SLVT share of the standard cells
+# Fill, decaps and taps are left out of the count.
+set slvt_limit 0.25
+set counted 0
+set slvt 0
+foreach inst [[block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE"} continue
+  incr counted
+  if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+}
+set slvt_share [expr {$counted ? double($slvt) / $counted : 0.0}]
+if {!$counted} {
+  fail "no standard cell to count"
+} elseif {$slvt_share > $slvt_limit} {
+  fail [format "SLVT share %.1f%% of %d cells, at most %.0f%% allowed" [expr {100 * $slvt_share}] $counted [expr {100 * $slvt_limit}]]
+} else {
+  pass [format "SLVT share %.1f%% of %d cells" [expr {100 * $slvt_share}] $counted]
+}
+
 # check that no row or tap enters a macro's halo
 # Cells can only be legal on rows, so clear rows keep them out as well.
 set halo [database_units $macro_halo]

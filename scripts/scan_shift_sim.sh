@@ -35,6 +35,27 @@ if [[ "$netlist" == *.odb ]]; then
   printf 'read_db %s\nwrite_verilog %s\n' "$database" "$netlist" > "$build/export.tcl"
   openroad -no_splash -no_init -exit -threads 1 "$build/export.tcl" > "$build/export.log" 2>&1 \
     || { tail -5 "$build/export.log"; echo "0 passed, 1 failed"; exit 1; }
+
+  # Rename instances that share a name with a net
+  # The flow names some of its buffers after the net they drive, which
+  # OpenROAD accepts and Verilator refuses.
+  python3 - "$netlist" <<'PYTHON'
+import re, sys
+path = sys.argv[1]
+text = open(path).read()
+nets = set(re.findall(r"^\s*(?:wire|input|output)\s+(?:\[[^]]*\]\s*)?(\w+)\s*;", text, re.M))
+pattern = re.compile(r"^(\s*\w+\s+)(\w+)(\s*\()", re.M)
+renamed = 0
+def rename(match):
+    global renamed
+    if match.group(2) not in nets:
+        return match.group(0)
+    renamed += 1
+    return match.group(1) + match.group(2) + "_cell" + match.group(3)
+text = pattern.sub(rename, text)
+open(path, "w").write(text)
+print("scan: renamed %d instances that share a name with a net" % renamed)
+PYTHON
 fi
 
 # Model the kit cells from Liberty and trace the chains

@@ -1,6 +1,6 @@
 # Sassuolo-SD sign-off configuration
 
-include = "signoff/sassuolo_sd.limits.toml"
+include = ["signoff/sassuolo_sd.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 

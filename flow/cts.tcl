@@ -129,8 +129,10 @@ foreach clock {clk ctl_clk} {
     dict for {gate latency} $latencies {
       if {$gate eq "" || $target - $latency < $branch_tolerance} continue
       lassign [$gate getLocation] x y
+      # Nets and instances get different names, since Verilog readers
+      # refuse a netlist where one name is both.
       insert_buffer -buffer_cell $branch_buffer -load_pins [get_pins [$gate getName]/CLK] \
-        -location [list [microns $x] [microns $y]] -buffer_name gate_delay -net_name gate_delay
+        -location [list [microns $x] [microns $y]] -buffer_name gate_delay -net_name gate_delay_clock
       incr delayed
     }
     set spread [lmap latency [dict values $latencies] { expr {$latency - $target} }]
@@ -180,7 +182,7 @@ foreach entry $macro_clock_pins {
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect [[$best findITerm A] getNet]
-    set macro_buffer($macro) [odb::dbNet_create [block] $name]
+    set macro_buffer($macro) [odb::dbNet_create [block] ${name}_net]
     $macro_buffer($macro) setSigType CLOCK
     [$buffer findITerm Y] connect $macro_buffer($macro)
     puts [format "cts: %s clocked by %s beside %s, %.1f um away" [$macro getName] $name [$best getName] \

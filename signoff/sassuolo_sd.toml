@@ -4,10 +4,14 @@ include = ["signoff/sassuolo_sd.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
+# Stage folder of the layout, which a trial can name with -D stages=
+[vars]
+stages = "build/sassuolo_sd"
+
 [files]
 synth = "build/sassuolo_sd/1_synth.v"
-odb = "build/sassuolo_sd/6_final.odb"
-gds = "build/sassuolo_sd/6_final.gds"
+odb = "$stages/6_final.odb"
+gds = "$stages/6_final.gds"
 
 # Register files and profile table
 [[macro]]

@@ -68,3 +68,32 @@ name = "reg_*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_cdc.u_core_reset.first_stage_reg"]
+reason = "asynchronous core reset, asserted at once and released through a two-stage synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ctl_rst_n"]
+to = ["u_cdc.u_control_reset.first_stage_reg", "u_cdc.u_profile_reset.first_stage_reg"]
+reason = "asynchronous control reset, released through a two-stage synchronizer on each clock that it resets"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.stretch_level_reg", "u_profile.command_ack_reg", "u_regs.profile_req_reg", "u_regs.run_reg", "u_cdc.u_core_reset.second_stage_reg"]
+reason = "single-bit levels (run, radius empty, core reset status, the profile request and acknowledge) through two-stage synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_profile.command_read_data[*]_reg"]
+to = ["u_regs.g_staging[*].staging[*]_reg"]
+reason = "profile read word, held by the core until the control side has taken the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.g_staging[*].staging[*]_reg", "u_regs.profile_index[*]_reg", "u_regs.profile_write_reg"]
+reason = "profile command (index, write flag and word), held by the control side from the request until the synchronized acknowledge returns"

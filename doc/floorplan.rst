@@ -183,8 +183,9 @@ that width M8 needs only 0.04 um of spacing, so the rail stacks pass beside
 every M8 strap. A wider strap needs 0.5 um or more and would cut the rails
 beneath it off from M9.
 
-M9 carries block pins for sign-off, which feeds each rail from points on
-the M9 straps at the bump pitch (start from 50 um). The flow's own grid
+M9 carries block pins. Sign-off feeds each rail from points on the M9
+straps at a bump pitch of 50 um, nine for VDD and eight for VSS, which
+``scripts/power_sources.tcl`` places (see the integration notes). The flow's own grid
 check needs a resistance for M8 and M9, which the kit leaves out, so it
 sets 8.4e-3 and 8.9e-3 ohm per square from the extraction rules.
 

@@ -1,6 +1,6 @@
 # Back end: clock tree, routing, ECO, fill and hand-off views
 
-.PHONY: cts global-route route eco finish views clock-report power-sources signoff
+.PHONY: cts global-route route eco finish views clock-report power-sources signoff image
 
 VIEWS := $(addprefix $(OUT)/views/$(DESIGN),.gds _SS.lib _FF.lib _func.sdc _shift.sdc)
 
@@ -46,6 +46,10 @@ $(OUT)/views/$(DESIGN)_%.sdc: flow/views.tcl $(SETTINGS) constraints/%.sdc $(OUT
 # Clock skew and insertion delay of the final database
 clock-report: $(OUT)/6_final.odb
 	$(OPENROAD) -log $(OUT)/logs/clock_report.log scripts/clock_report.tcl
+
+# Layout picture of the final database
+image: $(OUT)/6_final.odb
+	klayout -zz -rd layout=$(OUT)/6_final.def -rd image=$(OUT)/6_final.png -r scripts/layout_image.py
 
 # Bump feed points for the drop analysis, from the power grid
 power-sources: $(OUT)/2_3_pdn.odb

@@ -7,6 +7,30 @@ read_db $out_dir/5_1_grt.odb
 puts "stage: read 5_1_grt.odb"
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 
+# put the macros' signal pins on the M4 tracks
+# The floorplan leaves the macros' M4 pins between tracks, where the router
+# finds no path to them (DRT-0255). Each macro moves up or down by less than
+# one track pitch, which stays inside its halo and keeps its supply pins on
+# the grid's vias.
+foreach grid [[block] getTrackGrids] {
+  if {[[$grid getTechLayer] getName] eq "M4"} { lassign [$grid getGridPatternY 0] track_origin - track_pitch }
+}
+set core [[block] getCoreArea]
+foreach inst [[block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} { lassign [$iterm getAvgXY] - - pin_y; break }
+  }
+  set offset [expr {($pin_y - $track_origin) % $track_pitch}]
+  if {!$offset} continue
+  set shift [expr {[[$inst getBBox] yMax] + $track_pitch - $offset <= [$core yMax] ? $track_pitch - $offset : -$offset}]
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x [expr {$y + $shift}]
+  $inst setPlacementStatus FIRM
+  puts [format "route: %s moved %+d nm onto the M4 tracks" [$inst getName] $shift]
+}
+
 # check antennas before detailed routing
 # The kit's technology LEF has no antenna rules, and without them the
 # checker has nothing to find, so it runs only where a layer has rules.

@@ -13,18 +13,23 @@ Views
 
 ``make views`` builds the hand-off views from the final database:
 
-==========================  ================================================
-view                        use
-==========================  ================================================
-``sassuolo_sd.gds``         routed layout, streamed with the kit's layer map
-``sassuolo_sd.lef``         abstract with pins on their edges and M1 to M7
-                            obstructions
-``sassuolo_sd_ss.lib``      timing view at SS, 0.63 V, 100 C
-``sassuolo_sd_ff.lib``      timing view at FF, for hold
-``sassuolo_sd.v``           final netlist with scan
-``sassuolo_sd_*.spef``      extracted parasitics, one file a corner
-``func.sdc``, ``shift.sdc`` the block's constraints by mode
-==========================  ================================================
+==============================  ============================================
+view                            use
+==============================  ============================================
+``sassuolo_sd.gds``             routed layout, streamed with the kit's layer
+                                map
+``sassuolo_sd.lef``             abstract with pins on their edges and M1 to
+                                M7 obstructions
+``sassuolo_sd_SS.lib``          timing view at SS, 0.63 V, 100 C
+``sassuolo_sd_FF.lib``          timing view at FF, for hold
+``sassuolo_sd.v``               final netlist with scan
+``sassuolo_sd_SS.spef``         extracted parasitics for the SS view
+``sassuolo_sd_FF.spef``         extracted parasitics for the FF view
+``sassuolo_sd_func.sdc``        functional constraints on the built tree
+``sassuolo_sd_shift.sdc``       scan shift constraints on the built tree
+==============================  ============================================
+
+They are written to ``build/sassuolo_sd/views``.
 
 Each Liberty view is written in a session that loads only its own corner,
 from a constraint file without driving cells, so that the fast view

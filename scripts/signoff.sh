@@ -22,8 +22,9 @@ record() {
 
 # Start the whole sign-off run beside the project's own checks
 echo "starting signoff run on $stages/6_final.odb"
-# SIGNOFF_ARGS can add --record, to renew runs/signoff.csv.
-signoff run signoff/$design.toml -j 8 ${SIGNOFF_ARGS:-} > "$out/signoff.log" 2>&1 &
+# SIGNOFF_ARGS can add --record, to renew runs/signoff.csv, and SIGNOFF_JOBS
+# sets the number of parallel checks.
+signoff run signoff/$design.toml -j ${SIGNOFF_JOBS:-8} ${SIGNOFF_ARGS:-} > "$out/signoff.log" 2>&1 &
 signoff_job=$!
 
 # Flush every scan chain of the final netlist

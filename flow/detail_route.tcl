@@ -49,8 +49,12 @@ if {$antenna_rules} {
 puts "route: $antenna_rules layers with antenna rules, $antennas antenna violations after global routing"
 
 # route in detail on the signal layers
+# ROUTE_ITERATIONS caps the router's iterations for a first, dirty pass,
+# whose violations then pass on to sign-off.
 set violations_report $out_dir/5_2_route_drc.rpt
-detailed_route -output_drc $violations_report -verbose 1
+set route_options {}
+if {[info exists ::env(ROUTE_ITERATIONS)]} { lappend route_options -droute_end_iter $::env(ROUTE_ITERATIONS) }
+detailed_route -output_drc $violations_report -verbose 1 {*}$route_options
 
 # count the router's violations and the antennas left
 set violations [drt::detailed_route_num_drvs]
@@ -60,4 +64,4 @@ if {$antenna_rules} {
 puts "route: $violations routing violations, $antennas antenna violations"
 
 save_stage 5_2_route.odb
-if {$violations} { error "route: $violations routing violations left" }
+if {$violations && ![info exists ::env(ROUTE_ITERATIONS)]} { error "route: $violations routing violations left" }

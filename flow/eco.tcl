@@ -48,6 +48,14 @@ if {[report_corners "routed"] >= 0} {
   exit
 }
 
+# pass a dirty first pass on unrepaired
+# Repair is meaningless while the capped router has left shorts.
+if {[info exists ::env(ROUTE_ITERATIONS)]} {
+  puts "eco: routing was capped at $::env(ROUTE_ITERATIONS) iterations, so the database passes on unrepaired"
+  save_stage 5_3_eco.odb
+  exit
+}
+
 # note each signal net's pins and their places
 proc net_pins {} {
   set pins {}

@@ -40,6 +40,29 @@ so that no cell moves and the supply pins stay on the grid's vias::
 The proper place for this is the floorplan, which would change every stage
 after it, so it is left there for the next full run.
 
+With the macros on the tracks, the first iteration of run 9 passed the
+macro pins. It took 101 minutes on eight threads (13 CPU hours, 28 GB at
+its peak) and left 56,254 violations, most of them on M2 and M3::
+
+    [INFO DRT-0199]   Number of violations = 56254.
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0      0   1252      0    555      0     34      0     44      0
+    EOL                  0      0   2532      0   1131      0    826      0    112      0     20      0      3
+    Metal Spacing      137      0   1367      0   3484      0   1299      0    396      0   2700      0     53
+    Recheck              8      0   3205      0   2427      0   1092      0    337      0     79      0     16
+    Short                0      1   4632    307   4330     62   1535     69    321     67    286      7     40
+    eolKeepOut           0      0  12189      0   3876      0   4437      0    720      0    232      0     34
+
+At that rate the router needs several more hours, more than a working
+session, so run 9 was stopped in its second iteration. The placement is
+not crowded overall: over 10 um bins the standard-cell density of the
+global-route database is 58.7% on average and at most 84%. The grid's rail
+stacks are a candidate cause. About 13,000 of them run from M2 to M8
+under the M9 straps, one on each rail every 6.48 um, and each leaves a pad
+on every layer from M3 to M7 that signal routes must pass around. The M6
+spacing violations (2,700) point the same way, since M6 holds no pins.
+Neither cause is proven yet.
+
 Legalizing the repair after global routing moves cells across the whole
 design (13,400 um in total, up to 28 um for one cell), which cost 266 ps
 of setup and 9 ps of hold at FF before the threshold swaps recovered the

@@ -7,23 +7,28 @@ uncertainty, from the flow's own timer on estimated parasitics, so they
 are not sign-off figures. Areas are standard-cell areas without the
 macros.
 
-===  ==========================  =========  ========  ==========  ========  ========  =====  ==========  ==========================
-run  stage reached               WNS (ps)   TNS (ps)  hold (ps)   overflow  DRC       lanes  area (um2)  record
-===  ==========================  =========  ========  ==========  ========  ========  =====  ==========  ==========================
-1    synthesis                                                                        4      12,721      ``01_lane_count.rst``
-2    synthesis                                                                        3      9,736       ``01_lane_count.rst``
-3    global placement, regions   -34.4      -783      not run     not run   not run   3                  ``02_slice_regions.rst``
-4    detailed placement stopped  -214       -30,616   not run     not run   not run   3                  ``02_slice_regions.rst``
-5    detailed placement, repair  -23.8      -243      not run     not run   not run   3      11,269      ``03_placed.rst``
-6    clock tree, repair          -24.2      -121      7.0 (SS),   not run   not run   3                  ``04_clock_tree.rst``
-                                                          -1.0 (FF)
-7    global route, repair        0.1        0         10.6 (SS),  0         not run   3                  ``05_global_route.rst``
-                                                          -1.2 (FF)
-===  ==========================  =========  ========  ==========  ========  ========  =====  ==========  ==========================
+===  ==========================  ========  ========  ============  ============  ========  =======  =====  ==========  =========================
+run  stage reached               WNS (ps)  TNS (ps)  hold SS (ps)  hold FF (ps)  overflow  DRC      lanes  area (um2)  record
+===  ==========================  ========  ========  ============  ============  ========  =======  =====  ==========  =========================
+1    synthesis                                                                                      4      12,721      ``01_lane_count.rst``
+2    synthesis                                                                                      3      9,736       ``01_lane_count.rst``
+3    global placement, regions   -34.4     -783      not run       not run       not run   not run  3                  ``02_slice_regions.rst``
+4    detailed placement stopped  -214      -30,616   not run       not run       not run   not run  3                  ``02_slice_regions.rst``
+5    detailed placement, repair  -23.8     -243      not run       not run       not run   not run  3      11,269      ``03_placed.rst``
+6    clock tree, repair          -24.2     -121      7.0           -1.0          not run   not run  3                  ``04_clock_tree.rst``
+7    global route, repair        0.1       0         10.6          -1.2          0         not run  3                  ``05_global_route.rst``
+8    detailed route stopped                                                      0         38,558   3                  ``06_detailed_route.rst``
+9    detailed route stopped      0.1       0         -18.6         -27.1         0         56,254   3                  ``06_detailed_route.rst``
+===  ==========================  ========  ========  ============  ============  ========  =======  =====  ==========  =========================
 
 Runs 3 and 4 differ in the power grid only. Run 4's slack is the global
 placement's, since its detailed placement was stopped after 20 minutes.
-Run 5 is the committed flow (``make place``) at commit ``95310d6``.
+Run 5 is the committed flow (``make place``) at commit ``95310d6``. Run 8
+stopped at 80% of the router's first iteration, and run 9 after its first
+iteration, so their DRC figures are the router's own counts at that point,
+and run 9's slack is that of its global route.
+Run 9 is ``make route`` on a fresh clone and repeats the placement and
+clock tree figures of runs 5 and 6.
 
 CI
 --

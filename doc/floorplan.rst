@@ -105,12 +105,12 @@ The search loop of each lane is a bit-sliced datapath of 17 columns, one
 for each bit of the 17-bit residual. The loop area is inset by four sites
 (0.216 um) on each side, and the rest is shared equally.
 
-=====  =============  ============
-lane   three lanes    four lanes
-=====  =============  ============
-outer  2.772 um       2.434 um
-middle 3.660 um       3.053 um
-=====  =============  ============
+======  =============  ============
+lane    three lanes    four lanes
+======  =============  ============
+outer   2.772 um       2.434 um
+middle  3.660 um       3.053 um
+======  =============  ============
 
 The registers of a column sit in a strip at its west side, one SDFHx1
 (1.35 um) and one tap (0.108 um) wide, so a row of the strip holds one

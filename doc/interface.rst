@@ -94,17 +94,17 @@ Addresses are byte addresses of 32-bit registers. Unlisted addresses read
 zero and ignore writes, and are acknowledged like the others. Unlisted bits
 read zero.
 
-=======  ===============  ======  =======  ==================================================
-address  name             access  reset    fields
-=======  ===============  ======  =======  ==================================================
-0x0000   ``ID``           RO               31:16 0x5A5D, 15:8 revision 0x01, 3:0 lane count
-0x0004   ``CTRL``         RW      0        0 ``RUN``
-0x0008   ``STATUS``       RO               0 ``CORE_RESET``, 1 ``PROFILE_BUSY``
-0x000C   ``EVENTS``       W1C     0        0 ``RADIUS_EMPTY``, 1 ``REFUSED``
-0x0010   ``PROFILE_CMD``  RW      none     5:0 ``INDEX``, 8 ``WRITE``, 16 ``BUSY`` (RO)
-0x0020   ``PROFILE_DATA``  RW     none     eight words at 0x20 to 0x3C, word k is
-                                           profile bits 32k+31 to 32k
-=======  ===============  ======  =======  ==================================================
+=======  ================  ======  =======  ==================================================
+address  name              access  reset    fields
+=======  ================  ======  =======  ==================================================
+0x0000   ``ID``            RO               31:16 0x5A5D, 15:8 revision 0x01, 3:0 lane count
+0x0004   ``CTRL``          RW      0        0 ``RUN``
+0x0008   ``STATUS``        RO               0 ``CORE_RESET``, 1 ``PROFILE_BUSY``
+0x000C   ``EVENTS``        W1C     0        0 ``RADIUS_EMPTY``, 1 ``REFUSED``
+0x0010   ``PROFILE_CMD``   RW      none     5:0 ``INDEX``, 8 ``WRITE``, 16 ``BUSY`` (RO)
+0x0020   ``PROFILE_DATA``  RW      none     eight words at 0x20 to 0x3C, word k is
+                                            profile bits 32k+31 to 32k
+=======  ================  ======  =======  ==================================================
 
 ``CTRL.RUN``
   While ``RUN`` is 0 the block takes no sample beat. Windows that it has

@@ -87,15 +87,15 @@ Formats
 ~~~~~~~
 
 ========================  ======================================  ===========
-quantity                  format                                   bits
+quantity                  format                                  bits
 ========================  ======================================  ===========
-sample ``y``              two's complement                         8
-tap ``h0`` to ``h6``      two's complement, 4 bits finer than y    12
-gain ``g``                unsigned, 8 fraction bits                10
-base radius               unsigned                                 16
-LLR scale                 unsigned                                 8
-path metric               unsigned, saturating at 65,535           16
-LLR                       two's complement, -31 to 31              6
+sample ``y``              two's complement                        8
+tap ``h0`` to ``h6``      two's complement, 4 bits finer than y   12
+gain ``g``                unsigned, 8 fraction bits               10
+base radius               unsigned                                16
+LLR scale                 unsigned                                8
+path metric               unsigned, saturating at 65,535          16
+LLR                       two's complement, -31 to 31             6
 ========================  ======================================  ===========
 
 Symbols are ``-3, -1, +1, +3``. Every shift right truncates.
@@ -232,28 +232,28 @@ does.
 Units
 -----
 
-==================  =========================  ===========================================
-unit                module (instance)          function
-==================  =========================  ===========================================
-window distributor  ``window_distributor``     splits beats, cuts windows, writes the lane
-                    (``u_dist``)               buffers, queues each window's sideband
-profile table       ``profile_table``          64 profile words in the single-port macro,
-                    (``u_profile``)            served round-robin to the lanes, then to
-                                               the register block
-detector lane (x4)  ``detector_lane``          window buffer, slot scheduler, tap slot
-                    (``g_lane[i].u_lane``)     registers, search loop, survivor memory
-list and LLR stage  ``llr_stage``              traceback and LLRs, two levels a cycle
+==================  ==========================  ===========================================
+unit                module (instance)           function
+==================  ==========================  ===========================================
+window distributor  ``window_distributor``      splits beats, cuts windows, writes the lane
+                    (``u_dist``)                buffers, queues each window's sideband
+profile table       ``profile_table``           64 profile words in the single-port macro,
+                    (``u_profile``)             served round-robin to the lanes, then to
+                                                the register block
+detector lane (x4)  ``detector_lane``           window buffer, slot scheduler, tap slot
+                    (``g_lane[i].u_lane``)      registers, search loop, survivor memory
+list and LLR stage  ``llr_stage``               traceback and LLRs, two levels a cycle
                     (inside each lane)
-output packer       ``output_packer``          takes finished beats round-robin and drives
-                    (``u_pack``)               the output port
-register block      ``reg_block`` (``u_regs``) register port, profile staging, status
-crossings           ``cdc_bridge`` (``u_cdc``) profile handshake and status synchronizers
-wrappers            ``clock_gate``,            the only places where kit cells and macros
-                    ``sync_cell``,             are instantiated
+output packer       ``output_packer``           takes finished beats round-robin and drives
+                    (``u_pack``)                the output port
+register block      ``reg_block`` (``u_regs``)  register port, profile staging, status
+crossings           ``cdc_bridge`` (``u_cdc``)  profile handshake and status synchronizers
+wrappers            ``clock_gate``,             the only places where kit cells and macros
+                    ``sync_cell``,              are instantiated
                     ``ram_2p_64x64``,
                     ``ram_2p_128x64``,
                     ``ram_1p_64x256``
-==================  =========================  ===========================================
+==================  ==========================  ===========================================
 
 The lane count is the top-level parameter ``LANES`` (4 or 3).
 
@@ -323,13 +323,13 @@ and then lowers ``in_ready``. The loop never stops inside a window.
 Memories
 --------
 
-==============  =====================  =====  =========  ==========================================
-memory          macro                  count  words      use
-==============  =====================  =====  =========  ==========================================
-window buffer   ``fakeregfile_64x64``  lane   64 x 64    16 window slots of 4 words
-survivor memory ``fakeregfile_128x64`` lane   128 x 64   16 regions of 8 words, 4 levels a word
-profile table   ``fakeram7_64x256``    one    64 x 256   one profile an entry
-==============  =====================  =====  =========  ==========================================
+===============  ======================  =====  =========  ==========================================
+memory           macro                   count  words      use
+===============  ======================  =====  =========  ==========================================
+window buffer    ``fakeregfile_64x64``   lane   64 x 64    16 window slots of 4 words
+survivor memory  ``fakeregfile_128x64``  lane   128 x 64   16 regions of 8 words, 4 levels a word
+profile table    ``fakeram7_64x256``     one    64 x 256   one profile an entry
+===============  ======================  =====  =========  ==========================================
 
 Window buffer slot ``w`` holds position ``p`` in word ``4w + p / 8``,
 bits ``8(p mod 8) + 7`` to ``8(p mod 8)``, written with 16-bit masks.
@@ -348,12 +348,12 @@ estimate, and their timing carries a 10% derate.
 Clocks, resets and modes
 ------------------------
 
-===========  ===========  ===================  ==========
-clock        port         functional           scan shift
-===========  ===========  ===================  ==========
-``clk``      ``clk``      1.25 ns (800 MHz)    10 ns
-``ctl_clk``  ``ctl_clk``  5.0 ns, asynchronous 10 ns
-===========  ===========  ===================  ==========
+===========  ===========  ====================  ==========
+clock        port         functional            scan shift
+===========  ===========  ====================  ==========
+``clk``      ``clk``      1.25 ns (800 MHz)     10 ns
+``ctl_clk``  ``ctl_clk``  5.0 ns, asynchronous  10 ns
+===========  ===========  ====================  ==========
 
 The modes are ``func`` and ``shift``. Scan is full scan with nine chains,
 eight on ``clk`` and one on ``ctl_clk``, each within one clock, and no

@@ -49,8 +49,9 @@ if {$antenna_rules} {
 puts "route: $antenna_rules layers with antenna rules, $antennas antenna violations after global routing"
 
 # route in detail on the signal layers
-# ROUTE_ITERATIONS caps the router's iterations for a first, dirty pass,
-# whose violations then pass on to sign-off.
+# ROUTE_ITERATIONS caps the router for a first, dirty pass, whose
+# violations then pass on to sign-off. It names the last iteration, counted
+# from 0, so 1 stops after the second.
 set violations_report $out_dir/5_2_route_drc.rpt
 set route_options {}
 if {[info exists ::env(ROUTE_ITERATIONS)]} { lappend route_options -droute_end_iter $::env(ROUTE_ITERATIONS) }

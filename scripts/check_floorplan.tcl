@@ -195,16 +195,22 @@ foreach net {VDD VSS} {
 foreach layer [dict keys $supply_layers] {
   if {$layer ni {M1 M2 M8 M9}} { fail "supply straps on $layer" }
 }
+# A routed database is checked in the DEF written beside it, since the
+# Tcl interface cannot walk a net's wire shapes.
+set routed 0
 foreach net [[block] getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [string range [[$shape getTechLayer] getName] 1 end] > 7} {
-      fail "net [$net getName] is routed on [[$shape getTechLayer] getName]"
-      break
-    }
-  }
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} { set routed 1; break }
+}
+set def [file rootname $input].def
+if {$routed && ![file exists $def]} {
+  fail "routed database without a DEF beside it, so the signal layers are not checked"
+} elseif {$routed} {
+  set handle [open $def]
+  set text [read $handle]
+  close $handle
+  set high [regexp -all -start [string first "\nNETS " $text] {(?:ROUTED|NEW) M(?:8|9)\M} $text]
+  unset text
+  if {$high} { fail "$high signal wire segments routed above M7 in $def" }
 }
 if {$failures == $layer_failures} { pass "signals on M1 to $top, supply straps on [lsort [dict keys $supply_layers]]" }
 

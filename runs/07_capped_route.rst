@@ -1,0 +1,46 @@
+First routed database and sign-off run
+======================================
+
+Run 10 is ``make route`` and ``make signoff`` on the clean clone of run 9,
+from its global-route database, with ``ROUTE_ITERATIONS=1`` and the router
+on 14 threads. The router stopped after its second iteration and handed a
+dirty database on to the ECO stage, which passes a capped database on
+unrepaired, then to fill, views and sign-off::
+
+    [INFO DRT-0199]   Number of violations = 19711.
+    [INFO DRT-0267] cpu time = 20:31:53, elapsed time = 01:31:18, memory = 29296.15 (MB), peak = 34405.57 (MB)
+    route: 19711 routing violations, 0 antenna violations
+
+The first iteration took 56 minutes on 14 threads and left the same 56,254
+violations as run 9 on eight. The second took 91 minutes and left 19,711.
+
+==============  ======  ======  ======  ======  ======  ======  ======
+violations      M2      M3      M4      M5      M6      V3      V4
+==============  ======  ======  ======  ======  ======  ======  ======
+end-of-line     4,222   2,076   2,979   541     53
+short           1,029   2,146   725     79      57      23      8
+spacing         377     1,971   543     137     843     647     298
+==============  ======  ======  ======  ======  ======  ======  ======
+
+End-of-line counts the router's eolKeepOut and EOL rows together. Over 10
+um bins, the markers follow the lane logic between the macros: bins there
+hold 200 to 410 markers each, while the bins beside the macros and along
+the north and south edges hold few. The standard-cell density in the worst
+bins is 70 to 84%.
+
+The flow's own figures on the extracted parasitics of this database, which
+still has shorts and detours, are worse than at global route, where setup
+met with 0.1 ps to spare::
+
+    finish: SS setup WNS -98.9 ps TNS -12560.4 ps, hold WNS -28.5 ps TNS -368.1 ps
+    finish: FF setup WNS 286.3 ps TNS 0.0 ps, hold WNS -32.9 ps TNS -2762.6 ps
+    finish: cells 76541 (R 65.7%, SL 2.4%, L 31.9%), cell area 12072.0 um2, macros 3101.0 um2, utilization 61.4%
+
+The clock trees after routing (``scripts/clock_report.tcl``)::
+
+    clk      SS registers 14896 insertion  357.5 ps (317.7 to 431.1), skew 113.4 ps, port registers within  27.7 ps of the mean
+    clk      FF registers 14896 insertion  208.0 ps (185.4 to 253.3), skew  67.9 ps, port registers within  13.3 ps of the mean
+    ctl_clk  SS registers   310 insertion  157.7 ps (149.4 to 161.5), skew  12.1 ps, port registers within   8.3 ps of the mean
+
+The flow's report counts 1,536 slew violations and one capacitance
+violation, on nets that the capped router left long.

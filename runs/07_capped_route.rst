@@ -44,3 +44,36 @@ The clock trees after routing (``scripts/clock_report.tcl``)::
 
 The flow's report counts 1,536 slew violations and one capacitance
 violation, on nets that the capped router left long.
+
+The whole ``signoff run`` of ``make signoff`` on this database passed
+``design``, ``bench``, ``coverage``, ``mutants``, ``gatesim``, ``size``,
+``equiv``, ``rtl``, ``structure``, ``crossings``, ``placement``,
+``macros``, ``grid``, ``power``, ``parasitics``, ``corners``, ``sdc``,
+``constrained`` and ``exceptions``, and failed these::
+
+    FAIL  slack        29 of 36 items passed
+            fail setup/func/SS: -0.098905 ns (at least 0), g_lane[1].u_lane.u_slots.ring[6]_reg/QN to g_lane[1].u_lane.u_loop.loop_s8_sum_0[9]_reg/D; 449 of 31759 endpoints miss, by 12.56 ns in all
+            fail hold/func/FF: -0.032916 ns (at least 0), g_lane[0].u_lane.u_llr.g_final[5].tag[5]_reg/QN to g_lane[1].u_lane.u_next.scale[5]_reg/SI; 241 of 31495 endpoints miss, by 2.763 ns in all
+    FAIL  electrical   1 of 13 items passed
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/TT: 66.888 ps (at most 60), g_lane[2].u_lane.u_next.base_radius[9]_reg/CLK; 6 of 15206 pins over
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 17.433 % (at most 2), 122 mV at g_lane[2].u_lane.u_window_buffer.u_macro (170.014, 131.136)
+            fail drop/VSS: 12.515 % (at most 2), 87.6 mV at g_lane[0].u_lane.u_window_buffer.u_macro (43.6, 131.136)
+    FAIL  drc          2 of 28 items passed
+    FAIL  lvs          5 of 7 items passed
+            fail shorts: 946 shorts: VDD to VSS to _000019_ to _000060_ (the database has no metal on M8 at 94.989 98.328 um), ...
+
+Sign-off's slack equals the flow's own figures of ``flow/finish.tcl`` to
+0.1 ps. Its ``routing`` check was still running on the router's markers
+when this record was written. Both ``drc`` and ``lvs`` also find 10 M2
+wires of the database missing from the GDS, which is a fault of the
+stream-out and not of the router. The drop is far over the 2% limit at
+the window buffers in the north corners, farthest from the bumps along
+the thin M8 straps, so the grid needs wider straps between the M9 straps.
+
+The project's own checks in ``make signoff`` passed: the scan shift
+simulation flushed all nine chains of the final database, the four-state
+simulation passed, and ``scripts/check_floorplan.tcl`` passed on the final
+database after its layer check was changed to read the DEF (the first run
+of it stopped, since the Tcl interface cannot walk wire shapes).

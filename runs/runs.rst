@@ -19,6 +19,7 @@ run  stage reached               WNS (ps)  TNS (ps)  hold SS (ps)  hold FF (ps) 
 7    global route, repair        0.1       0         10.6          -1.2          0         not run  3                  ``05_global_route.rst``
 8    detailed route stopped                                                      0         38,558   3                  ``06_detailed_route.rst``
 9    detailed route stopped      0.1       0         -18.6         -27.1         0         56,254   3                  ``06_detailed_route.rst``
+10   capped route, sign-off      -98.9     -12,560   -28.5         -32.9         0         19,711   3      12,072      ``07_capped_route.rst``
 ===  ==========================  ========  ========  ============  ============  ========  =======  =====  ==========  =========================
 
 Runs 3 and 4 differ in the power grid only. Run 4's slack is the global
@@ -26,7 +27,8 @@ placement's, since its detailed placement was stopped after 20 minutes.
 Run 5 is the committed flow (``make place``) at commit ``95310d6``. Run 8
 stopped at 80% of the router's first iteration, and run 9 after its first
 iteration, so their DRC figures are the router's own counts at that point,
-and run 9's slack is that of its global route.
+and run 9's slack is that of its global route. Run 10's slack is
+sign-off's, on extracted parasitics of its capped routed database.
 Run 9 is ``make route`` on a fresh clone and repeats the placement and
 clock tree figures of runs 5 and 6.
 

@@ -8,52 +8,57 @@ It is one flat ASAP7 block at 800 MHz with three detector lanes and seven
 SRAM macros, built from hand-written Verilog with the project's own Yosys
 and OpenROAD Tcl flow.
 
-![Placed design](doc/images/placed.png)
+![Routed design](doc/images/routed.png)
 
-The picture shows the placed design of run 5 (see `runs/runs.rst`): the
-three lane bands with their column strips, the window buffers at the top,
-the profile table on the north edge and the survivor memories at the south
-edge. No routed picture exists yet.
+The picture (`make image`) shows the first routed database, run 10 of
+`runs/runs.rst`, whose router was capped at two iterations and left 19,711
+violations: M5 in red, M4 in orange, M6 in violet, cell outlines in grey.
+The window buffers and the profile table lie at the top, the survivor
+memories at the bottom, and the lane logic between them carries the
+densest routing. `doc/images/placed.png` shows the placed design of run 5.
 
 **Status: not signed off.** The RTL is frozen at commit `63177c3` with the
 outline below. `make signoff` rebuilds everything from a clean checkout
 and runs the whole sign-off beside the project's own checks. Its first
 run (run 9) passed global routing without overflow, but uncapped detailed
 routing left 56,254 violations after its first iteration of 101 minutes
-and was stopped. A capped pass of two iterations (run 10) then hands a
-dirty routed database to fill, views and the whole `signoff run`; it was
-still routing when this README was written, so there is no GDS or whole
-sign-off figure yet. Open items are listed in `signoff/pending` and below.
+and was stopped. A pass capped at two iterations (run 10) then went
+through fill, views and the whole `signoff run`, on a dirty database with
+19,711 router violations. Its sign-off fails `slack`, `electrical`,
+`clocks`, `ir`, `drc`, `lvs` and `routing`; the function, logic, power,
+constraint and placement checks pass. Open items are listed in
+`signoff/pending` and below.
 
 ## Targets and results
 
-Figures come from run 9, `make route` on a fresh clone (commit `4a73e85`,
-with the stage scripts of commit `340f2a2`), on the RTL of commit
-`63177c3`, except where the row says otherwise. Flow figures are the
-flow's own, on estimated or global-route parasitics, and are not sign-off
-figures. Rows marked "trial" come from `signoff --only` on run 7's
-global-route database after fill (no detailed routing).
+Figures come from runs 9 and 10, `make route` and `make signoff` on a
+fresh clone (commit `4a73e85`, with the stage scripts of commit
+`fff8da6`), on the RTL of commit `63177c3`. Run 10 is sign-off's own
+figure on extracted parasitics of a dirty routed database, so its timing
+and drop figures show that database, not the design's reach. Run 9's
+figures are the flow's own on global-route parasitics.
 
 | target (specification) | measured | source |
 |---|---|---|
 | lanes: 4 planned, 3 accepted | 3 (nearer 51,000 cells) | `runs/01_lane_count.rst` |
-| throughput: 750 real symbols per 1,000 cycles a lane | 2,250 with 3 lanes (750 a lane) | bench run `workload`, `signoff --only design,bench,goals` |
-| about 51,000 placed cells | 66,516 synthesized, 68,068 placed | run 9 (as run 5) |
-| 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | +0.1 ps after global route and repair (placement -23.8 ps, clock tree 0.0 ps) | run 9, `runs/06_detailed_route.rst` |
-| hold met at FF | -27.1 ps at FF, -18.6 ps at SS after global route; left to the ECO stage | run 9 |
-| port budgets (500, 750, 625 ps; 2.0 ns; 3.0 ns in shift) | written in `constraints/`; `signoff --early` passes `sdc`, `constrained`, `exceptions` | CI |
-| outline 1.2:1 at 56% starting utilization | frozen: die 175.554 x 146.610 um (25,738 um2), core 172.854 x 143.910 um (24,875 um2, 1.201:1); 56.1% at the floorplan, 57.8% after placement | run 9, `doc/specification.rst` |
-| signal routing M1 to M7, M8 and M9 for power | global route on M2 to M7 without overflow; grid on M8 and M9; detailed routing stopped with 56,254 violations after its first iteration | run 9 |
-| static IR drop at most 2% a rail | not analysed; feed points written (`signoff/power_sources.toml`) | |
-| SLVT at most 25% of cells | 1.2% after placement | run 9 |
-| loop registers in bit-slice columns through routing | all 4,347 in their column strips after placement; after routing not measured | run 9, `scripts/check_floorplan.tcl` |
-| full scan, nine chains | eight chains of 1,862 flops on `clk`, one of 310 on `ctl_clk`; all nine flushed in the filled trial database | `scripts/scan_shift_sim.sh`, trial |
-| clock trees | `clk` insertion 369 ps, skew 81 ps at SS (212 and 43 ps at FF); `ctl_clk` 168 and 12 ps at SS | run 9, `scripts/clock_report.tcl` |
-| testbench on the RTL | 9 of 9 runs pass; coverage passes (90% lines and branches); mutants pass | CI |
-| bench on the netlists | `gatesim` 18 of 18 items pass (synthesized and final netlist, three random starts and all ones) | trial |
-| logic of the final netlist | `equiv`, `rtl`, `structure` and `crossings` pass | trial |
-| placement, macros, grid | pass | trial |
-| no control output unknown after reset | 39 passed, 0 failed | `scripts/four_state_sim.sh` |
+| throughput: 750 real symbols per 1,000 cycles a lane | 2,250 with 3 lanes (750 a lane) | sign-off `bench`, `goals` |
+| about 51,000 placed cells | 66,516 synthesized, 68,068 placed, 76,541 routed (with tree and repair buffers) | runs 9 and 10 |
+| 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | +0.1 ps after global route and repair; -98.9 ps on the capped routed database (449 endpoints) | run 9; run 10, sign-off `slack` |
+| hold met at FF | -27.1 ps at FF after global route; -32.9 ps at FF, -28.5 ps at SS on the capped database, mostly scan-in pins | run 9; run 10, sign-off `slack` |
+| port budgets (500, 750, 625 ps; 2.0 ns; 3.0 ns in shift) | sign-off `sdc`, `constrained` and `exceptions` pass | run 10 |
+| outline 1.2:1 at 56% starting utilization | frozen: die 175.554 x 146.610 um (25,738 um2), core 172.854 x 143.910 um (24,875 um2, 1.201:1); 56.1% at the floorplan, 61.4% routed | run 10, `doc/specification.rst` |
+| signal routing M1 to M7, M8 and M9 for power | no signal wire above M7; 19,711 router violations after two capped iterations | run 10, `scripts/check_floorplan.tcl` |
+| static IR drop at most 2% a rail | 17.4% on VDD, 12.5% on VSS, fed at 50 um bump pitch | run 10, sign-off `ir` |
+| SLVT at most 25% of cells | 2.4% | run 10, `scripts/check_floorplan.tcl` |
+| loop registers in bit-slice columns through routing | all 4,347 and the 232 column hold buffers inside their columns after routing | run 10, `scripts/check_floorplan.tcl` |
+| full scan, nine chains | eight chains of 1,862 flops on `clk`, one of 310 on `ctl_clk`, all flushed in the final database | run 10, `scripts/scan_shift_sim.sh` |
+| clock trees | `clk` insertion 358 ps, skew 113 ps at SS (208 and 68 ps at FF); `ctl_clk` 158 and 12 ps at SS; 6 clock pins over 60 ps slew at TT | run 10, `scripts/clock_report.tcl`, sign-off `clocks` |
+| testbench on the RTL | 9 of 9 runs pass; coverage (90% lines and branches) and mutants pass | run 10 and CI |
+| bench on the netlists | `gatesim` 18 of 18 items (synthesized and final netlist, three random starts and all ones) | run 10 |
+| logic of the final netlist | `equiv`, `rtl`, `structure` and `crossings` pass | run 10 |
+| placement, macros, grid, power | pass | run 10 |
+| DRC and LVS | fail on the capped router's shorts and spacing errors (946 shorts in LVS); 10 M2 wires of the database are missing from the GDS | run 10, sign-off `drc`, `lvs` |
+| no control output unknown after reset | 39 passed, 0 failed | `scripts/four_state_sim.sh`, run 10 |
 
 ## Closed and open
 
@@ -62,19 +67,25 @@ RTL at three lanes, frozen with its outline, the self-checking testbench
 (nine runs, throughput measured), coverage and mutants in CI, the
 constraints of both modes, the flow through global routing with scan
 flops, clock gates, nine stitched scan chains, designed clock trees and
-every loop register in its bit-slice column, and the clock-domain
-crossings listed for sign-off.
+every loop register in its bit-slice column, the clock-domain crossings
+listed for sign-off, and `make signoff` run end to end from a clean
+checkout to a first, dirty GDS (run 10).
 
 Open, with the figure and cause in `signoff/pending`:
 
 - Detailed routing does not converge within a working session: run 9's
   first iteration took 101 minutes on eight threads and left 56,254
-  violations, most on M2 and M3 (`runs/06_detailed_route.rst`). The grid's
-  13,000 rail stacks from M2 to M8 are a candidate cause, not yet proven.
-  So no clean routed database, GDS, views, IR drop or whole `signoff run`
-  exist yet.
-- Hold at FF is 27 ps short on global-route parasitics. The ECO stage
-  (`flow/eco.tcl`) repairs hold on the routed database, untested so far.
+  violations, most on M2 and M3 (`runs/06_detailed_route.rst`), and two
+  capped iterations still left 19,711 (`runs/07_capped_route.rst`). The
+  grid's 13,000 rail stacks from M2 to M8 are a candidate cause, not yet
+  proven. So the routed database, GDS and views are dirty.
+- The static drop is 17.4% on VDD against 2%. The M8 straps are too thin
+  to carry current between the M9 straps, so the grid needs a redesign.
+- The GDS lacks 10 M2 wires of the database, which DRC and LVS report.
+- Hold at FF is 27 ps short on global-route parasitics and 33 ps on the
+  capped routed database. The ECO stage (`flow/eco.tcl`) repairs hold on a
+  clean routed database and passes a capped one on, so it has not run
+  yet.
 - The floorplan leaves the macros' M4 pins between tracks. The
   detailed-route stage moves each macro onto the tracks by under one pitch,
   which belongs in the floorplan.

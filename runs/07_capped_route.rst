@@ -64,9 +64,12 @@ The whole ``signoff run`` of ``make signoff`` on this database passed
     FAIL  lvs          5 of 7 items passed
             fail shorts: 946 shorts: VDD to VSS to _000019_ to _000060_ (the database has no metal on M8 at 94.989 98.328 um), ...
 
-Sign-off's slack equals the flow's own figures of ``flow/finish.tcl`` to
-0.1 ps. Its ``routing`` check was still running on the router's markers
-when this record was written. Both ``drc`` and ``lvs`` also find 10 M2
+The run ended ``SIGNOFF FAIL`` (20 passed; failed: routing, ir, drc, lvs,
+slack, clocks, electrical), since the pending list of that clone did not
+yet name the failing checks. Its ``routing`` check took 38 minutes and
+passed 4 of 49 items. Power on the workload is 57.7 mW, and the run wrote
+its figures to ``runs/signoff.csv`` (``--record``). Sign-off's slack
+equals the flow's own figures of ``flow/finish.tcl`` to 0.1 ps. Both ``drc`` and ``lvs`` also find 10 M2
 wires of the database missing from the GDS. That points at the
 stream-out rather than the router, since KLayout warned that it joined
 short M2 path segments while it read the DEF, but it is not yet proven. The drop is far over the 2% limit at

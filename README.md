@@ -24,9 +24,10 @@ run (run 9) passed global routing without overflow, but uncapped detailed
 routing left 56,254 violations after its first iteration of 101 minutes
 and was stopped. A pass capped at two iterations (run 10) then went
 through fill, views and the whole `signoff run`, on a dirty database with
-19,711 router violations. Its sign-off fails `slack`, `electrical`,
-`clocks`, `ir`, `drc`, `lvs` and `routing`; the function, logic, power,
-constraint and placement checks pass. Open items are listed in
+19,711 router violations. That run ended `SIGNOFF FAIL`: it fails
+`slack`, `electrical`, `clocks`, `ir`, `drc`, `lvs` and `routing`, and the
+function, logic, power, constraint and placement checks pass. Its figures
+are in `runs/signoff.csv`, written by `signoff run --record`. Open items are listed in
 `signoff/pending` and below.
 
 ## Targets and results
@@ -56,7 +57,7 @@ figures are the flow's own on global-route parasitics.
 | testbench on the RTL | 9 of 9 runs pass; coverage (90% lines and branches) and mutants pass | run 10 and CI |
 | bench on the netlists | `gatesim` 18 of 18 items (synthesized and final netlist, three random starts and all ones) | run 10 |
 | logic of the final netlist | `equiv`, `rtl`, `structure` and `crossings` pass | run 10 |
-| placement, macros, grid, power | pass | run 10 |
+| placement, macros, grid, power | pass; 57.7 mW on the workload | run 10 |
 | DRC and LVS | fail on the capped router's shorts and spacing errors (946 shorts in LVS); 10 M2 wires of the database are missing from the GDS | run 10, sign-off `drc`, `lvs` |
 | no control output unknown after reset | 39 passed, 0 failed | `scripts/four_state_sim.sh`, run 10 |
 

@@ -70,3 +70,20 @@ C3   A decoder with finite reorder storage        serious   No beat leaves more 
      waits for a beat that is stuck behind one              ahead of the oldest window with an undelivered   (decoder model of exactly 32
      it cannot take, and both sides hang.                   beat. The distributor enforces it.               window numbers)
 ===  ===========================================  ========  ===============================================  ==============================
+
+Found in layout
+---------------
+
+The sign-off runs of the routed design found one fault of the plan, which
+changed the power grid.
+
+===  ===========================================  ========  ===============================================  ==============================
+id   failing case                                 severity  fix                                              covered by
+===  ===========================================  ========  ===============================================  ==============================
+L1   The planned grid, stacks from every rail to  serious   Straps on M5, M6 and M7 carry the rails'         sign-off ``grid`` and ``ir``
+     the M9 straps with M8 under 0.5 um so that             current up to wide M8 and M9 straps, and the     from run 11, the supply-layer
+     the stacks pass it, dropped 17.4% on VDD               rail stacks cross only M3 and M4.                check of
+     in run 10. Current crossed between the M9                                                               ``scripts/check_floorplan.tcl``
+     straps only on 0.08 um M8 straps, and a
+     wider strap would cut the stacks off.
+===  ===========================================  ========  ===============================================  ==============================

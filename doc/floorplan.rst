@@ -155,39 +155,52 @@ ports                          edge   span
 Power grid
 ----------
 
-Signals route on M1 to M7. The supply uses the cell rails on M1 and M2 and
-a mesh on M8 and M9.
+Signals route on M1 to M7, and M8 and M9 carry only the supply. The cell
+rails on M1 and M2 join thin M5 straps, and straps on M6 and M7 carry the
+current up to a mesh of wide M8 and M9 straps, which spreads it from the
+bumps. On M5 to M9 the VDD and VSS straps alternate at half the pitch.
 
-=====  ===========  ==========  ==========================================
-layer  direction    width (um)  pitch of one VDD and VSS pair (um)
-=====  ===========  ==========  ==========================================
-M1/M2  horizontal   0.018       0.54 (the cell rails)
-M8     horizontal   0.08        1.08, midway between two rails
-M9     vertical     1.6         6.48
-=====  ===========  ==========  ==========================================
+=====  ===========  ==========  ==================  ============
+layer  direction    width (um)  pitch per net (um)  cut pitch
+=====  ===========  ==========  ==================  ============
+M1/M2  horizontal   0.018       0.54 (cell rails)
+M5     vertical     0.12        8.1
+M6     horizontal   0.288       5.4
+M7     vertical     0.544       5.4                 0.078 (V6)
+M8     horizontal   1.6         5.4                 0.078 (V7)
+M9     vertical     1.6         6.48                0.114 (V8)
+=====  ===========  ==========  ==================  ============
 
-The M9 pitch comes from the register files. A register file is 8.36 um
-wide, and two neighbouring straps with the gap between them take
-2 x 3.24 + 1.6 = 8.08 um, so every register file lies under one VDD and one
-VSS strap wherever it stands. The grid script checks this by query for
-each register file, and also that both straps are joined to the file's M4
-supply pins, and stops otherwise. At the slow corner a register file draws
+The rails join M5 through stacked vias that cross only M3 and M4, where
+the cells' pins are reached, so M5 to M7 stay almost free for signals. A
+rail carries its cells' current at most 4 um along to a stack, which
+costs well under a millivolt. The cut pitches keep the via arrays under
+wide straps within the deck's cut spacing (0.045 um on V6 and V7, 0.057
+um on V8).
+
+The M5 and M9 pitches come from the register files. A register file is
+8.36 um wide. A strap of each net recurs every 8.1 um on M5, and
+8.1 + 0.12 = 8.22 um fits across the file, so both nets always pass over
+it on M5 and join its M4 supply pins. On M9, two neighbouring straps and
+the gap between them take 2 x 3.24 + 1.6 = 8.08 um, so every register file
+also lies under one VDD and one VSS strap of the mesh. The grid script
+checks both by query for each register file, with the vias to its M4
+pins, and stops otherwise. At the slow corner a register file draws
 2.9 mA (1.8 mW at 0.63 V). The table is 33.25 um wide and lies under five
 pairs.
 
-The rails join M9 through stacked vias wherever they cross a strap of their
-own net, two cut columns wide, so that most M3 to M7 tracks under a strap
-stay free. No cell rail is more than 3.24 um from a stack. M8 and M9 meet
-with a cut pitch of 0.114 um. M8 stays under 0.5 um wide on purpose. At
-that width M8 needs only 0.04 um of spacing, so the rail stacks pass beside
-every M8 strap. A wider strap needs 0.5 um or more and would cut the rails
-beneath it off from M9.
+The plan first had only M8 and M9 above the rails, with stacks from every
+rail to the M9 straps and M8 kept under 0.5 um wide so that the stacks
+could pass it. That grid dropped 17.4% at sign-off (run 10), since current
+crossed between the M9 straps only on thin M8, and its stacks filled M3 to
+M8 under every M9 strap. The mesh above replaced it in run 11.
 
-M9 carries block pins. Sign-off feeds each rail from points on the M9
-straps at a bump pitch of 50 um, nine for VDD and eight for VSS, which
-``scripts/power_sources.tcl`` places (see the integration notes). The flow's own grid
-check needs a resistance for M8 and M9, which the kit leaves out, so it
-sets 8.4e-3 and 8.9e-3 ohm per square from the extraction rules.
+M9 carries block pins. Sign-off feeds each rail from bump pads 16 um wide
+at a pitch of 50 um, with points 4 um apart on every strap of the rail's
+net under a pad, which ``scripts/power_sources.tcl`` places (see the
+integration notes). The flow's own grid check needs a resistance for M8
+and M9, which the kit leaves out, so it sets 8.4e-3 and 8.9e-3 ohm per
+square from the extraction rules.
 
 Scan chains
 -----------

@@ -88,12 +88,12 @@ Power
 -----
 
 The block has one VDD and one VSS net, fed from the chip's bumps on its M9
-straps. The static drop is held to 2% of the supply on each rail with
-feed points on the M9 straps at a 50 um pitch in both directions, which
-the chip's bump plan must match or beat. The sign-off analysis uses a
-staggered array centred on the core, with VSS offset from VDD by 25 um in
-both directions, each point moved sideways onto the nearest strap of its
-net (``signoff/power_sources.toml``, written by
+straps. The static drop is held to 2% of the supply on each rail with bump
+pads 16 um wide at a 50 um pitch in both directions, which the chip's bump
+plan must match or beat. The sign-off analysis uses a staggered array
+centred on the core, with VSS offset from VDD by 25 um in both directions,
+and feeds every M9 strap of the pad's net under each pad at points 4 um
+apart (``signoff/power_sources.toml``, written by
 ``scripts/power_sources.tcl``). The block's 2% is its own share:
 the chip grid above the M9 straps adds its own drop, and the two together
 must stay within the chip's budget. The register files count 1.8 mW each

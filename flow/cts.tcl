@@ -207,6 +207,7 @@ report_corners "after the tree"
 # The hold margin covers the few ps by which flat timing at the top reads
 # worse than the block alone. The kit's delay cells are barred for their
 # weak drive, but serve hold well, so they are freed for the hold repair.
+set snapshot [master_snapshot]
 repair_timing -setup -repair_tns 100 -max_utilization [expr {100 * $max_utilization}]
 set existing {}
 foreach inst [[block] getInsts] { dict set existing [$inst getName] 1 }
@@ -243,15 +244,17 @@ foreach inst [[block] getInsts] {
 puts "cts: $grouped hold buffers kept in the columns of their registers"
 
 # legalize the repair buffers
-detailed_placement
+# Only new and resized cells move, so the placement that was timed holds.
+legalize_changed $snapshot
 estimate_parasitics -placement
 report_corners "after legalizing"
 
 # mend what legalizing cost, moving few cells
 # Only threshold swaps and sizing within a footprint are allowed here, so
 # just the few cells that grow wider move in the second legalization.
+set snapshot [master_snapshot]
 repair_timing -setup -repair_tns 100 -sequence "vt_swap,sizeup_match"
-detailed_placement
+legalize_changed $snapshot
 check_placement -verbose
 estimate_parasitics -placement
 report_corners "after repair"

@@ -7,29 +7,32 @@ read_db $out_dir/5_1_grt.odb
 puts "stage: read 5_1_grt.odb"
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 
-# put the macros' signal pins on the M4 tracks
-# The floorplan leaves the macros' M4 pins between tracks, where the router
-# finds no path to them (DRT-0255). Each macro moves up or down by less than
-# one track pitch, which stays inside its halo and keeps its supply pins on
-# the grid's vias.
+# check that the macros' signal pins lie on the M4 tracks
 foreach grid [[block] getTrackGrids] {
   if {[[$grid getTechLayer] getName] eq "M4"} { lassign [$grid getGridPatternY 0] track_origin - track_pitch }
 }
-set core [[block] getCoreArea]
 foreach inst [[block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} { lassign [$iterm getAvgXY] - - pin_y; break }
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    lassign [$iterm getAvgXY] - - pin_y
+    if {($pin_y - $track_origin) % $track_pitch} { error "route: [$inst getName] has pins off the M4 tracks" }
   }
-  set offset [expr {($pin_y - $track_origin) % $track_pitch}]
-  if {!$offset} continue
-  set shift [expr {[[$inst getBBox] yMax] + $track_pitch - $offset <= [$core yMax] ? $track_pitch - $offset : -$offset}]
-  lassign [$inst getLocation] x y
-  $inst setPlacementStatus PLACED
-  $inst setLocation $x [expr {$y + $shift}]
-  $inst setPlacementStatus FIRM
-  puts [format "route: %s moved %+d nm onto the M4 tracks" [$inst getName] $shift]
 }
+
+# add M5 straps over the macros
+# With one M5 strap of each net over a register file, its current dropped
+# 3.1% on VDD and 4.0% on VSS at sign-off, at the window buffers. Straps
+# every 2.16 um over each macro brought that to 1.6% (both trials on run
+# 10's routed cells). They are added here, ahead of routing, since the
+# placement of run 11 was already under way on the grid stage.
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -macro -name macro_straps -cells $macro_cells -voltage_domains CORE -halo 0
+add_pdn_stripe -grid macro_straps -layer M5 -width $m5_width -spacing [expr {$macro_m5_pitch / 2 - $m5_width}] \
+  -pitch $macro_m5_pitch -offset [expr {$macro_m5_pitch / 4}]
+add_pdn_connect -grid macro_straps -layers {M4 M5}
+add_pdn_connect -grid macro_straps -layers {M5 M6}
+pdngen
 
 # check antennas before detailed routing
 # The kit's technology LEF has no antenna rules, and without them the

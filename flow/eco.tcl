@@ -71,10 +71,7 @@ proc net_pins {} {
   return $pins
 }
 set before [net_pins]
-set masters {}
-foreach inst [[block] getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+set snapshot [master_snapshot]
 
 # repair hold, then setup, on the routed parasitics
 global_route -start_incremental
@@ -85,17 +82,7 @@ set_dont_use $dont_use
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
 
 # move only new and resized cells
-# Every other cell is locked, so the routed wires around it stay valid.
-set locked {}
-foreach inst [[block] getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
+legalize_changed $snapshot
 
 # drop the wires of every net whose pins changed or moved
 set after [net_pins]

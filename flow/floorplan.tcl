@@ -145,6 +145,29 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   place $survivor_memory($lane) $x $core_y MY
 }
 
+# put the macros' signal pins on the M4 tracks
+# The row grid leaves the macros' M4 pins between tracks, where the router
+# finds no path to them (DRT-0255). Each macro moves up or down by less than
+# one track pitch, which stays inside its halo, before the grid joins its
+# supply pins.
+foreach grid [[block] getTrackGrids] {
+  if {[[$grid getTechLayer] getName] eq "M4"} { lassign [$grid getGridPatternY 0] track_origin - track_pitch }
+}
+set core_top_units [database_units $core_top]
+foreach inst $macros {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} { lassign [$iterm getAvgXY] - - pin_y; break }
+  }
+  set offset [expr {($pin_y - $track_origin) % $track_pitch}]
+  if {!$offset} continue
+  set shift [expr {[[$inst getBBox] yMax] + $track_pitch - $offset <= $core_top_units ? $track_pitch - $offset : -$offset}]
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x [expr {$y + $shift}]
+  $inst setPlacementStatus FIRM
+  puts [format "floorplan: %s moved %+d nm onto the M4 tracks" [$inst getName] $shift]
+}
+
 # record the bands and loop regions for the later stages
 set loop_regions {}
 for {set lane 0} {$lane < $lanes} {incr lane} {

@@ -35,23 +35,31 @@ proc report_corners {label} {
 }
 
 # reserve tracks by layer
-# The stock quarter on every layer routes without overflow, with 54% of M2,
-# 57% of M3 and 18% of M7 in use. Reserving half of M2 and 40% of M3, to
-# lift nets to the upper layers, left overflow after 18 rip-up rounds.
-set_global_routing_layer_adjustment M2-M7 0.25
-
-# route globally and stop on any overflow
-# A failed run keeps its database and congestion map for reading.
+# Detailed routing of run 10 left most of its violations on M2 and M3, where
+# the cells' pins are reached, while global routing had put 18% of M7 to use.
+# More of M2 and M3 is reserved to lift nets onto M4 to M7. If that leaves
+# overflow, the stock quarter on every layer is routed instead.
 set congestion $out_dir/5_1_congestion.rpt
-if {[catch {global_route -congestion_report_file $congestion -congestion_iterations 30 -verbose} message]} {
-  save_stage 5_1_grt_failed.odb
-  error "route: global routing left overflow, see $congestion ($message)"
+proc route_globally {adjustments} {
+  foreach {layers adjustment} $adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
+  return [catch {global_route -congestion_report_file $::congestion -congestion_iterations 30 -verbose} ::route_message]
+}
+if {[route_globally {M2 0.4 M3 0.3 M4-M7 0.2}]} {
+  puts "route: overflow with M2 and M3 reserved ($route_message), routing with the stock reserve"
+  file rename -force $congestion $out_dir/5_1_congestion_reserved.rpt
+  if {[route_globally {M2-M7 0.25}]} {
+    save_stage 5_1_grt_failed.odb
+    error "route: global routing left overflow, see $congestion ($route_message)"
+  }
 }
 puts "route: global routing has no overflow"
 
 # repair on global-route parasitics
 estimate_parasitics -global_routing
 report_corners "global route"
+set snapshot [master_snapshot]
 repair_design
 repair_timing -setup -repair_tns 100 -max_utilization [expr {100 * $max_utilization}]
 set hold_margin 5
@@ -60,8 +68,10 @@ repair_timing -hold -hold_margin $hold_margin -max_utilization [expr {100 * $max
 set_dont_use $dont_use
 
 # legalize the repair and route its nets again
+# Legalizing every cell after the repair moved cells by 13,400 um in all and
+# cost 266 ps of setup in run 9, so only new and resized cells move.
 global_route -start_incremental
-detailed_placement
+legalize_changed $snapshot
 global_route -end_incremental -congestion_report_file $out_dir/5_1_congestion_repair.rpt
 estimate_parasitics -global_routing
 report_corners "global route legalized"
@@ -70,9 +80,10 @@ report_corners "global route legalized"
 # Legalizing the repair in the crowded loop area cost about 75 ps. Only
 # threshold swaps and sizing within a footprint are allowed here, so just
 # the few cells that grow wider move in the second legalization.
+set snapshot [master_snapshot]
 repair_timing -setup -repair_tns 100 -sequence "vt_swap,sizeup_match"
 global_route -start_incremental
-detailed_placement
+legalize_changed $snapshot
 global_route -end_incremental -congestion_report_file $out_dir/5_1_congestion_mend.rpt
 estimate_parasitics -global_routing
 report_corners "global route repaired"

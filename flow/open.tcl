@@ -76,3 +76,28 @@ proc clock_root {net} {
   set root_of($start) $root_of($net)
   return $root_of($start)
 }
+
+# note the master of every cell
+proc master_snapshot {} {
+  set masters {}
+  foreach inst [[block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# legalize, moving only cells that are new or resized since a snapshot
+# Every other cell is locked, so the placement and wires around it hold.
+proc legalize_changed {snapshot} {
+  set locked {}
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $snapshot $name] || [dict get $snapshot $name] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  puts "legalize: [llength $locked] unchanged cells locked"
+}

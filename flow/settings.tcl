@@ -77,19 +77,30 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
 # power grid
+# Rails on M1 and M2 join thin M5 straps through stacks that cross only M3
+# and M4. M6 and M7 carry the current up to a mesh of wide M8 and M9 straps.
+# Each upper layer alternates VDD and VSS at half its pitch.
+set m5_width 0.12
+set m5_pitch 8.1
+set m6_width 0.288
+set m6_pitch 5.4
+set m7_width 0.544
+set m7_pitch 5.4
+set m8_width 1.6
+set m8_pitch 5.4
+# Over the macros, M5 straps of each net recur every 2.16 um, so four of
+# each net join a register file's M4 supply pins.
+set macro_m5_pitch 2.16
 # M9 carries 1.6 um straps, VDD and VSS alternating every 3.24 um. Two
 # neighbouring straps and their gap (8.08 um) fit across a register file
 # (8.36 um), so every file lies under one VDD and one VSS strap wherever it
-# stands, and no cell rail is more than 3.24 um from a stack.
+# stands.
 set m9_width 1.6
 set m9_pitch 6.48
-# M8 runs between the cell rails, one strap of each net every 1.08 um. Its
-# straps stay under 0.5 um wide, where M8 needs only 0.04 um of spacing, so
-# the rail stacks to M9 can pass beside them. Wider M8 would shadow rails.
-set m8_width 0.08
-set m8_pitch 1.08
-# Two cut columns per rail stack keep most M3 to M7 tracks under a strap.
-set rail_stack_columns 2
+# Cut pitches that keep the via arrays of wide straps within the deck's
+# cut spacing (V6 and V7 0.045 um, V8 0.057 um).
+set m6_m7_cut_pitch 0.078
+set m7_m8_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 # The kit leaves M8 and M9 without resistance, which the flow's own grid
 # check needs (ohm per square, from the extraction rules).

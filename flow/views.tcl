@@ -17,6 +17,105 @@ foreach lib [concat [cell_libs $repair_flavours $corner] $macro_libs] {
 read_db $out_dir/6_final.odb
 puts "stage: read 6_final.odb for the $view view"
 
+# Lengthen short wire ends
+# Give a zero extension on an end segment shorter than half the wire width
+# the length that reaches as far as the database's metal, since KLayout's DEF
+# reader joins such a wire into one path and drops the half width drawn past
+# its inner point.
+proc lengthen_short_ends {in_path out_path} {
+  # map half widths and vias
+  set tech [[ord::get_db] getTech]
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING"} { dict set half [$layer getName] [expr {[$layer getWidth] / 2}] }
+  }
+  foreach via [concat [$tech getVias] [[block] getVias]] {
+    dict set via_layers [$via getName] [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+  }
+
+  # copy the DEF net by net
+  set in [open $in_path]
+  set out [open $out_path w]
+  set in_nets 0
+  set lines {}
+  set lengthened 0
+  while {[gets $in line] >= 0} {
+    if {!$in_nets || [string match "END NETS*" $line]} {
+      set in_nets [string match "NETS *" $line]
+      puts $out $line
+      continue
+    }
+    lappend lines $line
+    if {![regexp {;\s*$} $line]} continue
+    if {[regexp {\( \S+ \S+ 0 \)} [join $lines]]} {
+      incr lengthened [lengthen_net_ends lines $half $via_layers]
+    }
+    puts $out [join $lines \n]
+    set lines {}
+  }
+  close $in
+  close $out
+  return $lengthened
+}
+
+proc lengthen_net_ends {lines_name half via_layers} {
+  upvar $lines_name lines
+  set rows [lmap line $lines { regexp -all -inline {\S+} $line }]
+  set layer ""
+  set run {}
+  set lengthened 0
+  for {set row 0} {$row < [llength $rows]} {incr row} {
+    set tokens [lindex $rows $row]
+    for {set column 0} {$column < [llength $tokens]} {incr column} {
+      set token [lindex $tokens $column]
+
+      # collect the run's points
+      if {$token eq "(" && [lindex $tokens $column-1] ne "RECT"} {
+        set close [lsearch -start $column $tokens ")"]
+        lassign [lrange $tokens $column+1 $close-1] x y extension
+        if {$x ne "*"} { set point_x $x }
+        if {$y ne "*"} { set point_y $y }
+        set point [list $point_x $point_y $extension $row [expr {$column + 3}]]
+        if {[llength $run] && [lrange [lindex $run end] 0 1] eq [list $point_x $point_y]} {
+          if {$extension ne ""} { lset run end $point }
+        } else {
+          lappend run $point
+        }
+        set column $close
+        continue
+      }
+      if {!($token in {; + ROUTED NEW FIXED COVER} || [dict exists $via_layers $token])} continue
+
+      # lengthen the run's ends
+      if {$layer ne "" && [llength $run] > 2} {
+        foreach {end next} {0 1 end end-1} {
+          lassign [lindex $run $end] end_x end_y end_extension end_row end_column
+          lassign [lindex $run $next] next_x next_y next_extension
+          if {$end_extension ne "0"} continue
+          set reach [expr {$next_extension eq "" ? [dict get $half $layer] : $next_extension}]
+          set extension [expr {$reach - abs($end_x - $next_x) - abs($end_y - $next_y)}]
+          if {$extension <= 0} continue
+          lset rows $end_row $end_column $extension
+          regexp {^\s*} [lindex $lines $end_row] indent
+          lset lines $end_row "$indent[join [lindex $rows $end_row]]"
+          incr lengthened
+        }
+      }
+
+      # start the next run
+      set run {}
+      if {$token in {ROUTED NEW FIXED COVER}} {
+        set layer [lindex $tokens [incr column]]
+      } elseif {[dict exists $via_layers $token]} {
+        set layer [lsearch -inline -not [dict get $via_layers $token] $layer]
+        set run [list [list $point_x $point_y "" -1 -1]]
+      } else {
+        set layer ""
+      }
+    }
+  }
+  return $lengthened
+}
+
 switch $view {
   layout {
     # stream the GDS with KLayout
@@ -33,7 +132,10 @@ switch $view {
     close $handle
     set cell_gds [lmap flavour $repair_flavours { string cat $platform_dir/gds/asap7sc7p5t_28_${flavour}_220121a.gds }]
     set ::env(GDS_ALLOW_EMPTY) {fake(regfile|ram7)_.*}
-    exec klayout -zz -rd design_name=$design -rd in_def=$out_dir/6_final.def \
+    # lengthen the short wire ends
+    set lengthened [lengthen_short_ends $out_dir/6_final.def $out_dir/6_final_stream.def]
+    puts "stage: lengthened $lengthened short wire ends"
+    exec klayout -zz -rd design_name=$design -rd in_def=$out_dir/6_final_stream.def \
       -rd in_files=[join $cell_gds " "] -rd seal_file= -rd layer_map= \
       -rd out_file=$out_dir/6_final.gds -rd tech_file=$out_dir/klayout.lyt \
       -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr

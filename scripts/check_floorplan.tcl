@@ -193,7 +193,10 @@ foreach net {VDD VSS} {
   }
 }
 foreach layer [dict keys $supply_layers] {
-  if {$layer ni {M1 M2 M8 M9}} { fail "supply straps on $layer" }
+  if {$layer ni {M1 M2 M5 M6 M7 M8 M9}} { fail "supply straps on $layer" }
+}
+foreach layer {M1 M2 M5 M6 M7 M8 M9} {
+  if {![dict exists $supply_layers $layer]} { fail "no supply straps on $layer" }
 }
 # A routed database is checked in the DEF written beside it, since the
 # Tcl interface cannot walk a net's wire shapes.

@@ -1,12 +1,15 @@
 # Bump feed points for the drop analysis
 
 # The chip's bumps form a staggered array centred on the core, each rail's
-# bumps 50 um apart. Each bump feeds the nearest M9 strap of its net, at the
-# bump's height, and the points are written for the sign-off configuration.
+# bumps 50 um apart. Each bump's 16 um pad feeds every M9 strap of its net
+# that passes under it, at points 4 um apart along the strap, and the points
+# are written for the sign-off configuration.
 source flow/settings.tcl
 set input [expr {[info exists ::env(SOURCES_INPUT)] ? $::env(SOURCES_INPUT) : "$out_dir/2_3_pdn.odb"}]
 set output [expr {[info exists ::env(SOURCES_OUTPUT)] ? $::env(SOURCES_OUTPUT) : "signoff/power_sources.toml"}]
 set bump_pitch 50.0
+set pad_size 16.0
+set point_step 4.0
 read_db $input
 puts "sources: reading $input"
 
@@ -33,7 +36,8 @@ foreach net {VDD VSS} {
 # place each rail's bumps and snap them to its straps
 set lines [list "# Bump feed points on the M9 straps, written by scripts/power_sources.tcl" \
   "# from the power grid: a staggered array centred on the core, each rail's" \
-  "# bumps [format %.0f $bump_pitch] um apart. Run make power-sources to write it again." "" "\[power\]"]
+  "# bumps [format %.0f $bump_pitch] um apart, each pad [format %.0f $pad_size] um wide over the straps beneath it." \
+  "# Run make power-sources to write it again." "" "\[power\]"]
 foreach net {VDD VSS} shift {0.0 0.5} {
   set points {}
   for {set i -4} {$i <= 4} {incr i} {
@@ -41,21 +45,23 @@ foreach net {VDD VSS} shift {0.0 0.5} {
       set x [expr {$centre_x + ($i + $shift) * $bump_pitch}]
       set y [expr {$centre_y + ($j + $shift) * $bump_pitch}]
       if {$x < $core_left || $x > $core_right || $y < $core_bottom || $y > $core_top} continue
-      set best ""
+      set fed 0
       foreach strap $straps($net) {
         lassign $strap left bottom right top
-        if {$y < $bottom || $y > $top} continue
-        set distance [expr {abs(($left + $right) / 2 - $x)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-          set best [list $distance [expr {($left + $right) / 2}]]
+        set strap_x [expr {($left + $right) / 2}]
+        if {abs($strap_x - $x) > $pad_size / 2} continue
+        for {set along [expr {-$pad_size / 2}]} {$along <= $pad_size / 2} {set along [expr {$along + $point_step}]} {
+          set point_y [expr {$y + $along}]
+          if {$point_y < $bottom || $point_y > $top} continue
+          lappend points [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+          incr fed
         }
       }
-      if {$best eq ""} { error "sources: no $net strap at y = $y" }
-      lappend points [format {["M9", %.3f, %.3f]} [lindex $best 1] $y]
+      if {!$fed} { error "sources: no $net strap under the pad at $x, $y" }
     }
   }
   lappend lines "sources.$net = \[" {*}[lmap point $points { string cat "  " $point "," }] "\]"
-  puts "sources: [llength $points] $net bumps"
+  puts "sources: [llength $points] $net feed points"
 }
 set handle [open $output w]
 puts $handle [join $lines \n]

@@ -19,6 +19,14 @@ export LANES OUT FLOW_HOME RTL_FILES
 
 SETTINGS := flow/settings.tcl flow/open.tcl
 
+# Source stamps
+# Stages depend on checksum stamps of their sources rather than on the
+# sources, so a fresh checkout or a touch rebuilds nothing. To keep a stage
+# despite an edit, give make -o the stamp: -o $(OUT)/stamps/flow/cts.tcl.sum.
+STAMPS := $(OUT)/stamps
+SOURCES := $(wildcard flow/*.tcl scripts/*.tcl constraints/*.sdc) $(DESIGN_JSON) $(RTL_FILES)
+stamps = $(addprefix $(STAMPS)/,$(addsuffix .sum,$(1)))
+
 .PHONY: all synth floorplan place ci ci-flow check-floorplan clean-flow
 
 all: place
@@ -27,33 +35,41 @@ synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_3_pdn.odb
 place: $(OUT)/3_place.odb
 
+# Checksum of each source
+# Run the stamps even under make -n, so that a dry run lists only the stages
+# whose sources changed. The dry run records the new checksums as well.
+$(call stamps,$(SOURCES)): $(STAMPS)/%.sum: % FORCE
+	+@scripts/update_stamp.sh $< $@
+
+FORCE:
+
 # Synthesis
-$(OUT)/1_synth.v: flow/synth.tcl $(SETTINGS) $(RTL_FILES)
+$(OUT)/1_synth.v: $(call stamps,flow/synth.tcl $(SETTINGS) $(DESIGN_JSON) $(RTL_FILES))
 	@mkdir -p $(OUT)/logs
 	$(YOSYS) -l $(OUT)/logs/1_synth.log -c flow/synth.tcl
 	@head -5 $(OUT)/1_synth.stat
 
 # Floorplan, scan flops and power grid
-$(OUT)/2_1_floorplan.odb: flow/floorplan.tcl $(SETTINGS) $(OUT)/1_synth.v
+$(OUT)/2_1_floorplan.odb: $(call stamps,flow/floorplan.tcl $(SETTINGS)) $(OUT)/1_synth.v
 	$(OPENROAD) -log $(OUT)/logs/2_1_floorplan.log flow/floorplan.tcl
 
-$(OUT)/2_2_scan.odb: flow/scan_swap.tcl $(SETTINGS) $(OUT)/2_1_floorplan.odb
+$(OUT)/2_2_scan.odb: $(call stamps,flow/scan_swap.tcl $(SETTINGS)) $(OUT)/2_1_floorplan.odb
 	$(OPENROAD) -log $(OUT)/logs/2_2_scan.log flow/scan_swap.tcl
 
-$(OUT)/2_3_pdn.odb: flow/pdn.tcl $(SETTINGS) $(OUT)/2_2_scan.odb
+$(OUT)/2_3_pdn.odb: $(call stamps,flow/pdn.tcl $(SETTINGS)) $(OUT)/2_2_scan.odb
 	$(OPENROAD) -log $(OUT)/logs/2_3_pdn.log flow/pdn.tcl
 
 # Placement
-$(OUT)/3_1_global.odb: flow/global_place.tcl $(SETTINGS) constraints/func.sdc $(OUT)/2_3_pdn.odb
+$(OUT)/3_1_global.odb: $(call stamps,flow/global_place.tcl $(SETTINGS) constraints/func.sdc) $(OUT)/2_3_pdn.odb
 	$(OPENROAD) -log $(OUT)/logs/3_1_global.log flow/global_place.tcl
 
-$(OUT)/3_2_slice.odb: flow/slice_place.tcl $(SETTINGS) $(OUT)/3_1_global.odb
+$(OUT)/3_2_slice.odb: $(call stamps,flow/slice_place.tcl $(SETTINGS)) $(OUT)/3_1_global.odb
 	$(OPENROAD) -log $(OUT)/logs/3_2_slice.log flow/slice_place.tcl
 
-$(OUT)/3_3_stitch.odb: flow/scan_stitch.tcl $(SETTINGS) constraints/func.sdc $(OUT)/3_2_slice.odb
+$(OUT)/3_3_stitch.odb: $(call stamps,flow/scan_stitch.tcl $(SETTINGS) constraints/func.sdc) $(OUT)/3_2_slice.odb
 	$(OPENROAD) -log $(OUT)/logs/3_3_stitch.log flow/scan_stitch.tcl
 
-$(OUT)/3_place.odb: flow/place.tcl $(SETTINGS) constraints/func.sdc $(OUT)/3_3_stitch.odb
+$(OUT)/3_place.odb: $(call stamps,flow/place.tcl $(SETTINGS) constraints/func.sdc) $(OUT)/3_3_stitch.odb
 	$(OPENROAD) -log $(OUT)/logs/3_place.log flow/place.tcl
 
 # Checks

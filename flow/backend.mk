@@ -12,35 +12,35 @@ finish: $(OUT)/6_final.odb
 views: $(VIEWS)
 
 # Clock tree and repair
-$(OUT)/4_cts.odb: flow/cts.tcl $(SETTINGS) constraints/func.sdc $(OUT)/3_place.odb
+$(OUT)/4_cts.odb: $(call stamps,flow/cts.tcl scripts/clock_report.tcl $(SETTINGS) constraints/func.sdc) $(OUT)/3_place.odb
 	$(OPENROAD) -log $(OUT)/logs/4_cts.log flow/cts.tcl
 
 # Global routing and repair
-$(OUT)/5_1_grt.odb: flow/global_route.tcl $(SETTINGS) constraints/func.sdc $(OUT)/4_cts.odb
+$(OUT)/5_1_grt.odb: $(call stamps,flow/global_route.tcl $(SETTINGS) constraints/func.sdc) $(OUT)/4_cts.odb
 	$(OPENROAD) -log $(OUT)/logs/5_1_grt.log flow/global_route.tcl
 
 # Antennas and detailed routing
-$(OUT)/5_2_route.odb: flow/detail_route.tcl $(SETTINGS) $(OUT)/5_1_grt.odb
+$(OUT)/5_2_route.odb: $(call stamps,flow/detail_route.tcl $(SETTINGS)) $(OUT)/5_1_grt.odb
 	$(OPENROAD) -log $(OUT)/logs/5_2_route.log flow/detail_route.tcl
 
 # Timing ECO on the routed database
-$(OUT)/5_3_eco.odb: flow/eco.tcl $(SETTINGS) constraints/func.sdc $(OUT)/5_2_route.odb
+$(OUT)/5_3_eco.odb: $(call stamps,flow/eco.tcl $(SETTINGS) constraints/func.sdc) $(OUT)/5_2_route.odb
 	$(OPENROAD) -log $(OUT)/logs/5_3_eco.log flow/eco.tcl
 
 # Fill, extraction and final reports
-$(OUT)/6_final.odb: flow/finish.tcl scripts/clock_report.tcl $(SETTINGS) constraints/func.sdc $(OUT)/5_3_eco.odb
+$(OUT)/6_final.odb: $(call stamps,flow/finish.tcl scripts/clock_report.tcl $(SETTINGS) constraints/func.sdc) $(OUT)/5_3_eco.odb
 	$(OPENROAD) -log $(OUT)/logs/6_finish.log flow/finish.tcl
 
 # GDS, abstract and netlist
-$(OUT)/views/$(DESIGN).gds: flow/views.tcl $(SETTINGS) $(OUT)/6_final.odb
+$(OUT)/views/$(DESIGN).gds: $(call stamps,flow/views.tcl $(SETTINGS)) $(OUT)/6_final.odb
 	VIEW=layout $(OPENROAD) -log $(OUT)/logs/7_views_layout.log flow/views.tcl
 
 # Liberty and parasitics, one corner a session
-$(OUT)/views/$(DESIGN)_%.lib: flow/views.tcl $(SETTINGS) constraints/func.sdc $(OUT)/6_final.odb
+$(OUT)/views/$(DESIGN)_%.lib: $(call stamps,flow/views.tcl $(SETTINGS) constraints/func.sdc) $(OUT)/6_final.odb
 	VIEW=$* $(OPENROAD) -log $(OUT)/logs/7_views_$*.log flow/views.tcl
 
 # Constraints of each mode
-$(OUT)/views/$(DESIGN)_%.sdc: flow/views.tcl $(SETTINGS) constraints/%.sdc $(OUT)/6_final.odb
+$(OUT)/views/$(DESIGN)_%.sdc: $(call stamps,flow/views.tcl $(SETTINGS) constraints/%.sdc) $(OUT)/6_final.odb
 	VIEW=$* $(OPENROAD) -log $(OUT)/logs/7_views_$*.log flow/views.tcl
 
 # Clock skew and insertion delay of the final database

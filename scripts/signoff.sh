@@ -24,7 +24,7 @@ record() {
 echo "starting signoff run on $stages/6_final.odb"
 # SIGNOFF_ARGS can add --record, to renew runs/signoff.csv, and SIGNOFF_JOBS
 # sets the number of parallel checks.
-signoff run signoff/$design.toml -j ${SIGNOFF_JOBS:-8} ${SIGNOFF_ARGS:-} > "$out/signoff.log" 2>&1 &
+signoff run signoff/$design.toml -D stages="$stages" -j ${SIGNOFF_JOBS:-8} ${SIGNOFF_ARGS:-} > "$out/signoff.log" 2>&1 &
 signoff_job=$!
 
 # Flush every scan chain of the final netlist

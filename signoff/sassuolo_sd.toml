@@ -9,7 +9,7 @@ patience = 4
 stages = "build/sassuolo_sd"
 
 [files]
-synth = "build/sassuolo_sd/1_synth.v"
+synth = "$stages/1_synth.v"
 odb = "$stages/6_final.odb"
 gds = "$stages/6_final.gds"
 

@@ -50,8 +50,11 @@ record "utilization, SLVT share, slice columns and chains of the final database"
 wait $signoff_job
 status=$?
 tail -12 "$out/signoff.log"
+# Only SIGNOFF PASS passes. The verdict is taken apart from the record
+# line, whose own command substitution would otherwise set $?.
 grep -q "^SIGNOFF PASS" "$out/signoff.log"
-record "signoff run: $(grep -E '^SIGNOFF ' "$out/signoff.log" | tail -1)" $((status || $?)) "$out/signoff.log"
+verdict=$?
+record "signoff run: $(grep -E '^SIGNOFF ' "$out/signoff.log" | tail -1)" $((status || verdict)) "$out/signoff.log"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

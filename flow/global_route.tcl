@@ -87,6 +87,64 @@ legalize_changed $snapshot
 global_route -end_incremental -congestion_report_file $out_dir/5_1_congestion_mend.rpt
 estimate_parasitics -global_routing
 report_corners "global route repaired"
+
+# delay the register inputs that the hold repair leaves
+# In run 12 the hold repair left a few scan-in pins failing at FF, the
+# worst by 15.6 ps, where the capture register's clock arrives 48 ps after
+# the launch register's. The repair gave no reason, and the driver of the
+# worst had 945 ps of setup slack. A delay cell in front of a register's
+# scan or data input delays the paths into that input alone, and the logic
+# that the same driver feeds keeps its timing, so it is added only where
+# the input has 300 ps of setup slack or more. Each round adds one delay
+# cell an input, beside its register and in its register's column.
+proc delay_register_holds {margin} {
+  set cell HB1xp67_ASAP7_75t_L
+  set master [[ord::get_db] findMaster $cell]
+  set added 0
+  for {set round 1} {$round <= 3} {incr round} {
+    # take the endpoints first, since a setup query drops the hold paths
+    set ends [lmap path [find_timing_paths -path_delay min -slack_max [sta::time_sta_ui [expr {$margin * 1e-12}]] \
+        -group_path_count 1000 -endpoint_path_count 1] { get_property $path endpoint }]
+    set pins {}
+    foreach pin $ends {
+      if {[get_property $pin lib_pin_name] ni {SI D}} continue
+      set setup [get_property $pin slack_max]
+      if {$setup < 300} {
+        puts [format "route: %s keeps its hold miss, with %.1f ps of setup slack" [get_full_name $pin] $setup]
+        continue
+      }
+      lappend pins $pin
+    }
+    if {![llength $pins]} break
+    # the router watches new cells and nets once its incremental mode is on
+    set snapshot [master_snapshot]
+    global_route -start_incremental
+    foreach pin $pins {
+      set register [sta::sta_to_db_inst [$pin instance]]
+      set input [$register findITerm [get_property $pin lib_pin_name]]
+      set net [$input getNet]
+      set delay [odb::dbInst_create [block] $master hold_input_$added]
+      set delayed [odb::dbNet_create [block] hold_input_net_$added]
+      $input disconnect
+      $input connect $delayed
+      [$delay findITerm A] connect $net
+      [$delay findITerm Y] connect $delayed
+      lassign [$register getLocation] x y
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
+      if {[$register getGroup] ne "NULL"} { [$register getGroup] addInst $delay }
+      puts [format "route: delay cell %s before %s" [$delay getName] [get_full_name $pin]]
+      incr added
+    }
+    global_connect
+    legalize_changed $snapshot
+    global_route -end_incremental -congestion_report_file $::out_dir/5_1_congestion_scan.rpt
+    estimate_parasitics -global_routing
+  }
+  return $added
+}
+puts "route: [delay_register_holds $hold_margin] delay cells before register inputs"
+report_corners "global route delayed"
 save_stage 5_1_grt.odb
 
 # go on to detailed routing only near timing closure

@@ -72,7 +72,9 @@ its figures to ``runs/signoff.csv`` (``--record``). Sign-off's slack
 equals the flow's own figures of ``flow/finish.tcl`` to 0.1 ps. Both ``drc`` and ``lvs`` also find 10 M2
 wires of the database missing from the GDS. That points at the
 stream-out rather than the router, since KLayout warned that it joined
-short M2 path segments while it read the DEF, but it is not yet proven. The drop is far over the 2% limit at
+short M2 path segments while it read the DEF, but it is not yet proven. The
+cause was later found in KLayout's DEF reader (see the record "Mesh power
+grid and lighter lower layers"). The drop is far over the 2% limit at
 the window buffers in the north corners, farthest from the bumps along
 the thin M8 straps, so the grid needs wider straps between the M9 straps.
 

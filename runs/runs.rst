@@ -20,6 +20,9 @@ run  stage reached               WNS (ps)  TNS (ps)  hold SS (ps)  hold FF (ps) 
 8    detailed route stopped                                                      0         38,558   3                  ``06_detailed_route.rst``
 9    detailed route stopped      0.1       0         -18.6         -27.1         0         56,254   3                  ``06_detailed_route.rst``
 10   capped route, sign-off      -98.9     -12,560   -28.5         -32.9         0         19,711   3      12,072      ``07_capped_route.rst``
+11   capped route, finish        -97.7     -12,541   1.9           -15.0         0         9,282    3      12,120      ``08_mesh_grid.rst``
+12   capped route, sign-off      -97.7     -12,540   1.9           -15.0         0         9,282    3      12,120      ``09_fresh_machine.rst``
+13   global route, delay cells   0.0       0         5.4           5.0           0         not run  3                  ``09_fresh_machine.rst``
 ===  ==========================  ========  ========  ============  ============  ========  =======  =====  ==========  =========================
 
 Runs 3 and 4 differ in the power grid only. Run 4's slack is the global
@@ -29,6 +32,12 @@ stopped at 80% of the router's first iteration, and run 9 after its first
 iteration, so their DRC figures are the router's own counts at that point,
 and run 9's slack is that of its global route. Run 10's slack is
 sign-off's, on extracted parasitics of its capped routed database.
+Run 11's slack is the flow's own at ``flow/finish.tcl`` on extracted
+parasitics of its capped routed database; its sign-off run was cut off
+with the machine that ran it. Run 12 rebuilt the same flow on a new
+machine, repeated run 11's figures exactly, and its slack is sign-off's.
+Run 13 is run 12's clock-tree database through the global-route stage
+with the delay cells for hold.
 Run 9 is ``make route`` on a fresh clone and repeats the placement and
 clock tree figures of runs 5 and 6.
 

@@ -10,56 +10,61 @@ and OpenROAD Tcl flow.
 
 ![Routed design](doc/images/routed.png)
 
-The picture (`make image`) shows the first routed database, run 10 of
-`runs/runs.rst`, whose router was capped at two iterations and left 19,711
-violations: M5 in red, M4 in orange, M6 in violet, cell outlines in grey.
-The window buffers and the profile table lie at the top, the survivor
-memories at the bottom, and the lane logic between them carries the
-densest routing. `doc/images/placed.png` shows the placed design of run 5.
+The picture (`make image`) shows the routed database of runs 11 and 12 of
+`runs/runs.rst` (run 12 repeats run 11 and drew the same picture), whose
+router was capped at two iterations: M5 in red, M4 in orange, M6 in
+violet, M7 in teal, cell outlines in grey. The window buffers and the
+profile table lie at the top, the survivor memories at the bottom, and the
+lane logic between them carries the densest routing.
+`doc/images/placed.png` shows the placed design of run 5.
 
 **Status: not signed off.** The RTL is frozen at commit `63177c3` with the
 outline below. `make signoff` rebuilds everything from a clean checkout
-and runs the whole sign-off beside the project's own checks. Its first
-run (run 9) passed global routing without overflow, but uncapped detailed
-routing left 56,254 violations after its first iteration of 101 minutes
-and was stopped. A pass capped at two iterations (run 10) then went
-through fill, views and the whole `signoff run`, on a dirty database with
-19,711 router violations. That run ended `SIGNOFF FAIL`: it fails
-`slack`, `electrical`, `clocks`, `ir`, `drc`, `lvs` and `routing`, and the
-function, logic, power, constraint and placement checks pass. Its figures
-are in `runs/signoff.csv`, written by `signoff run --record`. Open items are listed in
-`signoff/pending` and below.
+and runs the whole sign-off beside the project's own checks. Detailed
+routing has not yet been run to zero violations: each of its first two
+iterations routes every net of the design and takes an hour or more on 14
+threads, so a routed database within one working session comes from a
+router capped at two iterations. Run 12, the committed flow rebuilt on a
+fresh machine, repeated run 11 exactly: 9,282 router violations left there
+against 19,711 in run 10. Its whole `signoff run` ended `SIGNOFF OPEN`
+with 22 checks passed, the static drop among them (1.59%), and `routing`,
+`drc`, `lvs`, `slack`, `clocks` and `electrical` open. Its figures are in
+`runs/signoff.csv`, written by `signoff run --record`. Open items are
+listed in `signoff/pending` and below.
 
 ## Targets and results
 
-Figures come from runs 9 and 10, `make route` and `make signoff` on a
-fresh clone (commit `4a73e85`, with the stage scripts of commit
-`fff8da6`), on the RTL of commit `63177c3`. Run 10 is sign-off's own
-figure on extracted parasitics of a dirty routed database, so its timing
-and drop figures show that database, not the design's reach. Run 9's
-figures are the flow's own on global-route parasitics.
+Figures come from run 12 (`runs/09_fresh_machine.rst`): the flow of commit
+`64ae259` rebuilt from synthesis, routed with the router capped at two
+iterations, then ECO pass-through, fill, views and `make signoff`, on the
+RTL of commit `63177c3`. Sign-off's timing figures are on extracted
+parasitics of a dirty routed database, so they show that database, not
+the design's reach. The global-route figures are the flow's own. The
+global-route stage has changed since (run 13, delay cells for hold), and
+that change has not yet been routed.
 
 | target (specification) | measured | source |
 |---|---|---|
 | lanes: 4 planned, 3 accepted | 3 (nearer 51,000 cells) | `runs/01_lane_count.rst` |
 | throughput: 750 real symbols per 1,000 cycles a lane | 2,250 with 3 lanes (750 a lane) | sign-off `bench`, `goals` |
-| about 51,000 placed cells | 66,516 synthesized, 68,068 placed, 76,541 routed (with tree and repair buffers) | runs 9 and 10 |
-| 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | +0.1 ps after global route and repair; -98.9 ps on the capped routed database (449 endpoints) | run 9; run 10, sign-off `slack` |
-| hold met at FF | -27.1 ps at FF after global route; -32.9 ps at FF, -28.5 ps at SS on the capped database, mostly scan-in pins | run 9; run 10, sign-off `slack` |
-| port budgets (500, 750, 625 ps; 2.0 ns; 3.0 ns in shift) | sign-off `sdc`, `constrained` and `exceptions` pass | run 10 |
-| outline 1.2:1 at 56% starting utilization | frozen: die 175.554 x 146.610 um (25,738 um2), core 172.854 x 143.910 um (24,875 um2, 1.201:1); 56.1% at the floorplan, 61.4% routed | run 10, `doc/specification.rst` |
-| signal routing M1 to M7, M8 and M9 for power | no signal wire above M7; 19,711 router violations after two capped iterations | run 10, `scripts/check_floorplan.tcl` |
-| static IR drop at most 2% a rail | 17.4% on VDD, 12.5% on VSS, fed at 50 um bump pitch | run 10, sign-off `ir` |
-| SLVT at most 25% of cells | 2.4% | run 10, `scripts/check_floorplan.tcl` |
-| loop registers in bit-slice columns through routing | all 4,347 and the 232 column hold buffers inside their columns after routing | run 10, `scripts/check_floorplan.tcl` |
-| full scan, nine chains | eight chains of 1,862 flops on `clk`, one of 310 on `ctl_clk`, all flushed in the final database | run 10, `scripts/scan_shift_sim.sh` |
-| clock trees | `clk` insertion 358 ps, skew 113 ps at SS (208 and 68 ps at FF); `ctl_clk` 158 and 12 ps at SS; 6 clock pins over 60 ps slew at TT | run 10, `scripts/clock_report.tcl`, sign-off `clocks` |
-| testbench on the RTL | 9 of 9 runs pass; coverage (90% lines and branches) and mutants pass | run 10 and CI |
-| bench on the netlists | `gatesim` 18 of 18 items (synthesized and final netlist, three random starts and all ones) | run 10 |
-| logic of the final netlist | `equiv`, `rtl`, `structure` and `crossings` pass | run 10 |
-| placement, macros, grid, power | pass; 57.7 mW on the workload | run 10 |
-| DRC and LVS | fail on the capped router's shorts and spacing errors (946 shorts in LVS); 10 M2 wires of the database are missing from the GDS | run 10, sign-off `drc`, `lvs` |
-| no control output unknown after reset | 39 passed, 0 failed | `scripts/four_state_sim.sh`, run 10 |
+| about 51,000 placed cells | 66,516 synthesized, 67,804 placed, 76,793 routed (with tree, repair buffers and taps) | run 12 |
+| 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | 0.0 ps after global route and repair; -97.7 ps on the capped routed database (420 endpoints) | run 12, flow and sign-off `slack` |
+| hold met at FF | -15.6 ps at FF after global route and -15.0 ps on the capped database, on one scan-in pin; +5.0 ps at global route with the delay cells of run 13 | run 12, sign-off `slack`; run 13 |
+| port budgets (500, 750, 625 ps; 2.0 ns; 3.0 ns in shift) | sign-off `sdc`, `constrained` and `exceptions` pass | run 12 |
+| outline 1.2:1 at 56% starting utilization | frozen: die 175.554 x 146.610 um (25,738 um2), core 172.854 x 143.910 um (24,875 um2, 1.201:1); 56.1% at the floorplan, 61.6% routed | run 12, `doc/specification.rst` |
+| signal routing M1 to M7, M8 and M9 for power | no signal wire above M7; 9,282 router violations after two capped iterations | run 12, `scripts/check_floorplan.tcl` |
+| static IR drop at most 2% a rail | 1.59% (11.1 mV), with 16 um bump pads on the M9 straps | run 12, sign-off `ir` |
+| power on the workload | 57.7 mW, register files at their Liberty figures | run 12, sign-off `power` |
+| SLVT at most 25% of cells | 2.9% | run 12, `scripts/check_floorplan.tcl` |
+| loop registers in bit-slice columns through routing | all 4,569 inside their columns after routing | run 12, `scripts/check_floorplan.tcl` |
+| full scan, nine chains | eight chains of 1,862 flops on `clk`, one of 310 on `ctl_clk`, all flushed in the final database | run 12, `scripts/scan_shift_sim.sh` |
+| clock trees | `clk` insertion 362 ps, skew 79 ps at SS (211 and 48 ps at FF); `ctl_clk` 159 and 13 ps at SS; 8 clock pins over 60 ps slew at TT | run 12, `scripts/clock_report.tcl`, sign-off `clocks` |
+| testbench on the RTL | 9 of 9 runs pass; coverage (90% lines and branches) and mutants pass | run 12 and CI |
+| bench on the netlists | `gatesim` 18 of 18 items (synthesized and final netlist) | run 12 |
+| logic of the final netlist | `equiv`, `rtl`, `structure` and `crossings` pass | run 12 |
+| placement, macros, grid | pass | run 12 |
+| DRC and LVS | open on the capped router's shorts and spacing errors (630 shorts in LVS), and 15,823 V1 enclosure markers of unknown cause; every wire of the database is in the GDS | run 12, sign-off `drc`, `lvs` |
+| no control output unknown after reset | 39 passed, 0 failed | `scripts/four_state_sim.sh`, run 12 |
 
 ## Closed and open
 
@@ -69,31 +74,35 @@ RTL at three lanes, frozen with its outline, the self-checking testbench
 constraints of both modes, the flow through global routing with scan
 flops, clock gates, nine stitched scan chains, designed clock trees and
 every loop register in its bit-slice column, the clock-domain crossings
-listed for sign-off, and `make signoff` run end to end from a clean
-checkout to a first, dirty GDS (run 10).
+listed for sign-off, `make signoff` run end to end from a clean checkout
+(runs 10 and 12), the mesh power grid with its drop met (run 12), macros
+on the M4 tracks from the floorplan on, legalization that moves only new and resized cells, a GDS
+stream-out that keeps every wire of the database, and stage rebuilds by
+content.
 
 Open, with the figure and cause in `signoff/pending`:
 
-- Detailed routing does not converge within a working session: run 9's
-  first iteration took 101 minutes on eight threads and left 56,254
-  violations, most on M2 and M3 (`runs/06_detailed_route.rst`), and two
-  capped iterations still left 19,711 (`runs/07_capped_route.rst`). The
-  grid's 13,000 rail stacks from M2 to M8 are a candidate cause, not yet
-  proven. So the routed database, GDS and views are dirty.
-- The static drop is 17.4% on VDD against 2%. The M8 straps are too thin
-  to carry current between the M9 straps, so the grid needs a redesign.
-- The GDS lacks 10 M2 wires of the database, which DRC and LVS report.
-- Hold at FF is 27 ps short on global-route parasitics and 33 ps on the
-  capped routed database. The ECO stage (`flow/eco.tcl`) repairs hold on a
-  clean routed database and passes a capped one on, so it has not run
-  yet.
-- The floorplan leaves the macros' M4 pins between tracks. The
-  detailed-route stage moves each macro onto the tracks by under one pitch,
-  which belongs in the floorplan.
-- Legalizing each repair moves cells across the whole design (13,400 um in
-  total after global routing), which cost 266 ps of setup before the
-  threshold swaps recovered it. Only new and resized cells should move.
-- Narrow control registers are not behind clock gates.
+- Detailed routing has not been run to zero violations. Its first
+  iteration took 59 minutes on 14 threads and left 39,333 violations in
+  run 12 (56,254 in run 10), most of them on M2, and the second took 94
+  minutes and left 9,282. The flow up to global routing takes two hours,
+  so an uncapped run does not fit in a working session after a full
+  rebuild; it can start at once from a kept global-route database, which
+  the content-based rebuild keeps.
+- The routed database, GDS and views are therefore dirty, and sign-off
+  leaves `routing`, `drc`, `lvs`, `slack`, `clocks` and `electrical` open
+  on them. Sign-off's DRC also finds 15,823 V1 enclosure markers whose
+  cause is not yet known.
+- Hold at FF is 15.0 ps short on one scan-in pin in run 12. The delay
+  cells that the global-route stage now adds met hold at global route in
+  run 13, but have not been routed yet.
+- The ECO stage reroutes the nets that it changes, and this router version
+  then routes every net again, so an ECO that adds cells costs a whole
+  detailed route; timing has to be met before detailed routing.
+- The M5 straps over the macros are added by the detailed-route stage, as
+  they were in runs 11 and 12. They belong in the grid stage.
+- Narrow control registers (pointers, counters, state machines) are not
+  behind clock gates.
 - One mutant survives the testbench: the write clock of a window buffer
   inverted. Writes then land half a cycle early, which no port shows,
   because no read ever meets a write on one address.
@@ -106,8 +115,6 @@ Open, with the figure and cause in `signoff/pending`:
   therefore tested mainly by the corner case.
 - The four-lane configuration passes the testbench (3,000 symbols per
   1,000 cycles) and synthesizes, but it has not been placed.
-- Stages are rebuilt when an input file is newer, not when its content
-  changes, so a fresh checkout rebuilds every stage.
 
 ## Using the repository
 
@@ -123,7 +130,10 @@ Open, with the figure and cause in `signoff/pending`:
 | `scripts/scan_shift_sim.sh` | shifts a pattern through all nine scan chains of a stitched netlist |
 
 `build/` may be a link to a folder elsewhere. Each stage saves a database,
-and make restarts from the stage whose inputs changed.
+and make restarts from the stage whose inputs changed in content. Each
+source has a checksum stamp in `$(OUT)/stamps`, so a fresh checkout over a
+kept build folder rebuilds nothing. To keep a stage despite an edit, give
+make `-o` with the stage's output or with the source's stamp.
 
 The project needs these tools of the machine: `signoff` (the project's
 sign-off), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus

@@ -81,8 +81,13 @@ pending row:
 - ``clocks``: 8 clock pins at up to 63.4 ps of slew at TT, against 60.
 - ``lvs``: 630 shorts (946 in run 10), VDD to VSS among them.
 - ``drc``: the capped router's marker clusters, and 15,823 markers of rule
-  V1.M2.EN.2 (V1 enclosed by M2 on one side by 5 nm), whose cause has not
-  yet been looked for. Every wire of the database is now in the GDS.
+  V1.M2.EN.2 (V1 enclosed by M2 on one side by 5 nm). Matched against the
+  final DEF, every one of them lies at a VIA12 stacked directly under a
+  VIA23, where M2 is only the two vias' pads and ends 5 nm past the cut;
+  the DEF holds 68,922 such stacks among 233,350 VIA12 cuts, and the
+  deck's windows cover a fifth of the die, so nearly every stack in them
+  is marked. Why the router draws such stacks here, and stock blocks have
+  none, is not yet known. Every wire of the database is now in the GDS.
 - ``routing``: 4 of 49 items, with corner spacing at 8,715 markers on M3
   and 5,479 on M4.
 

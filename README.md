@@ -63,7 +63,7 @@ that change has not yet been routed.
 | bench on the netlists | `gatesim` 18 of 18 items (synthesized and final netlist) | run 12 |
 | logic of the final netlist | `equiv`, `rtl`, `structure` and `crossings` pass | run 12 |
 | placement, macros, grid | pass | run 12 |
-| DRC and LVS | open on the capped router's shorts and spacing errors (630 shorts in LVS), and 15,823 V1 enclosure markers of unknown cause; every wire of the database is in the GDS | run 12, sign-off `drc`, `lvs` |
+| DRC and LVS | open on the capped router's shorts and spacing errors (630 shorts in LVS), and 15,823 V1 enclosure markers at stacked VIA12 and VIA23 cuts; every wire of the database is in the GDS | run 12, sign-off `drc`, `lvs` |
 | no control output unknown after reset | 39 passed, 0 failed | `scripts/four_state_sim.sh`, run 12 |
 
 ## Closed and open
@@ -91,8 +91,9 @@ Open, with the figure and cause in `signoff/pending`:
   the content-based rebuild keeps.
 - The routed database, GDS and views are therefore dirty, and sign-off
   leaves `routing`, `drc`, `lvs`, `slack`, `clocks` and `electrical` open
-  on them. Sign-off's DRC also finds 15,823 V1 enclosure markers whose
-  cause is not yet known.
+  on them. Sign-off's DRC also finds 15,823 V1 enclosure markers, all at
+  VIA12 cuts stacked directly under a VIA23, where M2 is only the vias'
+  pads; why the router draws them is not yet known.
 - Hold at FF is 15.0 ps short on one scan-in pin in run 12. The delay
   cells that the global-route stage now adds met hold at global route in
   run 13, but have not been routed yet.

@@ -41,10 +41,21 @@ proc report_corners {label} {
   return $worst
 }
 
+# pass the routed database on unchanged
+# Extraction drops the router's patches (the short pieces of metal that
+# give a via its end enclosure) from the database in memory, which then
+# lacked all 156,477 of them in run 12. A database passed on is therefore
+# copied, not written again.
+proc pass_on {} {
+  file copy -force $::out_dir/5_2_route.odb $::out_dir/5_3_eco.odb
+  file mtime $::out_dir/5_3_eco.odb [clock seconds]
+  puts "stage: wrote 5_3_eco.odb, a copy of 5_2_route.odb"
+}
+
 # pass the database on when nothing fails
 if {[report_corners "routed"] >= 0} {
   puts "eco: nothing to repair"
-  save_stage 5_3_eco.odb
+  pass_on
   exit
 }
 
@@ -52,7 +63,7 @@ if {[report_corners "routed"] >= 0} {
 # Repair is meaningless while the capped router has left shorts.
 if {[info exists ::env(ROUTE_ITERATIONS)]} {
   puts "eco: routing was capped at $::env(ROUTE_ITERATIONS) iterations, so the database passes on unrepaired"
-  save_stage 5_3_eco.odb
+  pass_on
   exit
 }
 
@@ -114,6 +125,10 @@ for {set attempt 1} {1} {incr attempt} {
 set violations [drt::detailed_route_num_drvs]
 puts "eco: $violations routing violations"
 
+# save ahead of extraction, which drops the patches
+# This router version routes every net again here, so every net has its
+# patches back (see the record "Repeat on a fresh machine, and hold before
+# routing").
 save_stage 5_3_eco.odb
 
 # time the repaired design with fresh parasitics

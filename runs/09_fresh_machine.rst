@@ -86,8 +86,8 @@ pending row:
   VIA23, where M2 is only the two vias' pads and ends 5 nm past the cut;
   the DEF holds 68,922 such stacks among 233,350 VIA12 cuts, and the
   deck's windows cover a fifth of the die, so nearly every stack in them
-  is marked. Why the router draws such stacks here, and stock blocks have
-  none, is not yet known. Every wire of the database is now in the GDS.
+  is marked. Every wire of the database is now in the GDS, but not every
+  patch (next section).
 - ``routing``: 4 of 49 items, with corner spacing at 8,715 markers on M3
   and 5,479 on M4.
 
@@ -97,6 +97,20 @@ substitution, which reset it. ``scripts/signoff.sh`` now keeps the
 verdict's status apart, and on run 12's log the old lines print ``PASS``
 and the new ones ``FAIL``. The verdict of run 10 was read from the sign-off
 log itself, so its record stands.
+
+Router patches
+--------------
+
+Sign-off's ``routing`` check noted that no wire of the final database had
+a patch. The router adds short pieces of metal to wire ends and via pads
+where a rule needs them, and run 12's routed database held 156,477 of
+them on M2 and above, such as ``NEW M2 ( 40041 107883 ) RECT ( -23 -9 0
+9 )``, while its final DEF held none. The ECO stage extracted parasitics
+and then wrote its database, and extraction drops the patches from the
+database in memory. The ECO stage now copies the routed database when it
+passes it on, and writes its own only after the router has run again;
+the finish stage already wrote its database ahead of extraction. Run 14
+(next section) took run 12's routed database through the changed stage.
 
 Hold at global route
 --------------------

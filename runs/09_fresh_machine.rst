@@ -104,13 +104,49 @@ Router patches
 Sign-off's ``routing`` check noted that no wire of the final database had
 a patch. The router adds short pieces of metal to wire ends and via pads
 where a rule needs them, and run 12's routed database held 156,477 of
-them on M2 and above, such as ``NEW M2 ( 40041 107883 ) RECT ( -23 -9 0
-9 )``, while its final DEF held none. The ECO stage extracted parasitics
+them (89,083 on M2, 36,139 on M3, 22,016 on M4, the rest on M1 and M5 to
+M7), such as ``NEW M2 ( 40041 107883 ) RECT ( -23 -9 0 9 )``, while its
+final DEF held none. The ECO stage extracted parasitics
 and then wrote its database, and extraction drops the patches from the
 database in memory. The ECO stage now copies the routed database when it
 passes it on, and writes its own only after the router has run again;
-the finish stage already wrote its database ahead of extraction. Run 14
-(next section) took run 12's routed database through the changed stage.
+the finish stage already wrote its database ahead of extraction.
+
+Run 14 took run 12's routed database through the changed ECO stage, fill
+and views (``make finish views`` with ``-o`` on the global-route and
+routed databases, whose stage script had changed since), and ran
+sign-off's ``drc``, ``lvs`` and ``routing`` checks on it alone. Its final
+DEF holds all 156,477 patches, and the flow's timing figures are those of
+run 12. The three checks, against run 12's::
+
+    OPEN  lvs          6 of 7 items passed, 342 s
+            fail shorts: 663 shorts: VDD to VSS to _000081_ to _000116_, ...
+    OPEN  drc          3 of 15 items passed, 1032 s
+    OPEN  routing      4 of 40 items passed, 1534 s
+
+==========================================  ==========  ==========
+sign-off figure                             run 12      run 14
+==========================================  ==========  ==========
+``routing`` markers                         46,321      8,320
+corner spacing, M1 to M7                    16,397      4
+of which on M3                              8,715       3
+of which on M4                              5,479       1
+``drc`` rules failed                        16 of 19    12 of 15
+V1.M2.EN.2 (V1 end enclosure)               15,823      0
+M3.S.6 (M3 corner to corner)                1,895       0
+M2.S.6 (M2 corner to corner)                422         0
+M4.S.2 (M4 spacing)                         160         222
+``lvs`` shorts                              630         663
+==========================================  ==========  ==========
+
+With its patches back, the via end enclosures pass and the corner
+spacing keeps 4 markers, and what sign-off's checker still finds is close
+to the router's own count: 2,337 M2 end-of-line keep-out markers, as the router
+reported, and cut spacing on V3 and V4 (353 and 200). The capped router's
+shorts and spacing errors remain, and LVS finds 33 shorts more with the
+patches than without them. The drc check's failing rules are now spacing on M4 to
+M7 and cut spacing on V3 to V6, 2 to 222 markers a rule and 425 in all,
+every one of them in a 10 um tile that also holds router violations.
 
 Hold at global route
 --------------------

@@ -23,6 +23,7 @@ run  stage reached               WNS (ps)  TNS (ps)  hold SS (ps)  hold FF (ps) 
 11   capped route, finish        -97.7     -12,541   1.9           -15.0         0         9,282    3      12,120      ``08_mesh_grid.rst``
 12   capped route, sign-off      -97.7     -12,540   1.9           -15.0         0         9,282    3      12,120      ``09_fresh_machine.rst``
 13   global route, delay cells   0.0       0         5.4           5.0           0         not run  3                  ``09_fresh_machine.rst``
+14   run 12 with patches, DRC    -97.7     -12,541   1.9           -15.0         0         9,282    3      12,120      ``09_fresh_machine.rst``
 ===  ==========================  ========  ========  ============  ============  ========  =======  =====  ==========  =========================
 
 Runs 3 and 4 differ in the power grid only. Run 4's slack is the global
@@ -37,7 +38,9 @@ parasitics of its capped routed database; its sign-off run was cut off
 with the machine that ran it. Run 12 rebuilt the same flow on a new
 machine, repeated run 11's figures exactly, and its slack is sign-off's.
 Run 13 is run 12's clock-tree database through the global-route stage
-with the delay cells for hold.
+with the delay cells for hold. Run 14 is run 12's routed database through
+the ECO stage that keeps the router's patches, with the flow's own slack
+and sign-off's ``drc``, ``lvs`` and ``routing`` checks alone.
 Run 9 is ``make route`` on a fresh clone and repeats the placement and
 clock tree figures of runs 5 and 6.
 

@@ -29,8 +29,11 @@ fresh machine, repeated run 11 exactly: 9,282 router violations left there
 against 19,711 in run 10. Its whole `signoff run` ended `SIGNOFF OPEN`
 with 22 checks passed, the static drop among them (1.59%), and `routing`,
 `drc`, `lvs`, `slack`, `clocks` and `electrical` open. Its figures are in
-`runs/signoff.csv`, written by `signoff run --record`. Open items are
-listed in `signoff/pending` and below.
+`runs/signoff.csv`, written by `signoff run --record`. Run 12's ECO stage
+had dropped the router's 156,477 patches from the database; with them
+kept (run 14, the same routed database), sign-off's routing markers fell
+from 46,321 to 8,320 and its DRC keeps only the capped router's own
+clusters. Open items are listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -41,7 +44,9 @@ RTL of commit `63177c3`. Sign-off's timing figures are on extracted
 parasitics of a dirty routed database, so they show that database, not
 the design's reach. The global-route figures are the flow's own. The
 global-route stage has changed since (run 13, delay cells for hold), and
-that change has not yet been routed.
+that change has not yet been routed. Run 14 took run 12's routed
+database through the ECO stage of commit `d76e3d6`, which keeps the
+router's patches, and ran sign-off's `drc`, `lvs` and `routing` on it.
 
 | target (specification) | measured | source |
 |---|---|---|
@@ -52,7 +57,7 @@ that change has not yet been routed.
 | hold met at FF | -15.6 ps at FF after global route and -15.0 ps on the capped database, on one scan-in pin; +5.0 ps at global route with the delay cells of run 13 | run 12, sign-off `slack`; run 13 |
 | port budgets (500, 750, 625 ps; 2.0 ns; 3.0 ns in shift) | sign-off `sdc`, `constrained` and `exceptions` pass | run 12 |
 | outline 1.2:1 at 56% starting utilization | frozen: die 175.554 x 146.610 um (25,738 um2), core 172.854 x 143.910 um (24,875 um2, 1.201:1); 56.1% at the floorplan, 61.6% routed | run 12, `doc/specification.rst` |
-| signal routing M1 to M7, M8 and M9 for power | no signal wire above M7; 9,282 router violations after two capped iterations | run 12, `scripts/check_floorplan.tcl` |
+| signal routing M1 to M7, M8 and M9 for power | no signal wire above M7; 9,282 router violations after two capped iterations, 8,320 sign-off routing markers | run 12, `scripts/check_floorplan.tcl`; run 14, sign-off `routing` |
 | static IR drop at most 2% a rail | 1.59% (11.1 mV), with 16 um bump pads on the M9 straps | run 12, sign-off `ir` |
 | power on the workload | 57.7 mW, register files at their Liberty figures | run 12, sign-off `power` |
 | SLVT at most 25% of cells | 2.9% | run 12, `scripts/check_floorplan.tcl` |
@@ -63,7 +68,7 @@ that change has not yet been routed.
 | bench on the netlists | `gatesim` 18 of 18 items (synthesized and final netlist) | run 12 |
 | logic of the final netlist | `equiv`, `rtl`, `structure` and `crossings` pass | run 12 |
 | placement, macros, grid | pass | run 12 |
-| DRC and LVS | open on the capped router's shorts and spacing errors (630 shorts in LVS), and 15,823 V1 enclosure markers at stacked VIA12 and VIA23 cuts; every wire of the database is in the GDS | run 12, sign-off `drc`, `lvs` |
+| DRC and LVS | open on the capped router's shorts and spacing errors: 12 DRC rules with 2 to 222 markers each, 663 shorts in LVS; the router's patches now reach the GDS | run 14, sign-off `drc`, `lvs` |
 | no control output unknown after reset | 39 passed, 0 failed | `scripts/four_state_sim.sh`, run 12 |
 
 ## Closed and open
@@ -91,9 +96,8 @@ Open, with the figure and cause in `signoff/pending`:
   the content-based rebuild keeps.
 - The routed database, GDS and views are therefore dirty, and sign-off
   leaves `routing`, `drc`, `lvs`, `slack`, `clocks` and `electrical` open
-  on them. Sign-off's DRC also finds 15,823 V1 enclosure markers, all at
-  VIA12 cuts stacked directly under a VIA23, where M2 is only the vias'
-  pads; why the router draws them is not yet known.
+  on them (run 14 with the router's patches kept: 8,320 routing markers,
+  12 DRC rules with 2 to 222 markers each, 663 LVS shorts).
 - Hold at FF is 15.0 ps short on one scan-in pin in run 12. The delay
   cells that the global-route stage now adds met hold at global route in
   run 13, but have not been routed yet.

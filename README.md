@@ -32,8 +32,8 @@ with 22 checks passed, the static drop among them (1.59%), and `routing`,
 `runs/signoff.csv`, written by `signoff run --record`. Run 12's ECO stage
 had dropped the router's 156,477 patches from the database; with them
 kept (run 14, the same routed database), sign-off's routing markers fell
-from 46,321 to 8,320 and its DRC keeps only the capped router's own
-clusters. Open items are listed in `signoff/pending` and below.
+from 46,321 to 8,320 and its DRC keeps 425 markers, all in tiles that
+hold router violations. Open items are listed in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -81,9 +81,9 @@ flops, clock gates, nine stitched scan chains, designed clock trees and
 every loop register in its bit-slice column, the clock-domain crossings
 listed for sign-off, `make signoff` run end to end from a clean checkout
 (runs 10 and 12), the mesh power grid with its drop met (run 12), macros
-on the M4 tracks from the floorplan on, legalization that moves only new and resized cells, a GDS
-stream-out that keeps every wire of the database, and stage rebuilds by
-content.
+on the M4 tracks from the floorplan on, legalization that moves only new
+and resized cells, a GDS stream-out that keeps every wire and patch of the
+database (runs 12 and 14), and stage rebuilds by content.
 
 Open, with the figure and cause in `signoff/pending`:
 

@@ -96,3 +96,9 @@ min = 2250
 figure = "symbols_per_kcycle_per_lane"
 value = "bench_symbols_per_kcycle / bench_lanes"
 min = 750
+
+# outline fixed at RTL freeze: die 175.554 x 146.610 um
+[[goal]]
+figure = "die_area_um2"
+min = 25730
+max = 25738

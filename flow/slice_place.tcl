@@ -92,33 +92,48 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     set top $bottom
   }
 
-  # build one strip region per column and stage and check its density
-  # The legalizer keeps every other cell out of a region, so the regions
-  # cover only the register strips and leave the rest of each column to logic.
+  # collect the register area and heights of each column and stage
   array unset tile_area
+  array unset tile_heights
   foreach entry $registers($lane) {
     lassign $entry inst stage
     set master [$inst getMaster]
     set cell $stage,$column($inst)
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     set tile_area($cell) [expr {[info exists tile_area($cell)] ? $tile_area($cell) + $area : $area}]
+    lappend tile_heights($cell) [microns [lindex [$inst getLocation] 1]]
   }
+
+  # build one strip region per column and stage, as tall as its registers need
+  # The legalizer keeps every other cell out of a region. A strip over the
+  # whole stage band held its registers at 28 to 36% and packed the loop
+  # logic to 75 to 91% beside it (run 12), so each strip now takes only the
+  # rows that its registers fill at the set density, centred on the
+  # registers' median height from global placement and kept in the band.
   set worst 0.0
+  set strip_area 0.0
   foreach stage $slice_stage_order {
     lassign $band($stage) bottom top
     for {set index 0} {$index < $slice_columns} {incr index} {
+      if {![info exists tile_area($stage,$index)]} continue
       set left [snap_down [expr {$x1 + $index * $column_width}] $core_x $site_width]
       set right [expr {$left + $slice_strip}]
+      set rows [expr {int(ceil($tile_area($stage,$index) / ($slice_strip * $row_height * $slice_register_density) - 1e-6))}]
+      set strip_height [expr {min($rows * $row_height, $top - $bottom)}]
+      set heights [lsort -real $tile_heights($stage,$index)]
+      set middle [expr {[lindex $heights [expr {[llength $heights] / 2}]] + $row_height / 2}]
+      set low [snap_down [expr {$middle - $strip_height / 2}] $core_y $row_height]
+      set low [expr {min(max($low, $bottom), $top - $strip_height)}]
+      set high [expr {$low + $strip_height}]
       set name [format "lane%d_s%d_column%02d" $lane $stage $index]
       set region [odb::dbRegion_create [block] $name]
       $region setRegionType EXCLUSIVE
-      odb::dbBox_create $region [database_units $left] [database_units $bottom] \
-        [database_units $right] [database_units $top]
+      odb::dbBox_create $region [database_units $left] [database_units $low] \
+        [database_units $right] [database_units $high]
       set group($stage,$index) [odb::dbGroup_create $region $name]
-      if {[info exists tile_area($stage,$index)]} {
-        set density [expr {$tile_area($stage,$index) / (($right - $left) * ($top - $bottom))}]
-        set worst [expr {max($worst, $density)}]
-      }
+      set density [expr {$tile_area($stage,$index) / (($right - $left) * ($high - $low))}]
+      set worst [expr {max($worst, $density)}]
+      set strip_area [expr {$strip_area + ($right - $left) * ($high - $low)}]
     }
   }
   if {$worst > $slice_max_register_density} {
@@ -141,8 +156,9 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     set y [expr {min(max($y, [$area yMin]), [$area yMax] - [$master getHeight])}]
     $inst setLocation $x $y
   }
-  puts [format "slice: lane %d, %d registers in %d columns of %.3f um, densest strip %.0f%%" \
-    $lane [llength $registers($lane)] $slice_columns $column_width [expr {100 * $worst}]]
+  puts [format "slice: lane %d, %d registers in %d columns of %.3f um, strips %.0f um2 of %.0f, densest %.0f%%" \
+    $lane [llength $registers($lane)] $slice_columns $column_width $strip_area \
+    [expr {($x2 - $x1) * ($y2 - $y1)}] [expr {100 * $worst}]]
 }
 
 save_stage 3_2_slice.odb

@@ -191,10 +191,8 @@ pairs.
 
 A single M5 strap of each net cannot take a register file's current into
 the mesh: that alone dropped 3.1% on VDD and 4.0% on VSS at the window
-buffers. The detailed-route stage therefore adds M5 straps every 2.16 um
-over each macro, four of each net across a register file, joined to its
-M4 pins and to M6, ahead of routing. They belong in the grid stage and
-move there with the next full run of the flow.
+buffers. The grid therefore has M5 straps every 2.16 um over each macro,
+four of each net across a register file, joined to its M4 pins and to M6.
 
 The plan first had only M8 and M9 above the rails, with stacks from every
 rail to the M9 straps and M8 kept under 0.5 um wide so that the stacks

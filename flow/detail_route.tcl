@@ -20,20 +20,6 @@ foreach inst [[block] getInsts] {
   }
 }
 
-# add M5 straps over the macros
-# With one M5 strap of each net over a register file, its current dropped
-# 3.1% on VDD and 4.0% on VSS at sign-off, at the window buffers. Straps
-# every 2.16 um over each macro brought that to 1.6% (both trials on run
-# 10's routed cells). They are added here, ahead of routing, since the
-# placement of run 11 was already under way on the grid stage.
-set_voltage_domain -name CORE -power VDD -ground VSS
-define_pdn_grid -macro -name macro_straps -cells $macro_cells -voltage_domains CORE -halo 0
-add_pdn_stripe -grid macro_straps -layer M5 -width $m5_width -spacing [expr {$macro_m5_pitch / 2 - $m5_width}] \
-  -pitch $macro_m5_pitch -offset [expr {$macro_m5_pitch / 4}]
-add_pdn_connect -grid macro_straps -layers {M4 M5}
-add_pdn_connect -grid macro_straps -layers {M5 M6}
-pdngen
-
 # check antennas before detailed routing
 # The kit's technology LEF has no antenna rules, and without them the
 # checker has nothing to find, so it runs only where a layer has rules.

@@ -31,9 +31,15 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $m7_m8_cut_pitch
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
-# join the macros' M4 supply pins to the M5 straps above them
+# strap the macros on M5 and join their M4 supply pins
+# A single M5 strap of each net over a register file dropped 3.1% on VDD
+# and 4.0% on VSS at its window buffer (run 10). Straps every 2.16 um, four
+# of each net across a file, brought that to 1.6%.
 define_pdn_grid -macro -name macros -cells $macro_cells -voltage_domains CORE -halo 0
+add_pdn_stripe -grid macros -layer M5 -width $m5_width -spacing [expr {$macro_m5_pitch / 2 - $m5_width}] \
+  -pitch $macro_m5_pitch -offset [expr {$macro_m5_pitch / 4}]
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 

@@ -37,9 +37,10 @@ utilization            56.1%            56.1%
 =====================  ===============  ===============
 
 The outline is fixed at RTL freeze, as the specification states, and
-``scripts/check_floorplan.tcl`` fails on any other. After that, a netlist
-that grows only raises the utilization, which the same script holds under
-70%.
+``scripts/check_floorplan.tcl`` fails on any other. Since then the
+floorplan script takes the frozen core from ``flow/settings.tcl`` rather
+than from the netlist, so a netlist that changes only moves the
+utilization, which the floorplan script and the check hold under 70%.
 
 Lane bands
 ----------

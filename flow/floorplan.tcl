@@ -36,16 +36,22 @@ foreach inst [[block] getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# size the core at the starting utilization
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [snap [expr {sqrt($core_area * $aspect_ratio)}] $site_width]
-set core_height [snap [expr {$core_width / $aspect_ratio}] $row_height]
+# place the core of the outline frozen with the RTL
+# The outline came from 56% starting utilization at the freeze. A netlist
+# that has changed since only moves the utilization, which must stay under
+# the ceiling.
+lassign $frozen_core core_width core_height
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {$utilization > $max_utilization} {
+  error [format "floorplan: %.1f%% utilization in the frozen core, %.0f%% allowed" \
+    [expr {100 * $utilization}] [expr {100 * $max_utilization}]]
+}
 set core_x $core_margin
 set core_y $core_margin
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: cells %.1f um2 with scan, macros %.1f um2, core %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: cells %.1f um2 with scan, macros %.1f um2, core %.3f x %.3f um, %.1f%% utilization" \
+  $cell_area $macro_area $core_width $core_height [expr {100 * $utilization}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

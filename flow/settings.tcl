@@ -53,8 +53,11 @@ set abc_driver BUFx2_ASAP7_75t_L
 set abc_load_ff 3.9
 
 # floorplan
+# The core was sized at 56% starting utilization and 1.2:1, then frozen
+# with the RTL.
 set core_utilization 0.56
 set aspect_ratio 1.2
+set frozen_core {172.854 143.910}
 set site asap7sc7p5t
 set row_height 0.27
 set site_width 0.054

@@ -60,7 +60,15 @@ puts "route: global routing has no overflow"
 estimate_parasitics -global_routing
 report_corners "global route"
 set snapshot [master_snapshot]
+
+# repair the scan-enable tree with the rest
+# Both modes hold scan_en by case analysis, and the repair skips a constant
+# net, so its tree was last repaired on placement estimates. In run 12 its
+# input-staging branch reached 904 ps of slew at SS after routing, against
+# a limit of 320 ps. The case is lifted for this repair alone.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100 -max_utilization [expr {100 * $max_utilization}]
 set hold_margin 5
 unset_dont_use [get_lib_cells */HB*x*_ASAP7_75t_L]

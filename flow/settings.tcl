@@ -127,11 +127,10 @@ set slice_strip 1.458
 set slice_min_column [expr {$slice_strip + 0.27}]
 # Four sites on each side of a loop region keep neighbouring lanes apart.
 set slice_lane_margin [expr {4 * $site_width}]
-# Each strip is as tall as its registers need at the first density. A
-# strip fails if its registers fill more than the second, which only a
-# band too short for its registers can cause.
-set slice_register_density 0.75
-set slice_max_register_density 0.85
+# A strip grows until its registers take the first share of its free rows
+# or it fills its stage band, and it fails above the second share.
+set slice_register_density 0.8
+set slice_max_register_density 0.9
 
 # placement
 # The target density sits a little above the starting utilization, so the

@@ -126,12 +126,29 @@ symbol and narrower registers are dealt to the emptiest column of their
 stage, so they add no columns. The stages are folded from top to bottom in
 the order 1, 8, 2, 7, 3, 6, 4, 5, so that no stage-to-stage wire crosses the
 whole loop, and each stage band is as high as its share of the register
-area. Every column and stage gets its own region. The script runs after
-global placement, moves each register into its strip, and the legalizer
-then holds the registers there and keeps other cells out. Global placement
-itself runs without the regions, because the placer spreads logic over the
-macros when regions are present. The script stops if a strip is more than
-60% full of registers.
+area.
+
+Within its stage band, each column's strip is only as tall as its
+registers need. A register takes a whole row of the strip, and a row in
+which a tap stands inside the strip holds none. The strip grows a row at a
+time from the middle of the band, alternately up and down, until the
+registers fill 80% of its free rows or the strip fills the band. The
+spare rows take the hold buffers of the column's registers. The script
+stops if a strip's registers take more than 90% of its free rows. On run
+12's netlist the strips cover 2,213 um2 of the three loop areas (11,041
+um2). Strips over whole stage bands had covered 4,866 um2 at 28 to 36%
+register fill, and the loop logic beside them packed to 75 to 91%.
+
+The column assignment (``flow/slice_columns.tcl``) runs twice. Global
+placement first puts every loop register on its row, spread evenly over
+the strip's free rows in name order, and holds the registers fixed while
+it places the logic, which then gathers round its own lane's registers.
+With the registers placed free, a third of lane 1's loop logic had gone
+into lane 2's band in run 12. The slice stage then builds one exclusive
+region for each strip on the same rows, and the legalizer keeps the
+registers inside and every other cell out. Global placement itself runs
+without the regions, because the placer spreads logic over the macros
+when regions are present.
 
 Pins
 ----

@@ -87,3 +87,94 @@ L1   The planned grid, stacks from every rail to  serious   Straps on M5, M6 and
      straps only on 0.08 um M8 straps, and a
      wider strap would cut the stacks off.
 ===  ===========================================  ========  ===============================================  ==============================
+
+Layout findings
+---------------
+
+The change that sizes each loop register strip to its registers, pins the
+registers before global placement and builds the grid's macro straps in
+the grid stage was worked through on run 12's netlist. Global placement
+and the slice stage were run on a copy of run 12's grid database (the old
+grid) with four threads, and the other cases were read from the scripts
+and from run 12's databases. Clock tree, routing and the new grid were not
+run on the change, so hold after the tree and slack after repair are
+unchecked. The fixes below are not yet in the flow, and the last column
+names the run or check that will show each one.
+
+===  ===========================================  ========  ===============================================  ==============================
+id   failing case                                 severity  fix                                              covered by
+===  ===========================================  ========  ===============================================  ==============================
+S1   Global placement of run 12's netlist with    serious   Grow each strip from the edge of its band that   slack report of global
+     the registers pinned gives a worst slack of            faces the stage feeding it across another band,  placement; after repair not
+     -111.3 ps and a total of -8,557 ps, against            and keep the change only when stage 1 to 2       run
+     -33.7 and -1,638 ps in run 12's global                 slack at global placement is back near run 12's
+     placement. The worst path runs from stage 1            figure.
+     to stage 2 in lane 2 (-111.3 ps, -27.7 ps
+     in run 12). Strips grow from the middle of
+     their band, so stage 1's strips (90.18 to
+     94.23 um) and stage 2's (72.09 to 75.87 um)
+     stand 14.3 um apart, with stage 8's strips
+     between them.
+S2   A tap of the checkerboard falls inside lane  moderate  Align strips and taps so that any tap meeting a  ``fullest`` line of the slice
+     1's column 14 on every second row, because             strip stands at its edge, for example by         stage log
+     the columns are not aligned with the tap               shifting the strip left edge onto the tap, or
+     grid, so the strip's 0.108 um tap allowance            by placing the taps of the loop areas at the
+     is never used. Stage 1's strip of that                 strip edges.
+     column fills its whole band (30 rows, 16
+     with a tap) and holds 12 registers in 14
+     free rows, which is 86%. One more register
+     there, or a band one free row shorter,
+     passes 90% and stops global placement.
+S3   The Makefile rules of ``3_1_global.odb``     moderate  Add ``flow/slice_columns.tcl`` to the stamps of  ``make -n`` after an edit of
+     and ``3_2_slice.odb`` have no stamp of                 both rules.                                      the file
+     ``flow/slice_columns.tcl``. An edit of the
+     column assignment rebuilds neither stage,
+     and both keep the old columns.
+S4   The four-lane netlist (14,167 um2 of cells   moderate  Say in the floorplan document that the frozen    floorplan script at
+     with scan and 3,616 um2 of macros) fills               outline holds three lanes and drop the           ``LANES=4``
+     71.5% of the frozen core of 24,875 um2, so             four-lane outline figures, or take the frozen
+     the floorplan script stops above 70%. The              core only at the RTL's lane count.
+     floorplan document still derives the core
+     from the netlist, gives a four-lane core of
+     195.21 x 162.54 um and says the same script
+     writes both lane counts.
+S5   The column check counts every group member   minor     Find the loop registers by their prefix in the   column check on a database
+     as a loop register. The slice row of the               check, fail on any that has no group, and count  with one register out of its
+     pending list reports 4,569, which is 4,347             registers and buffers apart.                     group
+     registers and 222 hold buffers. A loop
+     register that the name pattern misses gets
+     no group, and the check still passes.
+S6   The slice stage places every register again  minor     Count the registers whose place differs from     slice stage log
+     without comparing with global placement. A             the one global placement used and stop on any.
+     register resized to SDFHx2 (1.404 um) no
+     longer fits a row with a tap at its edge,
+     and a resize also changes the band heights,
+     so registers would leave the logic gathered
+     round them without a message.
+S7   The floorplan document says                  minor     Name global placement as the stage that stops.   none needed
+     ``flow/slice_place.tcl`` stops on a column
+     narrower than 1.728 um. The check now sits
+     in ``flow/slice_columns.tcl`` and stops
+     global placement first.
+===  ===========================================  ========  ===============================================  ==============================
+
+The following cases were checked and need no change.
+
+* The two passes agree. Of 4,347 loop registers, none has a different
+  place or master in the slice stage's database than in global
+  placement's.
+* Global placement treats the pinned registers as fixed (7,777 fixed
+  cells, 4,347 of them the registers) and leaves them SDFHx1.
+* The registers stand R0 on every row after the slice stage, as they did
+  before the change. Detailed placement turns those on flipped rows (2,117
+  of 4,347 in run 12's placed database), and the later legalizations lock
+  them.
+* Every new strip has room for at least 12 HB1xp67 cells beside its
+  registers, and 24 where run 12 put the most hold buffers into one
+  column group (7, in lane 0's stage 8 column 13). The delay cells of the
+  global-route stage join the same groups, and the buffers of its hold
+  repair stay outside the strips.
+* Scan stitching orders the flops by 12.96 um vertical strips and height,
+  so the pinned registers change only the order inside a strip. The
+  stitch was not run on the change, and the hold of the shorter scan hops
+  between stacked registers waits for a clock tree.

@@ -1,8 +1,9 @@
 # Back end: clock tree, routing, ECO, fill and hand-off views
 
 .PHONY: cts global-route route eco finish views clock-report power-sources signoff image
+.PHONY: view-gds view-lef view-netlist view-liberty view-spef view-sdc handoff-views
 
-VIEWS := $(addprefix $(OUT)/views/$(DESIGN),.gds _SS.lib _FF.lib _func.sdc _shift.sdc)
+VIEWS := $(addprefix $(OUT)/views/$(DESIGN),.gds .lef _SS.lib _FF.lib _func.sdc _shift.sdc)
 
 cts: $(OUT)/4_cts.odb
 global-route: $(OUT)/5_1_grt.odb
@@ -31,9 +32,18 @@ $(OUT)/5_3_eco.odb: $(call stamps,flow/eco.tcl $(SETTINGS) constraints/func.sdc)
 $(OUT)/6_final.odb: $(call stamps,flow/finish.tcl scripts/clock_report.tcl $(SETTINGS) constraints/func.sdc) $(OUT)/5_3_eco.odb
 	$(OPENROAD) -log $(OUT)/logs/6_finish.log flow/finish.tcl
 
-# GDS, abstract and netlist
+view-gds: $(OUT)/views/$(DESIGN).gds
+view-lef view-netlist: $(OUT)/views/$(DESIGN).lef
+view-liberty view-spef: $(addprefix $(OUT)/views/$(DESIGN),_SS.lib _FF.lib)
+view-sdc: $(addprefix $(OUT)/views/$(DESIGN),_func.sdc _shift.sdc)
+
+# GDS
 $(OUT)/views/$(DESIGN).gds: $(call stamps,flow/views.tcl $(SETTINGS)) $(OUT)/6_final.odb
 	VIEW=layout $(OPENROAD) -log $(OUT)/logs/7_views_layout.log flow/views.tcl
+
+# Abstract and netlist
+$(OUT)/views/$(DESIGN).lef: $(call stamps,flow/views.tcl $(SETTINGS)) $(OUT)/6_final.odb
+	VIEW=abstract $(OPENROAD) -log $(OUT)/logs/7_views_abstract.log flow/views.tcl
 
 # Liberty and parasitics, one corner a session
 $(OUT)/views/$(DESIGN)_%.lib: $(call stamps,flow/views.tcl $(SETTINGS) constraints/func.sdc) $(OUT)/6_final.odb
@@ -42,6 +52,10 @@ $(OUT)/views/$(DESIGN)_%.lib: $(call stamps,flow/views.tcl $(SETTINGS) constrain
 # Constraints of each mode
 $(OUT)/views/$(DESIGN)_%.sdc: $(call stamps,flow/views.tcl $(SETTINGS) constraints/%.sdc) $(OUT)/6_final.odb
 	VIEW=$* $(OPENROAD) -log $(OUT)/logs/7_views_$*.log flow/views.tcl
+
+# Copy the abstract and the timing views into views/ for hand-off
+handoff-views: $(addprefix $(OUT)/views/$(DESIGN),.lef _SS.lib _FF.lib)
+	cp $^ views/
 
 # Clock skew and insertion delay of the final database
 clock-report: $(OUT)/6_final.odb

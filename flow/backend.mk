@@ -1,7 +1,7 @@
 # Back end: clock tree, routing, ECO, fill and hand-off views
 
 .PHONY: cts global-route route eco finish views clock-report power-sources signoff image
-.PHONY: view-gds view-lef view-netlist view-liberty view-spef view-sdc handoff-views
+.PHONY: view-gds view-lef view-netlist view-liberty view-spef view-sdc handoff-views slice-place
 
 VIEWS := $(addprefix $(OUT)/views/$(DESIGN),.gds .lef _SS.lib _FF.lib _func.sdc _shift.sdc)
 
@@ -56,6 +56,16 @@ $(OUT)/views/$(DESIGN)_%.sdc: $(call stamps,flow/views.tcl $(SETTINGS) constrain
 # Copy the abstract and the timing views into views/ for hand-off
 handoff-views: $(addprefix $(OUT)/views/$(DESIGN),.lef _SS.lib _FF.lib)
 	cp $^ views/
+
+# Slice placement on its own, on a placed database without slice regions
+SLICE_DB ?= $(OUT)/3_1_global.odb
+SLICE_OUT ?= $(OUT)/slice
+slice-place:
+	@mkdir -p $(SLICE_OUT)/logs
+	SLICE_DB=$(SLICE_DB) $(OPENROAD) -log $(SLICE_OUT)/logs/slice_inputs.log scripts/slice_inputs.tcl
+	ln -sf $(abspath $(SLICE_DB)) $(SLICE_OUT)/slice_input.odb
+	OUT=$(SLICE_OUT) SLICE_INPUT=slice_input.odb $(OPENROAD) -log $(SLICE_OUT)/logs/3_2_slice.log flow/slice_place.tcl
+	CHECK_INPUT=$(SLICE_OUT)/3_2_slice.odb $(OPENROAD) -log $(SLICE_OUT)/logs/check_floorplan.log scripts/check_floorplan.tcl
 
 # Clock skew and insertion delay of the final database
 clock-report: $(OUT)/6_final.odb

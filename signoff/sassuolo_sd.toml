@@ -97,3 +97,17 @@ reason = "profile read word, held by the core until the control side has taken t
 scheme = "qualified"
 from = ["u_regs.g_staging[*].staging[*]_reg", "u_regs.profile_index[*]_reg", "u_regs.profile_write_reg"]
 reason = "profile command (index, write flag and word), held by the control side from the request until the synchronized acknowledge returns"
+
+# Hand-off copies of the abstract and the timing models, against the views
+# that make views has just built from the final database
+[[rebuilt]]
+committed = "views/sassuolo_sd.lef"
+built = "$stages/views/sassuolo_sd.lef"
+
+[[rebuilt]]
+committed = "views/sassuolo_sd_SS.lib"
+built = "$stages/views/sassuolo_sd_SS.lib"
+
+[[rebuilt]]
+committed = "views/sassuolo_sd_FF.lib"
+built = "$stages/views/sassuolo_sd_FF.lib"

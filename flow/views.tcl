@@ -211,8 +211,11 @@ switch $view {
     set handle [open constraints/func.sdc]
     set lines [split [read $handle] \n]
     close $handle
-    set lines [lsearch -all -inline -not $lines "set_driving_cell *"]
-    set lines [lsearch -all -inline -not $lines "set_case_analysis * scan_en*"]
+    foreach pattern {"set_driving_cell *" "set_case_analysis * scan_en*"} {
+      set kept [lsearch -all -inline -not $lines $pattern]
+      if {[llength $kept] == [llength $lines]} { error "views: no line of constraints/func.sdc matches $pattern" }
+      set lines $kept
+    }
     set handle [open $out_dir/views_$view.sdc w]
     puts $handle [join $lines \n]
     close $handle

@@ -8,33 +8,129 @@ nothing but the clocks, the resets and the control bus. What the ports
 carry and what the registers do is in the interface description, and the
 block's sizes are derived in the floorplan description.
 
+Two instances
+-------------
+
+Both instances are built from one set of views, and you place both in
+the orientation R0. The pins lie on the block's M4 and M5 tracks (48 nm
+pitch, 12 nm offset), and the die is not a whole number of pitches wide or
+high, so a mirrored instance would put its pins off the top's tracks. For
+flat timing you read the netlist once and the SPEF once for each instance
+(``read_spef -path``). The block
+is not yet signed off: the open items and their figures are listed in the
+README and in ``signoff/pending``.
+
 Views
 -----
 
-``make views`` builds the hand-off views from the final database:
+``make views`` builds every view from the final routed database
+(``6_final.odb`` and its SPEF) into the ``views`` folder of the build
+folder, ``build/sassuolo_sd/views`` by default. Each view also has a target
+of its own.
 
-==============================  ============================================
-view                            use
-==============================  ============================================
-``sassuolo_sd.gds``             routed layout, streamed with the kit's layer
-                                map
-``sassuolo_sd.lef``             abstract with pins on their edges and M1 to
-                                M7 obstructions
-``sassuolo_sd_SS.lib``          timing view at SS, 0.63 V, 100 C
-``sassuolo_sd_FF.lib``          timing view at FF, for hold
-``sassuolo_sd.v``               final netlist with scan
-``sassuolo_sd_SS.spef``         extracted parasitics for the SS view
-``sassuolo_sd_FF.spef``         extracted parasitics for the FF view
-``sassuolo_sd_func.sdc``        functional constraints on the built tree
-``sassuolo_sd_shift.sdc``       scan shift constraints on the built tree
-==============================  ============================================
+=========================  ========================  ============================================
+file                       target                    contents
+=========================  ========================  ============================================
+``sassuolo_sd.gds``        ``make view-gds``         routed layout with the kit's cells merged in
+``sassuolo_sd.lef``        ``make view-lef``         abstract: outline, pins, obstructions
+``sassuolo_sd_SS.lib``     ``make view-liberty``     timing model at SS, 0.63 V, 100 C
+``sassuolo_sd_FF.lib``     ``make view-liberty``     timing model at FF, 0.77 V, 0 C
+``sassuolo_sd.v``          ``make view-netlist``     final netlist with scan, without fill, decap
+                                                     and tap cells
+``sassuolo_sd_SS.spef``    ``make view-spef``        extracted parasitics for the SS model
+``sassuolo_sd_FF.spef``    ``make view-spef``        extracted parasitics for the FF model
+``sassuolo_sd_func.sdc``   ``make view-sdc``         functional constraints on the built tree
+``sassuolo_sd_shift.sdc``  ``make view-sdc``         scan shift constraints on the built tree
+=========================  ========================  ============================================
 
-They are written to ``build/sassuolo_sd/views``.
+The kit has no layout for the register files and the profile table, only
+their LEF. The GDS therefore holds each of them as an empty cell under its
+LEF name (``fakeregfile_64x64`` three times, ``fakeregfile_128x64`` three
+times, ``fakeram7_64x256`` once), placed as in the database, and you merge
+the memories' own layout into those cells at chip assembly.
 
-Each Liberty view is written in a session that loads only its own corner,
-from a constraint file without driving cells, so that the fast view
-carries fast clock-to-output delays. The macros have typical views only,
-so every figure that rests on them is an estimate.
+The ASAP7 extraction has one set of rules, so the two SPEF files hold the
+same parasitics. They are kept apart so that each timing model has its own.
+
+The SDC files are written by the timer after it has read the mode's
+constraints on the built tree. They need nothing outside the repository,
+and each port delay names the register clock pin whose arrival is nearest
+the mean arrival of its clock as its reference pin. Read in OpenSTA with
+the netlist and the SS parasitics alone, the functional file gives the
+setup and hold slack of sign-off at SS.
+
+Abstract
+~~~~~~~~
+
+==============  =================================================================
+item            abstract
+==============  =================================================================
+size            175.554 x 146.610 um, the frozen outline, origin at the lower left
+signal pins     222, each 24 nm by 192 nm at the die edge, on M4 at the west and
+                east edges and on M5 at the north and south edges, as placed
+clock pins      ``clk`` and ``ctl_clk`` marked ``USE CLOCK``
+supply pins     ``VDD`` on 26 and ``VSS`` on 27 M9 straps, 1.6 um wide, from
+                y = 1.341 to 145.269 um
+obstructions    M1 to M7 over the whole block, M8 over its 53 grid straps
+==============  =================================================================
+
+M9 holds nothing but the supply pins, and your grid joins the block's
+VDD and VSS on those straps.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written by OpenSTA's ``write_timing_model`` in a session
+that loads only its own corner. A session with both corners gives the
+fast model the slow clock-to-output delays, which would hide hold misses
+at the top. Each model holds:
+
+* setup and hold arcs of every input against ``clk`` or ``ctl_clk``,
+* clock-to-output arcs of every output, as tables over the load from
+  1.44 to 92.16 fF,
+* the capacitance of every input pin,
+* the insertion delay of each clock, as its minimum and maximum clock
+  tree path from the clock pin.
+
+================  =====  ===============================================================
+arcs              count  ports
+================  =====  ===============================================================
+setup             114    every input but the clocks against its clock, ``ctl_rst_n`` and
+                         ``scan_en`` against both clocks
+hold              111    the same inputs, except ``rst_n`` and ``ctl_rst_n``
+clock to output   108    every output against its clock
+clock tree path   4      the minimum and maximum of each clock
+combinational     0
+================  =====  ===============================================================
+
+The counts are equal in both models.
+
+The models are written from the functional constraints with two changes.
+First, the driving cells are removed, because the timer counts the clock
+port's driver into every arc. The arcs are therefore measured from an
+ideal edge at the pins, and your top adds its own drivers. Second,
+``scan_en`` is left free, so that the model also holds its setup and hold
+arcs to both clocks and the arcs of ``scan_in`` and ``scan_out`` as they are
+in shift. Holding ``scan_en`` at 1 instead would stop the clock at every
+clock gate in the timer. The functional arcs are the same with and without
+the second change.
+
+``rst_n`` and ``ctl_rst_n`` carry setup arcs only, since their hold checks
+are removed in the constraints. ``scan_en`` reaches every scan flop and
+clock gate through a buffer tree, so its setup time at SS is longer than
+two core clock periods. You change it only while the clocks are stopped or at the
+shift rate.
+
+Hand-off copies
+~~~~~~~~~~~~~~~
+
+The repository keeps the abstract and the two timing models in
+``views/``, as they were built from the final database that the figures
+below name. ``make handoff-views`` copies them there from the build
+folder. Sign-off's ``rebuilt`` check compares each copy with the view that
+``make views`` has just built, so after a new final database you run
+``make views handoff-views`` and commit the three files together with the
+run's record.
 
 Clocks and resets
 -----------------
@@ -42,24 +138,45 @@ Clocks and resets
 ==============  =================  ==================================================
 pin             edge of the block  note
 ==============  =================  ==================================================
-``clk``         north              800 MHz core clock. Port budgets count from the
-                                   mean arrival of the clock at the registers.
+``clk``         north              800 MHz core clock
 ``ctl_clk``     north              200 MHz control clock, asynchronous to ``clk``
-``rst_n``       north              asynchronous assertion, held at least four
-                                   ``clk`` cycles
-``ctl_rst_n``   north              asynchronous assertion, held at least four
-                                   ``ctl_clk`` cycles
+``rst_n``       north              core reset, asynchronous assertion, held at least
+                                   four ``clk`` cycles
+``ctl_rst_n``   north              control reset, asynchronous assertion, held at
+                                   least four ``ctl_clk`` cycles
 ==============  =================  ==================================================
 
-Each reset is synchronized inside the block, so it can be released at any
-time. A beat taken in the two cycles after ``rst_n`` falls is discarded
-with the rest.
+Each clock has its own tree inside the block, built from its pin. Its
+insertion delay and skew at both corners are given in the figures below.
+The port budgets count from the mean arrival of the clock at the block's
+registers, not from the clock pin. You must therefore drive the
+neighbouring blocks' registers from a point of your tree that arrives as
+late as the block's mean insertion delay, or give the difference to the
+port budget. The clock tree paths in the timing models tell your tree
+builder the block's insertion delay at each corner.
+
+Each reset is synchronized inside the block by a two-stage synchronizer
+of each domain that it resets, so you can assert and release either reset
+at any time and in either order. The interface description, section
+Resets, gives what each reset does alone. For the top, these points
+matter:
+
+* While the core domain is in reset, ``in_ready`` and ``out_valid`` are
+  low. Every window in flight is discarded, and window numbering restarts
+  at 0, so the decoder must drop the windows that it holds in part.
+* The register port keeps working during a core reset, and
+  ``STATUS.CORE_RESET`` reads 1 until the core runs again.
+* While ``ctl_rst_n`` is asserted, the register port gives no acknowledge.
+  ``CTRL.RUN`` falls, so the block takes no new sample beat, but it
+  delivers every whole window that it holds.
+* A request raised in the first ``ctl_clk`` cycle after the control reset
+  ends is taken.
 
 Port timing
 -----------
 
 The budgets are the specification's and include the wire between the
-blocks.
+blocks. Each interface stands on the edge that its neighbour faces.
 
 =============================  ========  ===============  ====================
 ports                          edge      budget           clock
@@ -72,17 +189,44 @@ ports                          edge      budget           clock
 ``scan_*``                     south     3.0 ns in, out   both, in ``shift``
 =============================  ========  ===============  ====================
 
-Inputs are driven by a ``BUFx2_ASAP7_75t_L`` and the loads are 2 fF on
-``in_ready``, 10 fF on the LLR port and 5 fF on the register and scan
-ports.
+The west edge abuts the equalizer, so its wires are short. The east budget
+allows for the channel to the decoder. The budgets assume inputs
+driven by a ``BUFx2_ASAP7_75t_L`` and loads of 2 fF on ``in_ready``, 10 fF
+on the LLR port and 5 fF on the register and scan ports. Every output
+comes straight from a register.
+
+LLR order at the decoder
+------------------------
+
+The decoder receives the beats of different windows interleaved and must
+reorder them by their tag (window number, rail and beat index). The block
+never sends a beat whose window number is more than 31 above the oldest
+window that still has a beat to deliver (modulo 4,096). A decoder that
+reorders over 32 window numbers therefore never waits for a beat that it
+cannot take. The bound is stated in the block specification, section
+Out-of-order bound, and the testbench's ``decoder_depth`` run holds the
+block to it.
 
 Test
 ----
 
-Scan is full scan with nine chains: chains 0 to 7 on ``clk`` and chain 8
-on ``ctl_clk``. Raise ``scan_en`` to shift, with both clocks at 10 ns.
-``scan_en`` is also the test enable of every clock gate, so a shift
-reaches every register. In functional mode ``scan_en`` must be low.
+Scan is full scan with nine chains, each within one clock. Raise
+``scan_en`` to shift, with both clocks at 100 MHz (10 ns). ``scan_en`` is
+also the test enable of every clock gate, so a shift reaches every
+register. In functional mode ``scan_en`` must be low.
+
+=======  ===========  ================  ===========================
+chain    clock        flops             ports
+=======  ===========  ================  ===========================
+0 to 7   ``clk``      1,862 each        ``scan_in[k]``, ``scan_out[k]``
+8        ``ctl_clk``  310               ``scan_in[8]``, ``scan_out[8]``
+=======  ===========  ================  ===========================
+
+The scan flops (SDFH) have only an inverted output, so the data is
+inverted at every flop of a chain. The order of every chain is written to
+``scan_chains.txt`` in the build folder. ``scripts/scan_shift_sim.sh``
+shifts a pattern through every chain of the final netlist and reports
+whether each chain inverts overall.
 
 Power
 -----
@@ -94,7 +238,100 @@ plan must match or beat. The sign-off analysis uses a staggered array
 centred on the core, with VSS offset from VDD by 25 um in both directions,
 and feeds every M9 strap of the pad's net under each pad at points 4 um
 apart (``signoff/power_sources.toml``, written by
-``scripts/power_sources.tcl``). The block's 2% is its own share:
-the chip grid above the M9 straps adds its own drop, and the two together
-must stay within the chip's budget. The register files count 1.8 mW each
-and the profile table 0.6 mW in the drop analysis, which are estimates.
+``scripts/power_sources.tcl``). The block's 2% is its own share. The chip
+grid above the M9 straps adds its own drop, and the two together must
+stay within the chip's budget.
+
+The register files and the profile table have typical Liberty views only.
+Their power, and the drop that it causes, are therefore estimates. The
+drop analysis counts 1.8 mW for each register file and 0.6 mW for the
+table, and the power on the workload takes the macros' power from their
+Liberty views.
+
+Slice placement
+---------------
+
+The loop registers of each lane are placed in bit-slice columns by
+``flow/slice_place.tcl``, and every one must stay in its column through
+routing. You need the script only if you place the block again. It runs
+on a database that holds the block's placed instances and the lane edges
+and loop regions that ``flow/floorplan.tcl`` records in it, and before any
+slice region exists, such as ``3_1_global.odb``:
+
+.. code-block:: sh
+
+   make slice-place SLICE_DB=build/sassuolo_sd/3_1_global.odb SLICE_OUT=build/slice
+
+The target first runs ``scripts/slice_inputs.tcl``, which prints the
+column settings and the loop regions and stops on a database without
+them, with slice regions already, or with an unplaced loop register. It
+then runs the script, which writes ``3_2_slice.odb`` to ``SLICE_OUT``,
+and ``scripts/check_floorplan.tcl`` on the result. The settings come from
+``flow/settings.tcl``:
+
+=================================  ==================================
+setting                            value
+=================================  ==================================
+``slice_columns``                  17 columns a lane
+``slice_stage_order``              stages 1, 8, 2, 7, 3, 6, 4, 5 from
+                                   top to bottom
+``slice_strip``                    1.458 um register strip a column
+``slice_max_register_density``     60% of a strip at most
+``slice_prefix``                   ``loop_`` in the register names
+=================================  ==================================
+
+The script creates one exclusive region and group for each column and
+stage and moves each register into its strip. The registers are not yet
+legal there, so you run ``detailed_placement`` next, which keeps them in
+their regions and every other cell out.
+
+To check that every loop register stayed in its column, run the floorplan
+check on the database in question:
+
+.. code-block:: sh
+
+   CHECK_INPUT=build/sassuolo_sd/6_final.odb openroad -exit scripts/check_floorplan.tcl
+
+Its line ``pass N loop registers in their columns`` counts every cell held
+in a column group, and a register outside its column is reported by name
+and fails the check. On a routed database the check also needs the DEF
+written beside it. The count is 4,347 after slice placement. In the final
+database it also includes the hold buffers that the repair placed in the
+groups.
+
+Figures
+-------
+
+The views in ``views/`` and these figures come from the final database of
+run 14, which is run 12's routed database with the router's patches kept,
+so its timing equals run 12's. The sign-off figures are from run 12's
+``signoff run``.
+
+======================================  ===========================================  =======================
+figure                                  value                                        source
+======================================  ===========================================  =======================
+``clk`` mean insertion delay            362.1 ps at SS, 211.0 ps at FF               run 12, clock report
+``clk`` register arrivals               327.5 to 406.5 ps at SS, 191.9 to 240.1 ps   run 12, clock report
+                                        at FF
+``clk`` skew                            79.1 ps at SS, 48.2 ps at FF                 run 12, clock report
+``clk`` port registers from the mean    23.4 ps at SS, 19.6 ps at FF                 run 12, clock report
+``ctl_clk`` mean insertion delay        159.4 ps at SS, 91.3 ps at FF                run 12, clock report
+``ctl_clk`` skew                        12.7 ps at SS, 8.1 ps at FF                  run 12, clock report
+``clk`` clock tree path, rising         265.8 to 355.6 ps at SS, 168.6 to 223.4 ps   run 14, timing models
+                                        at FF
+``ctl_clk`` clock tree path, rising     118.1 to 137.1 ps at SS, 72.4 to 83.8 ps     run 14, timing models
+                                        at FF
+``clk`` pin capacitance                 16.9 fF at SS, 17.4 fF at FF                 run 14, timing models
+setup slack                             -97.7 ps at SS, +315.7 ps at FF              run 12, sign-off
+hold slack                              +1.9 ps at SS, -15.0 ps at FF                run 12, sign-off
+power on the workload (estimate)        57.7 mW at TT, 40.3 mW of it in the macros   run 12, sign-off
+static drop (estimate)                  VDD 1.59% (11.1 mV), VSS 1.55% (10.9 mV)     run 12, sign-off
+======================================  ===========================================  =======================
+
+Paths into and out of the macros are timed on their typical views with a
+10% derate, so their slack is an estimate as well. The clock report
+(``make clock-report``) measures from the clock pin driven by a
+``BUFx2_ASAP7_75t_L``, as the constraints state, and takes each register's
+arrival midway between its early and late paths. The timing models
+measure from an ideal edge at the pin, so their clock tree paths are
+shorter.

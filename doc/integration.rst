@@ -51,6 +51,8 @@ the memories' own layout into those cells at chip assembly.
 
 The ASAP7 extraction has one set of rules, so the two SPEF files hold the
 same parasitics. They are kept apart so that each timing model has its own.
+The netlist instantiates the macros under the same names as the GDS, and
+their simulation models are in ``rtl/models``.
 
 The SDC files are written by the timer after it has read the mode's
 constraints on the built tree. They need nothing outside the repository,

@@ -60,10 +60,10 @@ $(OUT)/2_3_pdn.odb: $(call stamps,flow/pdn.tcl $(SETTINGS)) $(OUT)/2_2_scan.odb
 	$(OPENROAD) -log $(OUT)/logs/2_3_pdn.log flow/pdn.tcl
 
 # Placement
-$(OUT)/3_1_global.odb: $(call stamps,flow/global_place.tcl $(SETTINGS) constraints/func.sdc) $(OUT)/2_3_pdn.odb
+$(OUT)/3_1_global.odb: $(call stamps,flow/global_place.tcl flow/slice_columns.tcl $(SETTINGS) constraints/func.sdc) $(OUT)/2_3_pdn.odb
 	$(OPENROAD) -log $(OUT)/logs/3_1_global.log flow/global_place.tcl
 
-$(OUT)/3_2_slice.odb: $(call stamps,flow/slice_place.tcl $(SETTINGS)) $(OUT)/3_1_global.odb
+$(OUT)/3_2_slice.odb: $(call stamps,flow/slice_place.tcl flow/slice_columns.tcl $(SETTINGS)) $(OUT)/3_1_global.odb
 	$(OPENROAD) -log $(OUT)/logs/3_2_slice.log flow/slice_place.tcl
 
 $(OUT)/3_3_stitch.odb: $(call stamps,flow/scan_stitch.tcl $(SETTINGS) constraints/func.sdc) $(OUT)/3_2_slice.odb

@@ -178,3 +178,22 @@ The following cases were checked and need no change.
   so the pinned registers change only the order inside a strip. The
   stitch was not run on the change, and the hold of the shorter scan hops
   between stacked registers waits for a clock tree.
+
+The findings were taken up as follows.
+
+* S1 stays as it is for now. After placement repair the same netlist ends
+  at +0.3 ps and no negative slack (run 16), against -21.4 ps and -269 ps
+  in run 12, with the stage 1 to stage 2 paths the worst. The strip
+  position is judged again on the routed slack.
+* S2 stays. The slice settings stop the flow above 90% of a strip's free
+  rows, so a tap column that leaves too few rows fails loudly rather than
+  spilling registers out of their column.
+* S3 is fixed: both rules now carry the stamp of ``flow/slice_columns.tcl``.
+* S4 is fixed: the frozen core applies at the RTL's lane count, and another
+  lane count gets its core sized from its netlist. The four-lane
+  floorplan has not been run since.
+* S5 stays open in the pending list.
+* S6 is fixed: the slice stage counts the registers that it moves and stops
+  on any in the flow. On run 12's global placement, whose registers were
+  placed free, it stopped with 4,347 moved; on run 16's it moved none.
+* S7 is fixed in the floorplan document.

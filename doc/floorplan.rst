@@ -41,6 +41,8 @@ The outline is fixed at RTL freeze, as the specification states, and
 floorplan script takes the frozen core from ``flow/settings.tcl`` rather
 than from the netlist, so a netlist that changes only moves the
 utilization, which the floorplan script and the check hold under 70%.
+The frozen outline holds three lanes. A build at another lane count gets
+its core sized from its netlist as above.
 
 Lane bands
 ----------
@@ -116,8 +118,8 @@ middle  3.660 um       3.053 um
 The registers of a column sit in a strip at its west side, one SDFHx1
 (1.35 um) and one tap (0.108 um) wide, so a row of the strip holds one
 flop. The rest of the column is left to the logic. A column narrower than
-the strip plus one BUFx2 (1.728 um) cannot hold both, and
-``flow/slice_place.tcl`` stops on it.
+the strip plus one BUFx2 (1.728 um) cannot hold both, and global
+placement stops on it.
 
 The script finds the loop registers by their ``loop_`` prefix and reads the
 stage and the bit from the name (``loop_s3_candidate_5[12]`` is stage 3,

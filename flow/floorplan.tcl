@@ -39,11 +39,17 @@ foreach inst [[block] getInsts] {
 # place the core of the outline frozen with the RTL
 # The outline came from 56% starting utilization at the freeze. A netlist
 # that has changed since only moves the utilization, which must stay under
-# the ceiling.
-lassign $frozen_core core_width core_height
+# the ceiling. Another lane count gets its core sized as at the freeze.
+if {$lanes == $rtl_lanes} {
+  lassign $frozen_core core_width core_height
+} else {
+  set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+  set core_width [snap [expr {sqrt($core_area * $aspect_ratio)}] $site_width]
+  set core_height [snap [expr {$core_width / $aspect_ratio}] $row_height]
+}
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 if {$utilization > $max_utilization} {
-  error [format "floorplan: %.1f%% utilization in the frozen core, %.0f%% allowed" \
+  error [format "floorplan: %.1f%% utilization in the core, %.0f%% allowed" \
     [expr {100 * $utilization}] [expr {100 * $max_utilization}]]
 }
 set core_x $core_margin

@@ -5,6 +5,7 @@ set design sassuolo_sd
 # The lane count follows the RTL's default unless LANES is given.
 regexp {parameter\s+LANES\s*=\s*(\d+)} [read [set handle [open rtl/$design.v]]] - lanes
 close $handle
+set rtl_lanes $lanes
 if {[info exists ::env(LANES)]} { set lanes $::env(LANES) }
 set out_dir [expr {[info exists ::env(OUT)] ? $::env(OUT) : "build/$design"}]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7

@@ -60,6 +60,7 @@ foreach lane [array names registers] {
 }
 
 set slice_registers {}
+set slice_moved 0
 set edges [floorplan_value lane_edges]
 set regions [floorplan_value loop_regions]
 set lanes [expr {[llength $edges] - 1}]
@@ -190,6 +191,9 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     set taken($cell) [expr {[info exists taken($cell)] ? $taken($cell) + 1 : 0}]
     set slot [expr {$taken($cell) * [llength $slots($cell)] / $count($cell)}]
     lassign [lindex $slots($cell) $slot] row_y start
+    if {[$inst getPlacementStatus] ne "NONE" && [$inst getLocation] ne [list [database_units $start] [database_units $row_y]]} {
+      incr slice_moved
+    }
     $inst setLocation [database_units $start] [database_units $row_y]
     $inst setPlacementStatus PLACED
     lappend members($cell) $inst

@@ -24,8 +24,9 @@ proc cell_libs {flavours corner} {
   set files {}
   foreach flavour $flavours {
     set vt [dict get {L LVT R RVT SL SLVT} $flavour]
+    # take the oldest release of a group, as the platform and sign-off do
     foreach group {INVBUF SIMPLE AO OA} {
-      lappend files {*}[glob $::lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]
+      lappend files [lindex [lsort [glob $::lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]] 0]
     }
     lappend files $::lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   }

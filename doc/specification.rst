@@ -357,13 +357,53 @@ clock        port         functional            scan shift
 
 The modes are ``func`` and ``shift``. Scan is full scan with nine chains,
 eight on ``clk`` and one on ``ctl_clk``, each within one clock, and no
-chain ends on the first stage of a synchronizer. Every register bank with
-an enable is behind a ``clock_gate`` (the kit's ICG) whose test enable is
-``scan_en``. ASAP7 scan flip-flops have no asynchronous reset, so every
-register resets synchronously, behind a reset synchronizer of its own
-domain, and the gate enable of every bank that resets includes its
-synchronized reset. Banks with no reset (tap slots, beat data, profile
-staging) are gated by their enable alone.
+chain ends on the first stage of a synchronizer. ASAP7 scan flip-flops
+have no asynchronous reset, so every register resets synchronously, behind
+a reset synchronizer of its own domain.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every register group of four or more bits that holds its value under an
+enable is behind a ``clock_gate`` (the kit's ICG) whose test enable is
+``scan_en``. A group is the registers of one module that load under one
+enable, and groups with the same enable share a gate (the lane's
+``pool_next`` and its queue's ``head_pointer`` both load on ``take``). The
+gate enable of every group that resets includes its synchronized reset, so
+the reset reaches the group while its own enable is low. Groups with no
+reset (tap slots, beat data, profile staging) are gated by their enable
+alone. The threshold is four bits because an ICGx1 (0.262 um2) costs about
+as much as the hold multiplexers of two or three bits.
+
+Narrower groups and registers that load every cycle stay on the free clock:
+
+==============  ======================================  ==================  ======================================
+unit            registers                               bits                reason
+==============  ======================================  ==================  ======================================
+search loop     ``loop_*`` stage registers,             1,449 a lane        load every cycle
+                ``buffer_release``
+tap slots       ``ring``                                8                   rotates every cycle
+next-window     ``tap_index``, ``step``                 6, 3                load every cycle
+next-window     ``state``, ``tap_req``                  2, 1                narrow
+LLR stage       ``phase``, ``step``, ``word``,          2, 2, 3, 3          narrow, each with an enable of its own
+                ``data_word``
+LLR stage       ``fifo_count``, ``beat_valid``,         2, 1, 1             load every cycle
+                ``data_valid``
+distributor     ``outstanding``                         32 entries of 2     narrow, each entry with its own enable
+distributor     ``in_ready``, ``stage_valid``,          1 each, or 1 a      load every cycle
+                ``stage_late``, lane strobes            lane
+packer          ``last_served``                         2                   narrow
+packer          ``out_valid``, ``skid_valid``           1 each              narrow
+packer          ``delivered_*``                         7                   load every cycle
+profile table   ``last_served``                         2                   narrow
+profile table   ``lane_reading``, ``tap_valid``,        1 a lane, 1         load every cycle
+                ``lane_delivered``, command flags
+register block  ``reg_rdata``                           32                  loads every cycle, zero outside the
+                                                                            acknowledge
+register block  port handshake, ``run``, event flags    1 each              narrow
+crossings       ``stretch_level``                       1                   narrow
+crossings       synchronizer stages (``sync_cell``)     8 x 2               load every cycle
+==============  ======================================  ==================  ======================================
 
 Only the profile word crosses between the clocks as a multi-bit value,
 under a four-phase handshake. Every other crossing is one bit through a

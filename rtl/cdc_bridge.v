@@ -7,6 +7,7 @@ module cdc_bridge #(
   input              ctl_clk,
   input              rst_n,
   input              ctl_rst_n,
+  input              scan_en,
 
   // resets
   output             rst,
@@ -88,20 +89,38 @@ module cdc_bridge #(
   // Stretch radius events over 16 core cycles
   reg [3:0] stretch_count;
   reg       stretch_level;
+  wire      stretch_clock;
+
+  wire radius_seen = |radius_event;
+  wire stretching = stretch_count != 4'd0;
+
+  clock_gate u_stretch_gate (
+    .clk         (clk),
+    .enable      (rst | radius_seen | stretching),
+    .test_enable (scan_en),
+    .gated_clk   (stretch_clock)
+  );
+
+  always @(posedge stretch_clock) begin
+    if (rst) begin
+      stretch_count <= 4'd0;
+    end
+    else if (radius_seen) begin
+      stretch_count <= 4'd15;
+    end
+    else begin
+      stretch_count <= stretch_count - 4'd1;
+    end
+  end
 
   always @(posedge clk) begin
     if (rst) begin
-      stretch_count <= 4'd0;
       stretch_level <= 1'b0;
     end
-    else if (|radius_event) begin
-      stretch_count <= 4'd15;
+    else if (radius_seen) begin
       stretch_level <= 1'b1;
     end
-    else if (stretch_count != 4'd0) begin
-      stretch_count <= stretch_count - 4'd1;
-    end
-    else begin
+    else if (!stretching) begin
       stretch_level <= 1'b0;
     end
   end

@@ -45,6 +45,7 @@ module detector_lane #(
 
   // Window queue
   wire        take;
+  wire        take_clock;
   wire        fetched;
   wire        head_known;
   wire        head_done;
@@ -57,6 +58,7 @@ module detector_lane #(
 
   lane_window_queue u_queue (
     .clk          (clk),
+    .take_clock   (take_clock),
     .rst          (rst),
     .scan_en      (scan_en),
     .win_open     (win_open),
@@ -117,16 +119,38 @@ module detector_lane #(
 
   assign take = slot_free & head_done & next_ready & (pool_used != 4'd9);
 
-  always @(posedge clk) begin
+  wire pool_clock;
+
+  clock_gate u_pool_gate (
+    .clk         (clk),
+    .enable      (rst | take | release_valid),
+    .test_enable (scan_en),
+    .gated_clk   (pool_clock)
+  );
+
+  always @(posedge pool_clock) begin
     if (rst) begin
       pool_used <= 4'd0;
-      pool_next <= 4'd0;
     end
     else begin
       pool_used <= pool_used + {3'd0, take} - {3'd0, release_valid};
-      if (take) begin
-        pool_next <= (pool_next == 4'd8) ? 4'd0 : pool_next + 4'd1;
-      end
+    end
+  end
+
+  // Share the take gate with the queue's head pointer
+  clock_gate u_take_gate (
+    .clk         (clk),
+    .enable      (rst | take),
+    .test_enable (scan_en),
+    .gated_clk   (take_clock)
+  );
+
+  always @(posedge take_clock) begin
+    if (rst) begin
+      pool_next <= 4'd0;
+    end
+    else begin
+      pool_next <= (pool_next == 4'd8) ? 4'd0 : pool_next + 4'd1;
     end
   end
 

@@ -2,6 +2,7 @@
 
 module lane_window_queue (
   input         clk,
+  input         take_clock,
   input         rst,
   input         scan_en,
 
@@ -41,19 +42,82 @@ module lane_window_queue (
   wire [15:0] side_set = {15'd0, win_side} << side_pointer[3:0];
   wire [15:0] fetch_clear = {15'd0, fetched} << head_pointer[3:0];
 
-  always @(posedge clk) begin
+  wire open_clock;
+  wire side_pointer_clock;
+  wire done_clock;
+  wire pending_clock;
+
+  clock_gate u_open_gate (
+    .clk         (clk),
+    .enable      (rst | win_open),
+    .test_enable (scan_en),
+    .gated_clk   (open_clock)
+  );
+
+  always @(posedge open_clock) begin
     if (rst) begin
       open_pointer <= 4'd0;
+    end
+    else begin
+      open_pointer <= open_pointer + 4'd1;
+    end
+  end
+
+  clock_gate u_side_pointer_gate (
+    .clk         (clk),
+    .enable      (rst | win_side),
+    .test_enable (scan_en),
+    .gated_clk   (side_pointer_clock)
+  );
+
+  always @(posedge side_pointer_clock) begin
+    if (rst) begin
       side_pointer <= 5'd0;
+    end
+    else begin
+      side_pointer <= side_pointer + 5'd1;
+    end
+  end
+
+  clock_gate u_done_gate (
+    .clk         (clk),
+    .enable      (rst | win_done),
+    .test_enable (scan_en),
+    .gated_clk   (done_clock)
+  );
+
+  always @(posedge done_clock) begin
+    if (rst) begin
       done_pointer <= 5'd0;
+    end
+    else begin
+      done_pointer <= done_pointer + 5'd1;
+    end
+  end
+
+  // Step the head pointer on the lane's take gate
+  always @(posedge take_clock) begin
+    if (rst) begin
       head_pointer <= 5'd0;
+    end
+    else begin
+      head_pointer <= head_pointer + 5'd1;
+    end
+  end
+
+  // Set and clear the pending bits and the profile mask on one gate
+  clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (rst | win_side | fetched),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clock)
+  );
+
+  always @(posedge pending_clock) begin
+    if (rst) begin
       pending <= 16'd0;
     end
     else begin
-      open_pointer <= open_pointer + {3'd0, win_open};
-      side_pointer <= side_pointer + {4'd0, win_side};
-      done_pointer <= done_pointer + {4'd0, win_done};
-      head_pointer <= head_pointer + {4'd0, take};
       pending <= (pending | side_set) & ~fetch_clear;
     end
   end
@@ -135,7 +199,7 @@ module lane_window_queue (
   wire [63:0] profile_set = {63'd0, win_side} << side_profile;
   wire [63:0] profile_clear = {63'd0, fetched & ~shared} << head_sideband[15:10];
 
-  always @(posedge clk) begin
+  always @(posedge pending_clock) begin
     if (rst) begin
       pending_mask <= 64'd0;
     end

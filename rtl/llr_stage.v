@@ -128,24 +128,53 @@ module llr_stage (
   assign read_address = {current, word};
   assign release_valid = phase == FINAL;
 
+  wire waiting_clock;
+  wire current_clock;
+
+  clock_gate u_waiting_gate (
+    .clk         (clk),
+    .enable      (rst | finish_valid | start),
+    .test_enable (scan_en),
+    .gated_clk   (waiting_clock)
+  );
+
+  always @(posedge waiting_clock) begin
+    if (rst) begin
+      waiting <= 4'd0;
+    end
+    else begin
+      waiting <= waiting + {3'd0, finish_valid} - {3'd0, start};
+    end
+  end
+
+  clock_gate u_current_gate (
+    .clk         (clk),
+    .enable      (rst | release_valid),
+    .test_enable (scan_en),
+    .gated_clk   (current_clock)
+  );
+
+  always @(posedge current_clock) begin
+    if (rst) begin
+      current <= 4'd0;
+    end
+    else begin
+      current <= (current == 4'd8) ? 4'd0 : current + 4'd1;
+    end
+  end
+
   always @(posedge clk) begin
     if (rst) begin
       phase <= IDLE;
-      waiting <= 4'd0;
-      current <= 4'd0;
       step <= 2'd0;
       word <= 3'd7;
       data_valid <= 1'b0;
       data_word <= 3'd7;
     end
     else begin
-      waiting <= waiting + {3'd0, finish_valid} - {3'd0, start};
       data_valid <= issue;
       if (issue) begin
         data_word <= word;
-      end
-      if (phase == FINAL) begin
-        current <= (current == 4'd8) ? 4'd0 : current + 4'd1;
       end
       case (phase)
         IDLE: begin

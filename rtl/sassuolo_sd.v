@@ -59,6 +59,7 @@ module sassuolo_sd #(
     .ctl_clk           (ctl_clk),
     .rst_n             (rst_n),
     .ctl_rst_n         (ctl_rst_n),
+    .scan_en           (scan_en),
     .rst               (rst),
     .ctl_rst           (ctl_rst),
     .profile_rst       (profile_rst),

@@ -72,15 +72,23 @@ module window_distributor #(
   wire [1:0] open_lane_q = lane_add(open_lane, 2'd1);
   wire       open_accept = accept & opening;
 
-  always @(posedge clk) begin
+  wire position_clock;
+  wire number_clock;
+
+  clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      (rst | accept),
+    .test_enable (scan_en),
+    .gated_clk   (position_clock)
+  );
+
+  always @(posedge position_clock) begin
     if (rst) begin
       first <= 1'b1;
       phase <= 4'd0;
       parity <= 1'b0;
-      open_number <= 12'd0;
-      open_lane <= 2'd0;
     end
-    else if (accept) begin
+    else begin
       first <= 1'b0;
       if (phase == 4'd11) begin
         phase <= 4'd0;
@@ -89,10 +97,24 @@ module window_distributor #(
       else begin
         phase <= phase + 4'd1;
       end
-      if (opening) begin
-        open_number <= open_number + 12'd1;
-        open_lane <= lane_add(open_lane, 2'd2);
-      end
+    end
+  end
+
+  clock_gate u_number_gate (
+    .clk         (clk),
+    .enable      (rst | open_accept),
+    .test_enable (scan_en),
+    .gated_clk   (number_clock)
+  );
+
+  always @(posedge number_clock) begin
+    if (rst) begin
+      open_number <= 12'd0;
+      open_lane <= 2'd0;
+    end
+    else begin
+      open_number <= open_number + 12'd1;
+      open_lane <= lane_add(open_lane, 2'd2);
     end
   end
 
@@ -109,17 +131,38 @@ module window_distributor #(
 
       reg [4:0] free_count;
       reg [3:0] slot;
+      wire      count_clock;
+      wire      slot_clock;
 
-      always @(posedge clk) begin
+      clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (rst | opened | slot_release[lane]),
+        .test_enable (scan_en),
+        .gated_clk   (count_clock)
+      );
+
+      always @(posedge count_clock) begin
         if (rst) begin
           free_count <= 5'd16;
-          slot <= 4'd0;
         end
         else begin
           free_count <= free_count - {4'd0, opened} + {4'd0, slot_release[lane]};
-          if (opened) begin
-            slot <= slot + 4'd1;
-          end
+        end
+      end
+
+      clock_gate u_slot_gate (
+        .clk         (clk),
+        .enable      (rst | opened),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clock)
+      );
+
+      always @(posedge slot_clock) begin
+        if (rst) begin
+          slot <= 4'd0;
+        end
+        else begin
+          slot <= slot + 4'd1;
         end
       end
 
@@ -195,18 +238,32 @@ module window_distributor #(
   wire       bound_ok = distance <= 6'd31;
 
   integer entry;
+  wire    oldest_clock;
 
-  always @(posedge clk) begin
+  clock_gate u_oldest_gate (
+    .clk         (clk),
+    .enable      (rst | oldest_clear),
+    .test_enable (scan_en),
+    .gated_clk   (oldest_clock)
+  );
+
+  always @(posedge oldest_clock) begin
     if (rst) begin
       oldest <= 6'd0;
+    end
+    else begin
+      oldest <= oldest + 6'd1;
+    end
+  end
+
+  // Mark the windows with undelivered beats
+  always @(posedge clk) begin
+    if (rst) begin
       for (entry = 0; entry < 32; entry = entry + 1) begin
         outstanding[entry] <= 2'b00;
       end
     end
     else begin
-      if (oldest_clear) begin
-        oldest <= oldest + 6'd1;
-      end
       if (open_accept) begin
         outstanding[open_number[4:0]] <= 2'b11;
       end

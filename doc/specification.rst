@@ -405,6 +405,16 @@ crossings       ``stretch_level``                       1                   narr
 crossings       synchronizer stages (``sync_cell``)     8 x 2               load every cycle
 ==============  ======================================  ==================  ======================================
 
+Synthesis recodes the two-bit ``state`` and ``phase`` machines one-hot, so
+they count four flip-flops each in the netlist.
+
+At three lanes the rule puts 10,575 of the 15,201 flip-flops of the
+synthesized netlist behind a gate (69.6%), 3,155 of 4,643 in each lane.
+``scripts/clock_gating_report.tcl`` traces the clock pin of every flip-flop
+through buffers and inverters to an ICG, prints the share for each
+top-level unit, and fails when the whole block is below 69.5%. Run it on a
+netlist or database by naming the file in ``GATING_INPUT``.
+
 Only the profile word crosses between the clocks as a multi-bit value,
 under a four-phase handshake. Every other crossing is one bit through a
 two-stage synchronizer.

@@ -432,6 +432,15 @@ run 5 on. From the freeze on, an RTL change needs a reason from a report,
 a review finding or a failing test, and the run record that gives the
 reason names the change.
 
+One change has been made since the freeze. Pointers, counters and the
+stream position of the distributor, the lanes' queues and pool counters,
+the LLR stage and the radius-event stretch ran on the free clock, which
+did not meet the specification's full clock gating. Commit ``e869907`` puts
+every such group of four or more bits behind a gate, as the clock gating
+rule above states. It adds 34 gates (271 in all) and gates 402 more
+flip-flops, and every output is unchanged at every cycle. Synthesis then
+counts 65,807 cells, against 66,516 at the freeze.
+
 The freeze also fixes the outline that 56% starting utilization gave at
 three lanes. ``scripts/check_floorplan.tcl`` fails on any other outline.
 

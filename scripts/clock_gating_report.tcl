@@ -1,7 +1,6 @@
 # Clock gating report
 
 source flow/open.tcl
-set floor_percent 69.5
 set input [expr {[info exists ::env(GATING_INPUT)] ? $::env(GATING_INPUT) : "6_final.odb"}]
 if {![file exists $input]} { set input $out_dir/$input }
 if {![file exists $input]} {
@@ -92,6 +91,7 @@ puts $handle [join $lines \n]
 close $handle
 
 # hold the share to the specification's floor
+set floor_percent 69.5
 if {$share < $floor_percent} {
   puts [format "FAIL %.2f%% of flops behind a clock gate, floor %.1f%%" $share $floor_percent]
   exit 1

@@ -361,6 +361,10 @@ chain ends on the first stage of a synchronizer. ASAP7 scan flip-flops
 have no asynchronous reset, so every register resets synchronously, behind
 a reset synchronizer of its own domain.
 
+Only the profile word crosses between the clocks as a multi-bit value,
+under a four-phase handshake. Every other crossing is one bit through a
+two-stage synchronizer.
+
 Clock gating
 ~~~~~~~~~~~~
 
@@ -414,10 +418,6 @@ synthesized netlist behind a gate (69.6%), 3,155 of 4,643 in each lane.
 through buffers and inverters to an ICG, prints the share for each
 top-level unit, and fails when the whole block is below 69.5%. Run it on a
 netlist or database by naming the file in ``GATING_INPUT``.
-
-Only the profile word crosses between the clocks as a multi-bit value,
-under a four-phase handshake. Every other crossing is one bit through a
-two-stage synchronizer.
 
 Floorplan
 ---------

@@ -412,12 +412,21 @@ crossings       synchronizer stages (``sync_cell``)     8 x 2               load
 Synthesis recodes the two-bit ``state`` and ``phase`` machines one-hot, so
 they count four flip-flops each in the netlist.
 
-At three lanes the rule puts 10,575 of the 15,201 flip-flops of the
-synthesized netlist behind a gate (69.6%), 3,155 of 4,643 in each lane.
+The rule puts this share of the synthesized flip-flops behind a gate, and
+the floor below it is what the gating report holds the block to:
+
+=======  ==============  =====  ======
+lanes    gated flops     share  floor
+=======  ==============  =====  ======
+3        10,575/15,201   69.6%  69.5%
+4        13,696/19,805   69.2%  69.0%
+=======  ==============  =====  ======
+
 ``scripts/clock_gating_report.tcl`` traces the clock pin of every flip-flop
 through buffers and inverters to an ICG, prints the share for each
-top-level unit, and fails when the whole block is below 69.5%. Run it on a
-netlist or database by naming the file in ``GATING_INPUT``.
+top-level unit, and fails when the whole block is below the floor of its
+lane count. Run it on a netlist or database by naming the file in
+``GATING_INPUT``.
 
 Floorplan
 ---------

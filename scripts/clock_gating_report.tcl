@@ -90,10 +90,15 @@ set handle [open $out_dir/clock_gating_report.txt w]
 puts $handle [join $lines \n]
 close $handle
 
-# hold the share to the specification's floor
-set floor_percent 69.5
-if {$share < $floor_percent} {
-  puts [format "FAIL %.2f%% of flops behind a clock gate, floor %.1f%%" $share $floor_percent]
+# hold the share to the specification's floor for the lane count
+set lanes_found [llength [lsearch -all [array names flops] g_lane*]]
+if {$lanes_found ni {3 4}} {
+  puts "FAIL $lanes_found lanes found, 3 or 4 expected"
   exit 1
 }
-puts [format "pass %.2f%% of flops behind a clock gate, floor %.1f%%" $share $floor_percent]
+set floor_percent [expr {$lanes_found == 4 ? 69.0 : 69.5}]
+if {$share < $floor_percent} {
+  puts [format "FAIL %.2f%% of flops behind a clock gate, floor %.1f%% at %d lanes" $share $floor_percent $lanes_found]
+  exit 1
+}
+puts [format "pass %.2f%% of flops behind a clock gate, floor %.1f%% at %d lanes" $share $floor_percent $lanes_found]

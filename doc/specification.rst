@@ -357,17 +357,76 @@ clock        port         functional            scan shift
 
 The modes are ``func`` and ``shift``. Scan is full scan with nine chains,
 eight on ``clk`` and one on ``ctl_clk``, each within one clock, and no
-chain ends on the first stage of a synchronizer. Every register bank with
-an enable is behind a ``clock_gate`` (the kit's ICG) whose test enable is
-``scan_en``. ASAP7 scan flip-flops have no asynchronous reset, so every
-register resets synchronously, behind a reset synchronizer of its own
-domain, and the gate enable of every bank that resets includes its
-synchronized reset. Banks with no reset (tap slots, beat data, profile
-staging) are gated by their enable alone.
+chain ends on the first stage of a synchronizer. ASAP7 scan flip-flops
+have no asynchronous reset, so every register resets synchronously, behind
+a reset synchronizer of its own domain.
 
 Only the profile word crosses between the clocks as a multi-bit value,
 under a four-phase handshake. Every other crossing is one bit through a
 two-stage synchronizer.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every register group of four or more bits that holds its value under an
+enable is behind a ``clock_gate`` (the kit's ICG) whose test enable is
+``scan_en``. A group is the registers of one module that load under one
+enable, and groups with the same enable share a gate (the lane's
+``pool_next`` and its queue's ``head_pointer`` both load on ``take``). The
+gate enable of every group that resets includes its synchronized reset, so
+the reset reaches the group while its own enable is low. Groups with no
+reset (tap slots, beat data, profile staging) are gated by their enable
+alone. The threshold is four bits because an ICGx1 (0.262 um2) costs about
+as much as the hold multiplexers of two or three bits.
+
+Narrower groups and registers that load every cycle stay on the free clock:
+
+==============  ======================================  ==================  ======================================
+unit            registers                               bits                reason
+==============  ======================================  ==================  ======================================
+search loop     ``loop_*`` stage registers,             1,449 a lane        load every cycle
+                ``buffer_release``
+tap slots       ``ring``                                8                   rotates every cycle
+next-window     ``tap_index``, ``step``                 6, 3                load every cycle
+next-window     ``state``, ``tap_req``                  2, 1                narrow
+LLR stage       ``phase``, ``step``, ``word``,          2, 2, 3, 3          narrow, each with an enable of its own
+                ``data_word``
+LLR stage       ``fifo_count``, ``beat_valid``,         2, 1, 1             load every cycle
+                ``data_valid``
+distributor     ``outstanding``                         32 entries of 2     narrow, each entry with its own enable
+distributor     ``in_ready``, ``stage_valid``,          1 each, or 1 a      load every cycle
+                ``stage_late``, lane strobes            lane
+packer          ``last_served``                         2                   narrow
+packer          ``out_valid``, ``skid_valid``           1 each              narrow
+packer          ``delivered_*``                         7                   load every cycle
+profile table   ``last_served``                         2                   narrow
+profile table   ``lane_reading``, ``tap_valid``,        1 a lane, 1         load every cycle
+                ``lane_delivered``, command flags
+register block  ``reg_rdata``                           32                  loads every cycle, zero outside the
+                                                                            acknowledge
+register block  port handshake, ``run``, event flags    1 each              narrow
+crossings       ``stretch_level``                       1                   narrow
+crossings       synchronizer stages (``sync_cell``)     8 x 2               load every cycle
+==============  ======================================  ==================  ======================================
+
+Synthesis recodes the two-bit ``state`` and ``phase`` machines one-hot, so
+they count four flip-flops each in the netlist.
+
+The rule puts this share of the synthesized flip-flops behind a gate, and
+the floor below it is what the gating report holds the block to:
+
+=======  ==============  =====  ======
+lanes    gated flops     share  floor
+=======  ==============  =====  ======
+3        10,575/15,201   69.6%  69.5%
+4        13,696/19,805   69.2%  69.0%
+=======  ==============  =====  ======
+
+``scripts/clock_gating_report.tcl`` traces the clock pin of every flip-flop
+through buffers and inverters to an ICG, prints the share for each
+top-level unit, and fails when the whole block is below the floor of its
+lane count. Run it on a netlist or database by naming the file in
+``GATING_INPUT``.
 
 Floorplan
 ---------
@@ -381,6 +440,15 @@ The RTL is frozen at commit ``63177c3``, the RTL of every layout run from
 run 5 on. From the freeze on, an RTL change needs a reason from a report,
 a review finding or a failing test, and the run record that gives the
 reason names the change.
+
+One change has been made since the freeze. Pointers, counters and the
+stream position of the distributor, the lanes' queues and pool counters,
+the LLR stage and the radius-event stretch ran on the free clock, which
+did not meet the specification's full clock gating. Commit ``e869907`` puts
+every such group of four or more bits behind a gate, as the clock gating
+rule above states. It adds 34 gates (271 in all) and gates 402 more
+flip-flops, and every output is unchanged at every cycle. Synthesis then
+counts 65,807 cells, against 66,516 at the freeze.
 
 The freeze also fixes the outline that 56% starting utilization gave at
 three lanes. ``scripts/check_floorplan.tcl`` fails on any other outline.

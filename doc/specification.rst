@@ -436,12 +436,12 @@ The floorplan is derived in ``doc/floorplan.rst``.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``63177c3``, the RTL of every layout run from
-run 5 on. From the freeze on, an RTL change needs a reason from a report,
-a review finding or a failing test, and the run record that gives the
-reason names the change.
+The RTL was first frozen at commit ``63177c3``, the RTL of layout runs 5
+to 16, and is now frozen at commit ``3da9e03`` after the one change below.
+An RTL change needs a reason from a report, a review finding or a failing
+test, and the run record that gives the reason names the change.
 
-One change has been made since the freeze. Pointers, counters and the
+The change comes from the layout review's clock gating finding. Pointers, counters and the
 stream position of the distributor, the lanes' queues and pool counters,
 the LLR stage and the radius-event stretch ran on the free clock, which
 did not meet the specification's full clock gating. Commit ``e869907`` puts

@@ -1,6 +1,6 @@
 # Back end: clock tree, routing, ECO, fill and hand-off views
 
-.PHONY: cts global-route route eco finish views clock-report power-sources signoff image
+.PHONY: cts global-route route eco finish views clock-report clock-gating-report power-sources signoff image
 .PHONY: view-gds view-lef view-netlist view-liberty view-spef view-sdc handoff-views slice-place
 
 VIEWS := $(addprefix $(OUT)/views/$(DESIGN),.gds .lef _SS.lib _FF.lib _func.sdc _shift.sdc)
@@ -66,6 +66,10 @@ slice-place:
 	ln -sf $(abspath $(SLICE_DB)) $(SLICE_OUT)/slice_input.odb
 	OUT=$(SLICE_OUT) SLICE_INPUT=slice_input.odb $(OPENROAD) -log $(SLICE_OUT)/logs/3_2_slice.log flow/slice_place.tcl
 	CHECK_INPUT=$(SLICE_OUT)/3_2_slice.odb $(OPENROAD) -log $(SLICE_OUT)/logs/check_floorplan.log scripts/check_floorplan.tcl
+
+# Share of flops behind a clock gate in the final database
+clock-gating-report: $(OUT)/6_final.odb
+	GATING_INPUT=$(OUT)/6_final.odb $(OPENROAD) -log $(OUT)/logs/clock_gating_report.log scripts/clock_gating_report.tcl
 
 # Clock skew and insertion delay of the final database
 clock-report: $(OUT)/6_final.odb

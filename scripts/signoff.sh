@@ -46,6 +46,12 @@ grep -E "^(pass|FAIL) " "$out/final_database.log"
 grep -q "check: floorplan and scan targets met" "$out/final_database.log"
 record "utilization, SLVT share, slice columns and chains of the final database" $((status || $?)) "$out/final_database.log"
 
+# Hold the final database to the clock gating floor
+echo "checking the clock gating of the final database"
+GATING_INPUT=6_final.odb openroad -no_splash -no_init -exit -threads 1 -log "$out/clock_gating.log" \
+  scripts/clock_gating_report.tcl > /dev/null 2>&1
+record "share of flops behind a clock gate in the final database" $? "$out/clock_gating.log"
+
 # Collect the verdict of the sign-off run
 wait $signoff_job
 status=$?

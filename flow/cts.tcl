@@ -192,6 +192,59 @@ foreach entry $macro_clock_pins {
 }
 estimate_parasitics -placement
 
+# split the clock leaves whose far registers see a slow edge
+# The tree builder groups a gated branch's registers by count, so one leaf
+# can span the loop area. In run 12 a leaf of lane 2's capture clock ran
+# 80 um, and its far registers saw 68.8 ps of slew at SS and 63.4 ps at
+# TT, against the TT limit of 60 ps. The registers of such a leaf beyond
+# the widest gap in distance from its driver get a buffer of their own.
+set clock_slew_limit 55.0
+set split 0
+foreach net [[block] getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
+  set driver ""
+  set sinks {}
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+    set inst [$iterm getInst]
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set pin [get_pins [$inst getName]/CLK]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+    lappend sinks $inst
+  }
+  if {$driver eq "" || [llength $sinks] < 2 || $worst <= $clock_slew_limit} continue
+  lassign [$driver getLocation] driver_x driver_y
+  set ranked {}
+  foreach inst $sinks {
+    lassign [$inst getLocation] x y
+    lappend ranked [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $inst $x $y]
+  }
+  set ranked [lsort -integer -index 0 $ranked]
+  set cut 1
+  for {set index 2} {$index < [llength $ranked]} {incr index} {
+    set gap [expr {[lindex $ranked $index 0] - [lindex $ranked [expr {$index - 1}] 0]}]
+    set widest [expr {[lindex $ranked $cut 0] - [lindex $ranked [expr {$cut - 1}] 0]}]
+    if {$gap > $widest} { set cut $index }
+  }
+  set far [lrange $ranked $cut end]
+  set sum_x 0
+  set sum_y 0
+  foreach entry $far {
+    incr sum_x [lindex $entry 2]
+    incr sum_y [lindex $entry 3]
+  }
+  set location [list [microns [expr {$sum_x / [llength $far]}]] [microns [expr {$sum_y / [llength $far]}]]]
+  set pins [lmap entry $far { get_pins [[lindex $entry 1] getName]/CLK }]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location $location \
+    -buffer_name clock_split -net_name clock_split_net
+  puts [format "cts: %s split, %d of %d registers moved to a buffer of their own, worst slew %.1f ps" \
+    [$net getName] [llength $far] [llength $sinks] $worst]
+  incr split
+}
+puts "cts: $split clock leaves split for slew"
+estimate_parasitics -placement
+
 # read the constraints again so the port budgets follow the tree
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc

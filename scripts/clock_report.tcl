@@ -70,10 +70,12 @@ set report_lines {}
 foreach clock {clk ctl_clk} {
   array unset arrivals
   array unset macro_arrivals
+  array unset loop_arrivals
   foreach pin [all_registers -clock_pins -clock $clock] {
     set inst [get_cells -of_objects $pin]
     set is_macro [[[sta::sta_to_db_inst $inst] getMaster] isBlock]
     set is_port [dict exists $port_registers [get_full_name $inst]]
+    set is_loop [string match "*.${slice_prefix}s*" [get_full_name $inst]]
     dict for {corner sides} [clock_arrivals $pin] {
       if {![dict exists $sides min] || ![dict exists $sides max]} continue
       set middle [expr {([dict get $sides min] + [dict get $sides max]) / 2}]
@@ -82,6 +84,7 @@ foreach clock {clk ctl_clk} {
       } else {
         lappend arrivals($corner) [list $middle $is_port]
       }
+      if {$is_loop} { lappend loop_arrivals($corner) $middle }
     }
   }
   foreach corner {SS FF} {
@@ -106,6 +109,18 @@ foreach clock {clk ctl_clk} {
         [expr {[tcl::mathfunc::min {*}$macro_times] - $mean}] [expr {[tcl::mathfunc::max {*}$macro_times] - $mean}]]
     }
     lappend report_lines $line
+
+    # hold the loop registers to the skew budget at the slow corner
+    if {[info exists loop_arrivals($corner)]} {
+      set loop_skew [expr {[tcl::mathfunc::max {*}$loop_arrivals($corner)] - [tcl::mathfunc::min {*}$loop_arrivals($corner)]}]
+      set verdict ""
+      if {$corner eq "SS"} {
+        set verdict [expr {$loop_skew <= $loop_skew_budget ? ", within" : ", over"}]
+        append verdict [format " the %.0f ps budget" $loop_skew_budget]
+      }
+      lappend report_lines [format "%-8s %s loop registers %5d skew %5.1f ps%s" \
+        $clock $corner [llength $loop_arrivals($corner)] $loop_skew $verdict]
+    }
   }
 }
 

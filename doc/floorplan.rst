@@ -227,6 +227,24 @@ integration notes). The flow's own grid check needs a resistance for M8
 and M9, which the kit leaves out, so it sets 8.4e-3 and 8.9e-3 ohm per
 square from the extraction rules.
 
+Clock trees
+-----------
+
+``clk`` and ``ctl_clk`` each get a tree of BUFx4 to BUFx12 cells from
+their north-edge pins, estimated on M5, where the trees are routed. The
+macros' clock pins are taken off before the tree is built and hang on the
+register tree after, each through a buffer of its own. A gated branch
+that arrives more than 10 ps before the ungated registers gets a buffer in
+front of its gate, and a leaf whose far registers see more than 55 ps of
+clock slew at SS is split, since the specification allows 60 ps at TT.
+
+The loop sets the skew budget of ``clk``. A loop stage has about 1,050 ps
+of logic at SS, and the registers take 63 ps from clock to output and 55
+ps of setup, so with 35 ps of setup uncertainty 47 ps of the 1,250 ps
+cycle remain. The spread of the loop registers' clock arrivals must
+therefore stay within 45 ps at SS. ``scripts/clock_report.tcl`` reports it
+beside each clock's insertion delay and whole spread, at both corners.
+
 Scan chains
 -----------
 

@@ -262,39 +262,15 @@ report_corners "after the tree"
 # weak drive, but serve hold well, so they are freed for the hold repair.
 set snapshot [master_snapshot]
 repair_timing -setup -repair_tns 100 -max_utilization [expr {100 * $max_utilization}]
-set existing {}
-foreach inst [[block] getInsts] { dict set existing [$inst getName] 1 }
 set hold_margin 5
 unset_dont_use [get_lib_cells */HB*x*_ASAP7_75t_L]
 repair_timing -hold -hold_margin $hold_margin -max_utilization [expr {100 * $max_utilization}]
 set_dont_use $dont_use
 
-# return the column group of the register that a hold buffer feeds
-proc fed_group {inst} {
-  while {1} {
-    set loads {}
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-      if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
-    }
-    if {[llength $loads] != 1} { return "NULL" }
-    set inst [lindex $loads 0]
-    if {![string match hold* [$inst getName]]} { return [$inst getGroup] }
-  }
-}
-
-# keep the hold buffers of a column's registers inside the column
-# A hold buffer on the scan path into a loop register belongs beside it,
-# and the column strips have free rows, whereas the logic between the
-# strips is full.
-set grouped 0
-foreach inst [[block] getInsts] {
-  if {[dict exists $existing [$inst getName]] || ![string match hold* [$inst getName]]} continue
-  set group [fed_group $inst]
-  if {$group eq "NULL"} continue
-  $group addInst $inst
-  incr grouped
-}
-puts "cts: $grouped hold buffers kept in the columns of their registers"
+# leave the hold buffers outside the column strips
+# Run 12 put the hold buffers of the loop registers into their strips. The
+# strips now hold only the rows their registers need, and 537 such buffers
+# did not fit there (run 16), while the logic beside the strips has room.
 
 # legalize the repair buffers
 # Only new and resized cells move, so the placement that was timed holds.

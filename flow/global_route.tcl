@@ -104,7 +104,7 @@ report_corners "global route repaired"
 # scan or data input delays the paths into that input alone, and the logic
 # that the same driver feeds keeps its timing, so it is added only where
 # the input has 300 ps of setup slack or more. Each round adds one delay
-# cell an input, beside its register and in its register's column.
+# cell an input, beside its register.
 proc delay_register_holds {margin} {
   set cell HB1xp67_ASAP7_75t_L
   set master [[ord::get_db] findMaster $cell]
@@ -140,7 +140,6 @@ proc delay_register_holds {margin} {
       lassign [$register getLocation] x y
       $delay setLocation $x $y
       $delay setPlacementStatus PLACED
-      if {[$register getGroup] ne "NULL"} { [$register getGroup] addInst $delay }
       puts [format "route: delay cell %s before %s" [$delay getName] [get_full_name $pin]]
       incr added
     }

@@ -134,12 +134,6 @@ set slice_lane_margin [expr {4 * $site_width}]
 set slice_register_density 0.8
 set slice_max_register_density 0.9
 
-# clock tree
-# A loop stage has about 1,050 ps of logic at SS. With 63 ps from clock to
-# output, 55 ps of setup and 35 ps of uncertainty, that leaves 47 ps of
-# the 1,250 ps cycle for the spread of the loop registers' clocks.
-set loop_skew_budget 45
-
 # placement
 # The target density sits a little above the starting utilization, so the
 # placer spreads the logic evenly and leaves room for repair buffers.

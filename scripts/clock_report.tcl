@@ -63,6 +63,12 @@ foreach path [find_timing_paths -to [all_outputs] -group_path_count 100000 -endp
   dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
 }
 
+# take the loop's skew budget
+# A loop stage has about 1,050 ps of logic at SS. With 63 ps from clock to
+# output, 55 ps of setup and 35 ps of uncertainty, that leaves 47 ps of
+# the 1,250 ps cycle for the spread of the loop registers' clocks.
+set loop_skew_budget 45
+
 # measure each clock at each corner
 # A register's arrival is taken midway between its early and late clock
 # paths. Macros are listed apart, since they are no registers of the tree.

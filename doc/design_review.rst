@@ -91,6 +91,50 @@ L1   The planned grid, stacks from every rail to  serious   Straps on M5, M6 and
 Layout findings
 ---------------
 
+The layout of run 12 was read against the specification's targets. Each
+finding below gives its failing figure from run 12, the fix now in the
+flow, and the run that covers it.
+
+===  ===========================================  ========  ===============================================  ==============================
+id   failing case                                 severity  fix                                              covered by
+===  ===========================================  ========  ===============================================  ==============================
+L2   Detailed routing left 39,333 violations      serious   Each column strip takes only the rows that its   run 17, router violations and
+     after its first iteration and 9,282 after              registers fill at 80%, and the registers are     sign-off ``routing``, ``drc``
+     its second. The exclusive strips covered               fixed in their strips before global placement,   and ``lvs``
+     the whole stage bands, 41 to 54% of each               so the logic gathers round them. The strips
+     loop area at 28 to 36% register fill, so               cover 2,213 um2 instead of 4,866, and no 10 um
+     the loop logic packed to 75 to 91% beside              tile of the placement passes 68% outside the
+     them, and a third of lane 1's loop logic               macros' edges (run 16).
+     lay in lane 2's band.
+L3   Setup missed by 97.7 ps at SS on 420         serious   Route clean first, then compare global-route     run 17, sign-off ``slack``
+     endpoints on the capped routed database,               and routed slack on the worst endpoints and set
+     against 0.0 ps at global route, with the               the repair margin before routing from that gap.
+     worst path from the tap-slot ring to the
+     stage-8 sums.
+L4   ``clk`` spread 79 ps at SS, and 8 register   moderate  The loop's skew budget is derived (45 ps at SS)  run 17, ``scripts/clock_report.tcl``
+     clock pins reached 63.4 ps of slew at TT               and reported. A clock leaf whose far registers   and sign-off ``clocks``
+     against 60 ps, on one 80 um leaf of lane               see more than 55 ps at SS is split.
+     2's capture clock.
+L5   Pointers, counters and state registers of    moderate  The clock gating rule of the specification,      ``scripts/clock_gating_report.tcl``
+     four bits or more ran on the free clock,               34 more gates, and a report of the gated share   on run 17's final database
+     although the specification asks for clock             held to a floor.
+     gating throughout (66.90% of flops gated).
+L6   One scan-in pin missed hold by 15.0 ps at    moderate  A delay cell before each register input that    run 17, sign-off ``slack``
+     FF after the hold repair, whose capture                the hold repair leaves, where its setup slack
+     clock came 48 ps late.                                 passes 300 ps.
+L7   The scan-enable pins of the input staging    moderate  The scan-enable tree is repaired again on        run 17, sign-off
+     registers reached 904 ps of slew at SS                 global-route parasitics with its case analysis   ``electrical``
+     against 320 ps, since both modes hold                  lifted.
+     ``scan_en`` constant and the repair skips
+     it after placement.
+L8   The M5 straps over the macros came from the  minor     The grid stage builds them with the macro grid.  run 17, sign-off ``grid`` and
+     detailed-route stage, after placement and                                                               ``ir``
+     timing had been judged on a grid without
+     them.
+===  ===========================================  ========  ===============================================  ==============================
+
+The column change of L2 was then reviewed in its own right.
+
 The change that sizes each loop register strip to its registers, pins the
 registers before global placement and builds the grid's macro straps in
 the grid stage was worked through on run 12's netlist. Global placement

@@ -111,13 +111,13 @@ L3   Setup missed by 97.7 ps at SS on 420         serious   Route clean first, t
      against 0.0 ps at global route, with the               the repair margin before routing from that gap.
      worst path from the tap-slot ring to the
      stage-8 sums.
-L4   ``clk`` spread 79 ps at SS, and 8 register   moderate  The loop's skew budget is derived (45 ps at SS)  run 17, ``scripts/clock_report.tcl``
-     clock pins reached 63.4 ps of slew at TT               and reported. A clock leaf whose far registers   and sign-off ``clocks``
+L4   ``clk`` spread 79 ps at SS, and 8 register   moderate  The loop's skew budget is derived (45 ps at SS)  run 17, the clock report and
+     clock pins reached 63.4 ps of slew at TT               and reported. A clock leaf whose far registers   sign-off ``clocks``
      against 60 ps, on one 80 um leaf of lane               see more than 55 ps at SS is split.
      2's capture clock.
-L5   Pointers, counters and state registers of    moderate  The clock gating rule of the specification,      ``scripts/clock_gating_report.tcl``
-     four bits or more ran on the free clock,               34 more gates, and a report of the gated share   on run 17's final database
-     although the specification asks for clock             held to a floor.
+L5   Pointers, counters and state registers of    moderate  The clock gating rule of the specification,      the clock gating report on
+     four bits or more ran on the free clock,               34 more gates, and a report of the gated share   run 17's final database
+     although the specification asks for clock              held to a floor.
      gating throughout (66.90% of flops gated).
 L6   One scan-in pin missed hold by 15.0 ps at    moderate  A delay cell before each register input that    run 17, sign-off ``slack``
      FF after the hold repair, whose capture                the hold repair leaves, where its setup slack

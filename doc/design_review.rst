@@ -119,7 +119,7 @@ L5   Pointers, counters and state registers of    moderate  The clock gating rul
      four bits or more ran on the free clock,               34 more gates, and a report of the gated share   run 17's final database
      although the specification asks for clock              held to a floor.
      gating throughout (66.90% of flops gated).
-L6   One scan-in pin missed hold by 15.0 ps at    moderate  A delay cell before each register input that    run 17, sign-off ``slack``
+L6   One scan-in pin missed hold by 15.0 ps at    moderate  A delay cell before each register input that     run 17, sign-off ``slack``
      FF after the hold repair, whose capture                the hold repair leaves, where its setup slack
      clock came 48 ps late.                                 passes 300 ps.
 L7   The scan-enable pins of the input staging    moderate  The scan-enable tree is repaired again on        run 17, sign-off

@@ -341,7 +341,10 @@ bits) and symbol code (lower two bits, ``(s + 3) / 2``).
 A window buffer slot is written only while no loop slot owns it, and a
 survivor memory region is read only after its last level is written, so
 no read meets a write on one address. Each macro model returns an unknown
-word on such a collision, so that a fault shows in simulation. The macros'
+word on such a collision, so that a fault shows in simulation. Both ports
+of every macro are clocked on the rising edge of ``clk``, and a macro
+model stops the simulation with an error when its write clock rises while
+its read clock is low. The macros'
 Liberty views are typical only, so every figure that rests on them is an
 estimate, and their timing carries a 10% derate.
 

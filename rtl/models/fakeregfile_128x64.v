@@ -33,6 +33,16 @@ module fakeregfile_128x64 (
     end
   end
 
+  // Stop on a write edge away from the read edge
+  // Both ports are clocked by clk, so the read clock is high whenever the
+  // write clock rises. A write on the other edge would show at no port.
+  always @(posedge wclk) begin
+    if (rclk !== 1'b1) begin
+      $display("ERROR %m: write clock rose while the read clock was low at %0t", $time);
+      $fatal(1);
+    end
+  end
+
   // Read one word a cycle after the address
   // Both clocks are on clk in this design, so the write port inputs seen at
   // a read edge belong to the same cycle and a clash gives an unknown word.

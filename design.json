@@ -70,7 +70,8 @@
       "+test=corners",
       "+test=wrap",
       "+test=regmap",
-      "+test=decoder_depth"
+      "+test=decoder_depth",
+      "+test=unclipped"
     ]
   },
   "spec": "doc/specification.rst",

@@ -48,6 +48,13 @@ def channel_taps(draw, h0_low=160, h0_high=288):
     return taps
 
 
+def partial_response_taps(draw):
+    """Taps whose sum is near zero, so symbol sequences offset by 2 give nearly the same samples."""
+    main = draw.integer(200, 280)
+    post = [draw.sign() * draw.integer(0, main // 16) for _ in range(5)]
+    return [main, draw.integer(-16, 16) - main - sum(post)] + post
+
+
 def large_taps(draw):
     return [draw.sign() * draw.integer(1200, 2047) for _ in range(7)]
 
@@ -95,7 +102,7 @@ class Pair:
         self.make_sample = sample_maker(kind, sigma)
 
 
-def build_beats(draw, pairs, table, writes=(), extra_beats=0, overrides=None):
+def build_beats(draw, pairs, table, writes=(), extra_beats=0, overrides=None, symbols_sent=model.SYMBOLS):
     """Make the beats of a stream of window pairs.
 
     Samples of pair n (stream samples 24n to 24n + 23) follow the taps that
@@ -118,7 +125,7 @@ def build_beats(draw, pairs, table, writes=(), extra_beats=0, overrides=None):
     # Draw symbols and samples per rail
     rails = []
     for rail in range(2):
-        symbols = [draw.choice(model.SYMBOLS) for _ in range(sample_count)]
+        symbols = [draw.choice(symbols_sent) for _ in range(sample_count)]
         samples = []
         for s in range(sample_count):
             number = min(s // 24, len(pairs) - 1)
@@ -169,6 +176,28 @@ def workload_stream(draw, pair_count, extra_beats=0):
         sigma = draw.integer(90, 160) / 10
     pairs = pairs[:pair_count]
     return table, build_beats(draw, pairs, table, extra_beats=extra_beats), ()
+
+
+def unclipped_stream(draw, pair_count):
+    # Send only the inner symbols over partial-response channels. Paths offset
+    # by 2 then keep a small metric, so the final paths disagree at most levels
+    # and most LLRs stay below the clip.
+    entries = {}
+    for index in draw_distinct(draw, 4):
+        entries[index] = model.pack_profile(partial_response_taps(draw), partial_response_taps(draw),
+                                            draw.integer(56000, 60000), draw.integer(1, 3),
+                                            draw.integer(0, (1 << 64) - 1))
+    table = filled_table(draw, entries)
+    pairs = []
+    choices = sorted(entries)
+    index = draw.choice(choices)
+    while len(pairs) < pair_count:
+        sigma = draw.integer(20, 40) / 10
+        for _ in range(draw.integer(12, 40)):
+            pairs.append(Pair(index, draw.integer(236, 276), "channel", sigma))
+        index = draw.choice([other for other in choices if other != index])
+    pairs = pairs[:pair_count]
+    return table, build_beats(draw, pairs, table, symbols_sent=(-1, 1)), ()
 
 
 def reset_table():
@@ -287,6 +316,7 @@ CASES = [
     ("reset_a", lambda: reset_stream(5, 20, 7)),
     ("reset_b", lambda: reset_stream(6, 20, 0)),
     ("wrap", lambda: wrap_stream(Draw(7), 4136)),
+    ("unclipped", lambda: unclipped_stream(Draw(8), 100)),
 ]
 
 
@@ -298,11 +328,18 @@ def write_lines(path, lines):
     return os.path.getsize(path)
 
 
+def clipped_share(expected):
+    llrs = [(beat >> (6 * k)) & 0x3F for beat in expected for k in range(8)]
+    clipped = sum(1 for llr in llrs if llr in (31, 64 - 31))
+    return 100.0 * clipped / len(llrs) if llrs else 0.0
+
+
 def write_case(name, table, beats, writes):
     directory = os.path.join(CASES_DIR, name)
     os.makedirs(directory, exist_ok=True)
     statistics = model.Statistics()
     expected = model.detect_stream(beats, table, writes, statistics)
+    statistics.clipped_share = clipped_share(expected)
 
     size = write_lines(os.path.join(directory, "profiles.hex"), [f"{word:064x}" for word in table])
     size += write_lines(os.path.join(directory, "beats.hex"),
@@ -375,6 +412,9 @@ case           use
                which the core reset must keep
 ``wrap``       enough window pairs for the window number to wrap past 4,095 and run
                40 pairs further
+``unclipped``  only the inner symbols over four partial-response channels whose taps sum
+               to nearly zero, run at full rate. Paths offset by 2 stay close in metric,
+               so most LLRs are below the clip of 31
 =============  ============================================================================
 
 The window pairs of ``corners`` are laid out as follows.
@@ -410,14 +450,15 @@ you clear ``EVENTS`` before a case, ``EVENTS.RADIUS_EMPTY`` must be set
 after it exactly when that count is nonzero. Saturated counts candidates
 whose metric reached 65,535 by saturation, clamp counts candidates with
 ``|e| >> 4`` of at least 256, and ties counts levels where the candidate
-index decided the best path or the fourth place.
+index decided the best path or the fourth place. Clipped gives the share of
+LLRs at -31 or 31.
 
 """
 
 
 def readme_table(rows):
     header = ("case", "windows", "in beats", "out beats", "radius empty", "saturated",
-              "clamp", "255/256/257", "h0 <= 0", "ties", "bytes")
+              "clamp", "255/256/257", "h0 <= 0", "ties", "clipped", "bytes")
     cells = [header] + rows
     widths = [max(len(row[column]) for row in cells) for column in range(len(header))]
     rule = "  ".join("=" * width for width in widths)
@@ -438,11 +479,12 @@ def main():
         clamp_values = "/".join(str(statistics.clamp_values[value]) for value in (255, 256, 257))
         row = (name, str(statistics.windows), str(len(beats)), str(output_count),
                str(statistics.radius_empty), str(statistics.saturated), str(statistics.clamped),
-               clamp_values, str(statistics.nonpositive_h0), str(statistics.ties), str(size))
+               clamp_values, str(statistics.nonpositive_h0), str(statistics.ties),
+               f"{statistics.clipped_share:.1f}%", str(size))
         rows.append(row)
         print(f"  windows {row[1]}, beats in {row[2]}, out {row[3]}, writes {len(writes)}, "
               f"radius empty {row[4]}, saturated {row[5]}, clamp {row[6]} ({row[7]}), "
-              f"h0<=0 {row[8]}, ties {row[9]}, {size} bytes", flush=True)
+              f"h0<=0 {row[8]}, ties {row[9]}, clipped {row[10]}, {size} bytes", flush=True)
 
     with open(os.path.join(CASES_DIR, "README.rst"), "w") as handle:
         handle.write(README_HEAD + readme_table(rows))

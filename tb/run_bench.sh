@@ -6,7 +6,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 build=${BENCH_BUILD:-/var/cache/sassuolo/tb/build}
 jobs=${BENCH_JOBS:-4}
-tests=${BENCH_TESTS:-"workload stalls profiles core_reset ctl_reset corners wrap regmap decoder_depth"}
+tests=${BENCH_TESTS:-"workload stalls profiles core_reset ctl_reset corners wrap regmap decoder_depth unclipped"}
 # Take the design files and macro models that the sign-off tool builds
 listed=$(python3 -c '
 import json, tomllib

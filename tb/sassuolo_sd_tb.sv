@@ -265,6 +265,7 @@ module sassuolo_sd_tb;
       "wrap": test_wrap();
       "regmap": test_regmap();
       "decoder_depth": test_decoder_depth();
+      "unclipped": test_unclipped();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -282,6 +283,7 @@ module sassuolo_sd_tb;
       "wrap": return 0.911;
       "regmap": return 2.269;
       "decoder_depth": return 4.703;
+      "unclipped": return 2.647;
       default: return 3.331;
     endcase
   endfunction
@@ -1304,6 +1306,29 @@ module sassuolo_sd_tb;
     ready_policy = READY_ALWAYS;
     gap_policy = GAPS_NONE;
     run_case_to_end("wrap");
+    expect_reg(ADDR_EVENTS, 32'h0, 32'h1, "EVENTS.RADIUS_EMPTY after a case without such events");
+  endtask
+
+  // Test: LLRs below the clip at full rate
+  task automatic test_unclipped();
+    bit ok;
+    int below;
+    start_case("unclipped", ok);
+    if (!ok) return;
+
+    // Check that the case still does its job
+    below = 0;
+    for (int line = 1; line <= expected_count; line++)
+      for (int k = 0; k < 8; k++)
+        if ($signed(expected_file[line][6 * k +: 6]) > -31 && $signed(expected_file[line][6 * k +: 6]) < 31) below++;
+    $display("case unclipped: %0d of %0d LLRs below the clip", below, 8 * expected_count);
+    if (2 * below <= 8 * expected_count)
+      fail($sformatf("case unclipped has only %0d of %0d LLRs below the clip", below, 8 * expected_count));
+
+    reg_write(ADDR_EVENTS, 32'h3);
+    ready_policy = READY_ALWAYS;
+    gap_policy = GAPS_NONE;
+    run_case_to_end("unclipped");
     expect_reg(ADDR_EVENTS, 32'h0, 32'h1, "EVENTS.RADIUS_EMPTY after a case without such events");
   endtask
 

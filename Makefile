@@ -27,7 +27,7 @@ STAMPS := $(OUT)/stamps
 SOURCES := $(wildcard flow/*.tcl scripts/*.tcl constraints/*.sdc) $(DESIGN_JSON) $(RTL_FILES)
 stamps = $(addprefix $(STAMPS)/,$(addsuffix .sum,$(1)))
 
-.PHONY: all synth floorplan place ci ci-flow check-floorplan clean-flow
+.PHONY: all synth floorplan place ci ci-place ci-flow ci-check-func ci-check-shift ci-check-floorplan check-floorplan clean-flow
 
 all: place
 
@@ -73,9 +73,16 @@ $(OUT)/3_place.odb: $(call stamps,flow/place.tcl $(SETTINGS) constraints/func.sd
 	$(OPENROAD) -log $(OUT)/logs/3_place.log flow/place.tcl
 
 # Checks
-ci-flow: $(OUT)/3_3_stitch.odb
-	CHECK_MODE=func $(OPENROAD) -log $(OUT)/logs/check_flow_func.log flow/check_flow.tcl
-	CHECK_MODE=shift $(OPENROAD) -log $(OUT)/logs/check_flow_shift.log flow/check_flow.tcl
+# Each check opens the placed database in a session of its own, so that
+# make -j runs them side by side.
+ci-place: $(OUT)/3_3_stitch.odb
+
+ci-flow: ci-check-func ci-check-shift ci-check-floorplan
+
+ci-check-func ci-check-shift: ci-check-%: $(OUT)/3_3_stitch.odb
+	CHECK_MODE=$* $(OPENROAD) -log $(OUT)/logs/check_flow_$*.log flow/check_flow.tcl
+
+ci-check-floorplan: $(OUT)/3_3_stitch.odb
 	$(OPENROAD) -log $(OUT)/logs/check_floorplan.log scripts/check_floorplan.tcl
 
 check-floorplan: $(OUT)/3_place.odb

@@ -7,20 +7,25 @@ out=build/ci
 mkdir -p "$out"
 passed=0
 failed=0
+start=$(date +%s)
 
 record() {
+  local minutes
+  minutes=$(awk -v s=$(( $(date +%s) - start )) 'BEGIN { printf "%.1f", s / 60 }')
   if [ "$2" -eq 0 ]; then
     passed=$((passed + 1))
-    echo "PASS $1"
+    echo "PASS $1 ($minutes min)"
   else
     failed=$((failed + 1))
-    echo "FAIL $1 (see $3)"
+    echo "FAIL $1 (see $3, $minutes min)"
   fi
 }
 
 # Start the function checks beside the flow
+# They finish well before the flow, so they run at a lower priority to
+# leave the cores to global placement on a shared machine.
 echo "starting signoff function checks"
-signoff run signoff/sassuolo_sd.toml --only lock,design,bench,coverage,mutants \
+nice -n 10 signoff run signoff/sassuolo_sd.toml --only lock,design,bench,coverage,mutants \
   --out build/signoff/ci_function -j 4 > "$out/signoff_function.log" 2>&1 &
 function_job=$!
 
@@ -34,22 +39,31 @@ echo "running the four-state reset simulation"
 scripts/four_state_sim.sh > "$out/four_state.log" 2>&1
 record "four-state reset simulation" $? "$out/four_state.log"
 
-# Run the flow through global placement and its checks
+# Run the flow through global placement
 echo "running the flow through global placement"
-make ci-flow > "$out/flow.log" 2>&1
+make ci-place > "$out/flow.log" 2>&1
 flow_status=$?
-record "flow through global placement with its checks" $flow_status "$out/flow.log"
+record "flow through global placement" $flow_status "$out/flow.log"
 
-# Judge the placed database's constraints and taps
+# Check the placed database and judge its constraints and taps side by side
 if [ $flow_status -eq 0 ]; then
-  echo "running signoff --early on the placed database"
+  echo "running the flow checks and signoff --early on the placed database"
+  make -j 3 ci-flow > "$out/flow_checks.log" 2>&1 &
+  checks_job=$!
   signoff run signoff/sassuolo_sd.toml --early build/sassuolo_sd/3_3_stitch.odb \
-    --out build/signoff/ci_early -j 8 > "$out/signoff_early.log" 2>&1
+    --out build/signoff/ci_early -j 8 > "$out/signoff_early.log" 2>&1 &
+  early_job=$!
+
+  wait $checks_job
+  record "flow checks of the placed database" $? "$out/flow_checks.log"
+
+  wait $early_job
   status=$?
   tail -5 "$out/signoff_early.log"
   grep -q "SIGNOFF PARTIAL" "$out/signoff_early.log"
   record "signoff --early on the placed database" $((status || $?)) "$out/signoff_early.log"
 else
+  record "flow checks of the placed database (no placed database)" 1 "$out/flow.log"
   record "signoff --early on the placed database (no placed database)" 1 "$out/flow.log"
 fi
 

@@ -24,6 +24,9 @@ run  stage reached               WNS (ps)  TNS (ps)  hold SS (ps)  hold FF (ps) 
 12   capped route, sign-off      -97.7     -12,540   1.9           -15.0         0         9,282    3      12,120      ``09_fresh_machine.rst``
 13   global route, delay cells   0.0       0         5.4           5.0           0         not run  3                  ``09_fresh_machine.rst``
 14   run 12 with patches, DRC    -97.7     -12,541   1.9           -15.0         0         9,282    3      12,120      ``09_fresh_machine.rst``
+15   detailed placement stopped                                                                     3                  ``10_routable_columns.rst``
+16   clock tree stopped          0.3       0         not run       not run       not run   not run  3                  ``10_routable_columns.rst``
+17   global route, repair        0.2       0         9.4           5.0           0         not run  3                  ``10_routable_columns.rst``
 ===  ==========================  ========  ========  ============  ============  ========  =======  =====  ==========  =========================
 
 Runs 3 and 4 differ in the power grid only. Run 4's slack is the global
@@ -41,6 +44,9 @@ Run 13 is run 12's clock-tree database through the global-route stage
 with the delay cells for hold. Run 14 is run 12's routed database through
 the ECO stage that keeps the router's patches, with the flow's own slack
 and sign-off's ``drc``, ``lvs`` and ``routing`` checks alone.
+Runs 15 and 16 took run 12's netlist through the sized column strips,
+and run 16's slack is that of its placement. Run 17 is the first layout
+of the RTL frozen at commit ``3da9e03``.
 Run 9 is ``make route`` on a fresh clone and repeats the placement and
 clock tree figures of runs 5 and 6.
 

@@ -24,8 +24,12 @@ $(OUT)/5_1_grt.odb: $(call stamps,flow/global_route.tcl $(SETTINGS) constraints/
 $(OUT)/5_2_route.odb: $(call stamps,flow/detail_route.tcl $(SETTINGS)) $(OUT)/5_1_grt.odb
 	$(OPENROAD) -log $(OUT)/logs/5_2_route.log flow/detail_route.tcl
 
+# Parasitics of the routed database, in a session of their own
+$(OUT)/5_3_eco_input.spef: $(call stamps,flow/extract.tcl $(SETTINGS)) $(OUT)/5_2_route.odb
+	$(OPENROAD) -log $(OUT)/logs/5_3_extract.log flow/extract.tcl
+
 # Timing ECO on the routed database
-$(OUT)/5_3_eco.odb: $(call stamps,flow/eco.tcl $(SETTINGS) constraints/func.sdc) $(OUT)/5_2_route.odb
+$(OUT)/5_3_eco.odb: $(call stamps,flow/eco.tcl $(SETTINGS) constraints/func.sdc) $(OUT)/5_3_eco_input.spef
 	$(OPENROAD) -log $(OUT)/logs/5_3_eco.log flow/eco.tcl
 
 # Fill, extraction and final reports

@@ -14,10 +14,9 @@ foreach corner {SS FF} {
 read_db $out_dir/5_2_route.odb
 puts "stage: read 5_2_route.odb"
 
-# time the routed design with extracted parasitics
-define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/5_3_eco_input.spef
+# time the routed design with its extracted parasitics
+# Extraction runs in a session of its own (flow/extract.tcl), since it drops
+# the router's patches from the database in memory.
 foreach corner {SS FF} {
   read_spef -corner $corner $out_dir/5_3_eco_input.spef
 }
@@ -42,10 +41,7 @@ proc report_corners {label} {
 }
 
 # pass the routed database on unchanged
-# Extraction drops the router's patches (the short pieces of metal that
-# give a via its end enclosure) from the database in memory, which then
-# lacked all 156,477 of them in run 12. A database passed on is therefore
-# copied, not written again.
+# A copy keeps the file exactly as the router wrote it.
 proc pass_on {} {
   file copy -force $::out_dir/5_2_route.odb $::out_dir/5_3_eco.odb
   file mtime $::out_dir/5_3_eco.odb [clock seconds]
@@ -67,77 +63,81 @@ if {[info exists ::env(ROUTE_ITERATIONS)]} {
   exit
 }
 
-# note each signal net's pins and their places
-proc net_pins {} {
+# list the cell outputs along a path
+proc path_outputs {path} {
   set pins {}
-  foreach net [[block] getNets] {
-    if {[$net getSigType] ne "SIGNAL"} continue
-    set list {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend list [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]]
-    }
-    dict set pins [$net getName] [lsort $list]
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] eq "output"} { lappend pins [get_full_name $pin] }
   }
   return $pins
 }
-set before [net_pins]
-set snapshot [master_snapshot]
 
-# repair hold, then setup, on the routed parasitics
-global_route -start_incremental
-set hold_margin 5
-unset_dont_use [get_lib_cells */HB*x*_ASAP7_75t_L]
-repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
-set_dont_use $dont_use
-repair_timing -setup -repair_tns 100 -skip_buffer_removal
-
-# move only new and resized cells
-legalize_changed $snapshot
-
-# drop the wires of every net whose pins changed or moved
-set after [net_pins]
-set rerouted 0
-dict for {name pins} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-  set wire [[[block] findNet $name] getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  incr rerouted
-}
-puts "eco: $rerouted nets to route again"
-global_route -end_incremental
-
-# route the changed nets in detail
-# The router can stop on a pin without an access point on a net that the
-# repair did not touch. Such a net loses its wires and the routing runs
-# again, up to three times.
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $out_dir/5_3_eco_drc.rpt -verbose 1} message]} break
-  if {$attempt == 3 || ![regexp {No access point for ([^ /]+)/([^ ]+)} $message - inst_name pin_name]} {
-    error "eco: detailed routing failed: $message"
+# swap one cell of a failing path to the next threshold flavour
+# Only cells with setup slack to spare at SS (hold) or hold slack to spare
+# at FF (setup) are taken, and the one with the most to spare is swapped.
+proc swap_on_path {outputs direction} {
+  set order [dict get {slower {SL L R} faster {R L SL}} $direction]
+  set best ""
+  set best_spare 0.0
+  foreach name $outputs {
+    set pin [get_pins $name]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master - stem flavour]} continue
+    if {[string match SDF* $master] || [string match ICG* $master]} continue
+    set next [lindex $order [expr {[lsearch $order $flavour] + 1}]]
+    if {$next eq "" || [[ord::get_db] findMaster $stem$next] eq "NULL"} continue
+    set spare [expr {$direction eq "slower" ? [get_property $pin slack_max] : [get_property $pin slack_min]}]
+    if {$spare < 50 || $spare <= $best_spare} continue
+    set best [list $inst $stem$next]
+    set best_spare $spare
   }
-  set net [[[block] findInst $inst_name] findITerm $pin_name]
-  set net [$net getNet]
-  puts "eco: [$net getName] has no access at $inst_name/$pin_name, routing it again"
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  if {$best eq ""} { return 0 }
+  lassign $best inst master
+  replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$master] 0]
+  return 1
 }
-set violations [drt::detailed_route_num_drvs]
-puts "eco: $violations routing violations"
 
-# save ahead of extraction, which drops the patches
-# This router version routes every net again here, so every net has its
-# patches back (see the record "Repeat on a fresh machine, and hold before
-# routing").
-save_stage 5_3_eco.odb
-
-# time the repaired design with fresh parasitics
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/5_3_eco.spef
+# mend the last misses by threshold swaps alone
+# A rerouting ECO costs more here than the whole route: in run 17 the
+# router took 47 new hold buffers and 416 rerouted nets for over a million
+# violations at 30% of its first iteration, at 35 GB. The kit's threshold
+# flavours of a cell share one layout, so a swap keeps every wire.
+set hold_margin 5
+set swapped 0
+for {set round 1} {$round <= 6} {incr round} {
+  set count 0
+  # take every path apart before the first swap, which ends the paths found
+  set holds [lmap path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 10000 \
+    -endpoint_path_count 1] { path_outputs $path }]
+  foreach outputs $holds { incr count [swap_on_path $outputs slower] }
+  set setups [lmap path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 10000 \
+    -endpoint_path_count 1] { path_outputs $path }]
+  foreach outputs $setups { incr count [swap_on_path $outputs faster] }
+  puts "eco: round $round, $count cells swapped"
+  incr swapped $count
+  if {!$count} break
+}
+puts "eco: $swapped cells swapped to another threshold flavour"
+# report the swapped design from its paths
+# After replace_cell the timer's worst-slack summary kept a stale -997.4
+# ps in run 17 while no failing path existed, so the figures come from the
+# worst path of each kind at each corner.
+set worst 0.0
 foreach corner {SS FF} {
-  read_spef -corner $corner $out_dir/5_3_eco.spef
+  set figures {}
+  foreach delay {max min} {
+    set path [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack \
+      -group_path_count 1 -endpoint_path_count 1] 0]
+    set slack [get_property $path slack]
+    lappend figures [format "%s %.1f ps" [dict get {max setup min hold} $delay] $slack]
+    set worst [expr {min($worst, $slack)}]
+  }
+  puts "eco: after the swaps $corner [join $figures {, }]"
 }
-report_corners "after repair"
+if {$worst < 0} { puts "eco: WARNING misses left after the swaps, passed on to sign-off" }
 
-# pass violations on to sign-off, which lists them
-if {$violations} { puts "eco: WARNING $violations routing violations left, see $out_dir/5_3_eco_drc.rpt" }
+# save the swapped database
+# No extraction has run in this session, so the router's patches are kept.
+save_stage 5_3_eco.odb

@@ -121,3 +121,71 @@ detailed placement and repair       8             3
 clock trees and repair              26            17
 global routing and repair           64            12
 ==================================  ============  ============
+
+Detailed routing
+----------------
+
+The router ran uncapped on 14 threads and ended clean after five
+iterations, in 90 minutes with pin access, at a peak of 31.3 GB. CI ran on
+the same machine during the second iteration::
+
+    [INFO DRT-0199]   Number of violations = 20569.
+    [INFO DRT-0267] cpu time = 05:02:11, elapsed time = 00:24:17, memory = 25037.55 (MB), peak = 27811.04 (MB)
+    [INFO DRT-0199]   Number of violations = 2329.
+    [INFO DRT-0267] cpu time = 07:12:24, elapsed time = 00:34:08, memory = 27620.53 (MB), peak = 31260.62 (MB)
+    [INFO DRT-0199]   Number of violations = 1212.
+    [INFO DRT-0199]   Number of violations = 21.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 18:23:59, elapsed time = 01:29:51, memory = 26084.15 (MB), peak = 31260.62 (MB)
+
+======================================  ==============  ==============
+router                                  run 12          run 17
+======================================  ==============  ==============
+pin access                              8 min           3.5 min
+violations after iteration 0            39,333          20,569
+violations after iteration 1            9,282           2,329
+violations at the end                   9,282 (capped)  0
+time                                    163 min         90 min
+======================================  ==============  ==============
+
+On the flow's own extraction, the routed design met setup by 14.7 ps at
+SS, 14.5 ps more than at global route, and missed hold at FF by 5.1 ps on
+12 write inputs of lane 2's window buffer, 10.1 ps less than at global
+route::
+
+    eco: routed SS setup WNS 14.7 ps TNS 0.0 ps, hold WNS 12.3 ps
+    eco: routed FF setup WNS 363.1 ps TNS 0.0 ps, hold WNS -5.1 ps
+
+ECO cost
+--------
+
+The ECO stage then repaired hold as before: 47 hold buffers, 416 nets
+whose wires were destroyed, and a detailed route. The router routed every
+net again and counted a million violations at 30% of its first iteration,
+at 35 GB and rising, so the stage was stopped after 13 minutes::
+
+    eco: 416 nets to route again
+        Completing 30% with 1039911 violations.
+        elapsed time = 00:08:26, memory = 35271.35 (MB).
+
+The ECO session had extracted parasitics before the repair, which drops
+the router's patches from the database in memory, so the router met the
+whole design without them. On this design, therefore, an ECO that adds
+cells costs more than the whole detailed route. The ECO stage now makes
+only moves that keep every wire: it reads the parasitics from a separate
+extraction session (``flow/extract.tcl``), swaps cells on failing paths to
+the next threshold flavour, whose layout is the same, and saves the
+database that it read, with its patches. On run 17's routed database 19
+swaps (L to R buffers, most of them on the window buffer's write inputs)
+took FF hold from -5.1 to +0.8 ps and left setup at +14.7 ps::
+
+    eco: 19 cells swapped to another threshold flavour
+    eco: after the swaps SS setup 14.7 ps, hold 12.3 ps
+    eco: after the swaps FF setup 363.1 ps, hold 0.8 ps
+
+After ``replace_cell`` the timer's worst-slack summary read -997.4 ps
+while no failing path or check existed, so the stage reports the worst
+path of each kind instead. The measured gap between global route and the
+routed database (+14.5 ps of setup at SS, -10.1 ps of hold at FF) is the
+reason for a larger hold margin before routing, which is not yet in the
+flow.

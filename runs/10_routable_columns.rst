@@ -186,6 +186,8 @@ took FF hold from -5.1 to +0.8 ps and left setup at +14.7 ps::
 After ``replace_cell`` the timer's worst-slack summary read -997.4 ps
 while no failing path or check existed, so the stage reports the worst
 path of each kind instead. The measured gap between global route and the
-routed database (+14.5 ps of setup at SS, -10.1 ps of hold at FF) is the
-reason for a larger hold margin before routing, which is not yet in the
-flow.
+routed database is +14.5 ps of setup at SS and -10.1 ps of hold at FF.
+The setup repair before routing therefore needs no margin. A hold margin
+of 15 ps at global route would cover the hold gap, but the clock-tree
+stage already added 7,877 hold buffers at 5 ps, and the swaps above mend
+the gap without a wire moved, so the margin stays at 5 ps.

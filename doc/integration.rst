@@ -278,14 +278,21 @@ setting                            value
 ``slice_stage_order``              stages 1, 8, 2, 7, 3, 6, 4, 5 from
                                    top to bottom
 ``slice_strip``                    1.458 um register strip a column
-``slice_max_register_density``     60% of a strip at most
+``slice_register_density``         80% of a strip's free rows taken
+``slice_max_register_density``     90% of a strip's free rows at most
 ``slice_prefix``                   ``loop_`` in the register names
 =================================  ==================================
 
-The script creates one exclusive region and group for each column and
-stage and moves each register into its strip. The registers are not yet
-legal there, so you run ``detailed_placement`` next, which keeps them in
-their regions and every other cell out.
+The script (its column assignment is ``flow/slice_columns.tcl``) gives
+each column and stage a strip only as tall as its registers need, puts
+every register on a free row of its strip, and creates one exclusive
+region and group for each strip. It reports how many registers it moved.
+In the flow, global placement has already fixed every register on the
+same row, so the logic lies round it and the slice stage stops on any
+register that moves. On a database placed otherwise, the registers move
+without the logic, so you run global placement again with the registers
+fixed, as ``flow/global_place.tcl`` does, and then ``detailed_placement``,
+which keeps them in their regions and every other cell out.
 
 To check that every loop register stayed in its column, run the floorplan
 check on the database in question:
@@ -297,37 +304,37 @@ check on the database in question:
 Its line ``pass N loop registers in their columns`` counts every cell held
 in a column group, and a register outside its column is reported by name
 and fails the check. On a routed database the check also needs the DEF
-written beside it. The count is 4,347 after slice placement. In the final
-database it also includes the hold buffers that the repair placed in the
-groups.
+written beside it. The count is 4,347, after slice placement and in the
+final database, since the hold buffers stay outside the column strips.
 
 Figures
 -------
 
 The views in ``views/`` and these figures come from the final database of
-run 14, which is run 12's routed database with the router's patches kept,
-so its timing equals run 12's. The sign-off figures are from run 12's
-``signoff run``.
+run 17, the first routed without a violation, and from its ``signoff
+run``.
 
 ======================================  ===========================================  =======================
 figure                                  value                                        source
 ======================================  ===========================================  =======================
-``clk`` mean insertion delay            362.1 ps at SS, 211.0 ps at FF               run 12, clock report
-``clk`` register arrivals               327.5 to 406.5 ps at SS, 191.9 to 240.1 ps   run 12, clock report
+``clk`` mean insertion delay            350.5 ps at SS, 206.1 ps at FF               run 17, clock report
+``clk`` register arrivals               330.1 to 410.2 ps at SS, 194.4 to 247.1 ps   run 17, clock report
                                         at FF
-``clk`` skew                            79.1 ps at SS, 48.2 ps at FF                 run 12, clock report
-``clk`` port registers from the mean    23.4 ps at SS, 19.6 ps at FF                 run 12, clock report
-``ctl_clk`` mean insertion delay        159.4 ps at SS, 91.3 ps at FF                run 12, clock report
-``ctl_clk`` skew                        12.7 ps at SS, 8.1 ps at FF                  run 12, clock report
-``clk`` clock tree path, rising         265.8 to 355.6 ps at SS, 168.6 to 223.4 ps   run 14, timing models
+``clk`` skew                            80.1 ps at SS, 52.7 ps at FF                 run 17, clock report
+``clk`` loop register skew              22.4 ps at SS, 17.2 ps at FF                 run 17, clock report
+``clk`` port registers from the mean    53.4 ps at SS, 37.0 ps at FF                 run 17, clock report
+``ctl_clk`` mean insertion delay        160.7 ps at SS, 92.3 ps at FF                run 17, clock report
+``ctl_clk`` skew                        12.5 ps at SS, 8.1 ps at FF                  run 17, clock report
+``clk`` clock tree path, rising         278.4 to 372.3 ps at SS, 174.0 to 234.2 ps   run 17, timing models
                                         at FF
-``ctl_clk`` clock tree path, rising     118.1 to 137.1 ps at SS, 72.4 to 83.8 ps     run 14, timing models
+``ctl_clk`` clock tree path, rising     118.0 to 138.2 ps at SS, 72.0 to 83.9 ps     run 17, timing models
                                         at FF
-``clk`` pin capacitance                 16.9 fF at SS, 17.4 fF at FF                 run 14, timing models
-setup slack                             -97.7 ps at SS, +315.7 ps at FF              run 12, sign-off
-hold slack                              +1.9 ps at SS, -15.0 ps at FF                run 12, sign-off
-power on the workload (estimate)        57.7 mW at TT, 40.3 mW of it in the macros   run 12, sign-off
-static drop (estimate)                  VDD 1.59% (11.1 mV), VSS 1.55% (10.9 mV)     run 12, sign-off
+``clk`` pin capacitance                 13.1 fF at SS, 13.6 fF at FF                 run 17, timing models
+setup slack                             +14.7 ps at SS, +364.5 ps at FF              run 17, sign-off
+hold slack                              +12.1 ps at SS, +5.4 ps at TT, +0.8 ps at    run 17, sign-off
+                                        FF
+power on the workload (estimate)        55.3 mW at TT, 40.3 mW of it in the macros   run 17, sign-off
+static drop (estimate)                  VDD 1.52% (10.6 mV), VSS 1.60% (11.2 mV)     run 17, sign-off
 ======================================  ===========================================  =======================
 
 Paths into and out of the macros are timed on their typical views with a

@@ -191,3 +191,58 @@ The setup repair before routing therefore needs no margin. A hold margin
 of 15 ps at global route would cover the hold gap, but the clock-tree
 stage already added 7,877 hold buffers at 5 ps, and the swaps above mend
 the gap without a wire moved, so the margin stays at 5 ps.
+
+Sign-off
+--------
+
+The ECO, fill, views and ``make signoff SIGNOFF_ARGS=--record`` ran at
+commit ``e489144``, with synthesis kept by ``make -o`` over a change of
+the bench list in ``design.json``, which synthesis does not read. Every
+check of ``signoff run`` passed on its own items, and so did the project's
+own checks:
+
+.. code-block:: text
+
+    PASS  slack        36 of 37 items passed
+            pass setup/func/SS: 0.014703 ns (at least 0), g_lane[1].u_lane.u_loop.loop_s1_residual_0[15]_reg/QN to g_lane[1].u_lane.u_loop.loop_s2_distance_1[0]_reg/D
+            pass hold/func/FF: 0.000781 ns (at least 0)
+    PASS  clocks       slew/func/TT: 55.466 ps (at most 60), 0 of 15201 pins over
+    PASS  electrical   0 pins over at SS, TT and FF
+    PASS  routing      0 violations, 0 shorts, 0 of 78727 signal nets open
+    PASS  drc          ran 258 rules; 77309 markers lie in 17 rules that stock blocks break too, and are not judged
+    PASS  lvs          0 shorts, 0 of 78729 nets open
+    PASS  ir           drop/VSS: 1.5996 % (at most 2)
+    PASS scan shift simulation of every chain in the final database
+    PASS four-state reset simulation
+    PASS utilization, SLVT share, slice columns and chains of the final database
+    PASS share of flops behind a clock gate in the final database
+
+The run still ended ``SIGNOFF FAIL``, because ``slack``, ``clocks``,
+``electrical``, ``routing``, ``drc`` and ``lvs`` each failed one item:
+``nothing fails under the pending row ...: remove the row``. The pending
+list was emptied at commit ``931b214``, and ``make signoff`` ran again on
+the same databases.
+
+Stage times of run 17 on 15 cores, from the files' times:
+
+==================================  ============
+stage                               minutes
+==================================  ============
+synthesis, floorplan, grid          2.8
+global placement                    15.1
+slice regions, scan chains          0.7
+detailed placement and repair       3.4
+clock trees and repair              16.8
+global routing and repair           11.8
+detailed routing                    94.1
+extraction, ECO swaps               3.9
+fill and final reports              4.5
+views                               3.3
+``signoff run`` and own checks      30.7
+total                               187.1
+==================================  ============
+
+The stopped rerouting ECO (13 minutes) is left out. The clock tree,
+routing and their repairs ran on 14 threads (``THREADS=14``) and the rest
+on eight. The DRC deck of ``signoff run`` draws 54 of the die's 270
+windows, so the DRC figures cover that share of the die.

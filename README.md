@@ -63,7 +63,7 @@ The sign-off figures are in `runs/signoff.csv`, written by `signoff run
 | bench on the netlists | `gatesim` 20 of 20 items | run 17 |
 | logic of the final netlist | `equiv`, `rtl`, `structure` and `crossings` pass | run 17 |
 | no control output unknown after reset | 39 passed, 0 failed | `scripts/four_state_sim.sh`, run 17 |
-| flow time | 51 min to global route, 90 min of detailed routing, about three and a quarter hours from a clean checkout to the end of sign-off | run 17, `runs/10_routable_columns.rst` |
+| flow time | 51 min to global route, 90 min of detailed routing, 187 minutes from a clean checkout to the end of sign-off | run 17, `runs/10_routable_columns.rst` |
 
 ## Closed and open
 
@@ -108,7 +108,7 @@ Open:
 | `make ci` | the test command: sign-off checks of the function (lock, design, bench, coverage, mutants), the model self-test, the four-state reset simulation, the flow through global placement with its checks, and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, scan flops, power grid, slice placement, global placement, scan chains, detailed placement and repair, in `build/sassuolo_sd` |
 | `make cts global-route route eco finish views` | clock tree, global routing and repair, detailed routing, ECO, fill and the hand-off views |
-| `make signoff` | everything above from a clean checkout, then the whole `signoff run` beside the scan shift simulation of the final database, the four-state simulation and `scripts/check_floorplan.tcl` on the final database (outline, utilization, SLVT share, slice columns, chains) |
+| `make signoff THREADS=14` | everything above from a clean checkout, then the whole `signoff run` beside the scan shift simulation of the final database, the four-state simulation, `scripts/check_floorplan.tcl` on the final database (outline, utilization, SLVT share, slice columns, chains) and the clock gating report; `THREADS` sets the threads of the clock tree and routing stages, whose results repeat exactly at a fixed count (run 17 used 14) |
 | `make image`, `make clock-report`, `make clock-gating-report`, `make power-sources` | the layout picture, the clock trees' skew and insertion delay at both corners, the share of flops behind a clock gate, and the bump feed points for the drop analysis |
 | `make views`, `make handoff-views`, `make slice-place` | the hand-off views, their copy into `views/`, and the slice placement on its own (see `doc/integration.rst`) |
 | `tb/run_bench.sh` | the testbench's ten runs, outside the sign-off tool |

@@ -221,7 +221,12 @@ The run still ended ``SIGNOFF FAIL``, because ``slack``, ``clocks``,
 ``electrical``, ``routing``, ``drc`` and ``lvs`` each failed one item:
 ``nothing fails under the pending row ...: remove the row``. The pending
 list was emptied at commit ``931b214``, and ``make signoff`` ran again on
-the same databases.
+the same databases, rebuilding nothing but the clock report::
+
+    SIGNOFF PASS sassuolo_sd: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    5 passed, 0 failed
+
+Its figures are in ``runs/signoff.csv``.
 
 Stage times of run 17 on 15 cores, from the files' times:
 

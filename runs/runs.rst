@@ -26,7 +26,7 @@ run  stage reached               WNS (ps)  TNS (ps)  hold SS (ps)  hold FF (ps) 
 14   run 12 with patches, DRC    -97.7     -12,541   1.9           -15.0         0         9,282    3      12,120      ``09_fresh_machine.rst``
 15   detailed placement stopped                                                                     3                  ``10_routable_columns.rst``
 16   clock tree stopped          0.3       0         not run       not run       not run   not run  3                  ``10_routable_columns.rst``
-17   global route, repair        0.2       0         9.4           5.0           0         not run  3                  ``10_routable_columns.rst``
+17   routed, sign-off pass       14.7      0         12.1          0.8           0         0        3      12,172      ``10_routable_columns.rst``
 ===  ==========================  ========  ========  ============  ============  ========  =======  =====  ==========  =========================
 
 Runs 3 and 4 differ in the power grid only. Run 4's slack is the global
@@ -46,7 +46,8 @@ the ECO stage that keeps the router's patches, with the flow's own slack
 and sign-off's ``drc``, ``lvs`` and ``routing`` checks alone.
 Runs 15 and 16 took run 12's netlist through the sized column strips,
 and run 16's slack is that of its placement. Run 17 is the first layout
-of the RTL frozen at commit ``3da9e03``.
+of the RTL frozen at commit ``3da9e03``, routed without a violation, and
+its slack is sign-off's; its ``make signoff`` ended ``SIGNOFF PASS``.
 Run 9 is ``make route`` on a fresh clone and repeats the placement and
 clock tree figures of runs 5 and 6.
 

@@ -19,25 +19,27 @@ hierarchical name take the unit of the cells that they connect to, so
 their colours are approximate.
 
 **Status: signed off at run 17.** Run 17 took the RTL frozen at commit
-`3da9e03` through the whole flow, with the router uncapped, and its
-`signoff run` passed every item of every check. The project's own checks
-passed too: the scan shift simulation of all nine chains, the four-state
-reset simulation, the final-database check (outline, utilization, SLVT
-share, slice columns, chains) and the clock gating share. That run still
-ended `SIGNOFF FAIL`, only because the pending list named misses that no
-longer existed. The list was then emptied at commit `931b214`, and the
-sign-off run was repeated on the same databases (see below).
+`3da9e03` through the whole flow, with the router uncapped, and `make
+signoff` at commit `931b214` ended `SIGNOFF PASS sassuolo_sd: 29 passed;
+not applicable: frozen, antenna, levels, faults, record`. The project's
+own checks passed beside it: the scan shift simulation of all nine
+chains, the four-state reset simulation, the final-database check
+(outline, utilization, SLVT share, slice columns, chains) and the clock
+gating share. The pending list is empty. Run 17 was built in steps at
+three commits (below), so a single `make signoff THREADS=14` from a clean
+checkout of one commit has not yet been run, and release 1.0 with
+sign-off's release bars is still to come.
 
 ## Targets and results
 
 Figures come from run 17 (`runs/10_routable_columns.rst`): a fresh clone
 built to placement at commit `3ed556e` and from the clock tree on at
 commit `ae0a877` (later commits changed no script of those stages), then
-the ECO, fill, views and `make signoff` at commit `e489144`, whose later
-stages changed only the ECO. Synthesis was kept with `make -o` over a
-change of the bench list in `design.json`, which synthesis does not read.
-The sign-off figures are in `runs/signoff.csv`, written by `signoff run
---record`.
+the ECO, fill and views at commit `e489144`, which changed only the ECO,
+and `make signoff` at commit `931b214`, which emptied the pending list.
+Synthesis was kept with `make -o` over a change of the bench list in
+`design.json`, which synthesis does not read. The sign-off figures are in
+`runs/signoff.csv`, written by `signoff run --record`.
 
 | target (specification) | measured | source |
 |---|---|---|
@@ -78,9 +80,10 @@ views` and are described in `doc/integration.rst`.
 
 Open:
 
-- The verdict line of run 17's first sign-off run was `SIGNOFF FAIL`,
-  only on pending rows without a miss beneath them. The repeat with the
-  emptied list is recorded in `runs/10_routable_columns.rst`.
+- Run 17 was made in steps at three commits whose stage scripts agree
+  with the last; one `make signoff THREADS=14` from a clean checkout of a
+  single commit, and the release run with sign-off's release bars, have
+  not been run yet.
 - Hold at FF passes by 0.8 ps and at TT by 5.4 ps. The threshold swaps of
   the ECO stage mended the last 5.1 ps at FF without moving a wire, but a
   top that reads the block flat may lose a few more picoseconds.

@@ -236,7 +236,10 @@ The findings were taken up as follows.
 * S4 is fixed: the frozen core applies at the RTL's lane count, and another
   lane count gets its core sized from its netlist. The four-lane
   floorplan has not been run since.
-* S5 stays open in the pending list.
+* S5 stays open. The column check still counts the members of the
+  column groups, which are now the loop registers alone (4,347 in run 17),
+  since the hold buffers stay outside the strips, but a register that the
+  name pattern missed would still pass unseen.
 * S6 is fixed: the slice stage counts the registers that it moves and stops
   on any in the flow. On run 12's global placement, whose registers were
   placed free, it stopped with 4,347 moved; on run 16's it moved none.

@@ -16,9 +16,8 @@ the orientation R0. The pins lie on the block's M4 and M5 tracks (48 nm
 pitch, 12 nm offset), and the die is not a whole number of pitches wide or
 high, so a mirrored instance would put its pins off the top's tracks. For
 flat timing you read the netlist once and the SPEF once for each instance
-(``read_spef -path``). The block
-is not yet signed off: the open items and their figures are listed in the
-README and in ``signoff/pending``.
+(``read_spef -path``). The views come from run 17, which passed sign-off,
+and the README lists what stays open.
 
 Views
 -----

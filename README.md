@@ -97,6 +97,12 @@ Open:
   gated branches would need fewer.
 - CI takes 20 to 21 minutes on a quiet machine against its aim of 20, 15
   of them in global placement.
+- No test sees the synchronized reset dropped from the gate enable of the
+  distributor's `oldest` register, since the register is written again
+  before it is read; a mutant there would survive the testbench.
+- The column check counts the members of the column groups, so a loop
+  register that the slice script's name pattern missed would pass unseen
+  (design review finding S5).
 - The core reset runs do not tell apart a core side of the profile
   handshake that the core reset clears, because the core then serves the
   command again and its read word has no reset. The design keeps that side

@@ -97,9 +97,10 @@ Open:
   gated branches would need fewer.
 - CI takes 20 to 21 minutes on a quiet machine against its aim of 20, 15
   of them in global placement.
-- No test sees the synchronized reset dropped from the gate enable of the
-  distributor's `oldest` register, since the register is written again
-  before it is read; a mutant there would survive the testbench.
+- Neither the testbench nor a cycle-by-cycle comparison with the RTL of
+  the first freeze saw any difference when the synchronized reset was
+  dropped from the gate enable of the distributor's `oldest` register, so
+  a mutant there would survive; the reason has not been worked out.
 - The column check counts the members of the column groups, so a loop
   register that the slice script's name pattern missed would pass unseen
   (design review finding S5).

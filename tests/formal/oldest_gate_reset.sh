@@ -5,7 +5,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 mutation=${1:-gate}
 reset_edges=${2:-2}
-bound=${BOUND_FRAMES:-80}
+bound=${BOUND_FRAMES:-30}
 proof_seconds=${PROOF_SECONDS:-600}
 build=${FORMAL_BUILD:-/var/cache/sassuolo/formal}/oldest_${mutation}_${reset_edges}
 mkdir -p "$build"

@@ -1,4 +1,4 @@
-# Oldest gate reset proof
+# Oldest gate latch model
 
 # Read the original, the mutant and the miter
 read_slang -f options.f --top oldest_gate_miter window_distributor.v mutant.v clock_gate.v sync_cell.v icg_cell.v oldest_gate_miter.sv

@@ -36,6 +36,10 @@ fi
 echo "mutant $mutation, reset held for at least $reset_edges edges, build in $build"
 
 # Build the single-clock model
+# Every clock gate becomes an enable on the flops it clocks, which is exact
+# because the gate latch samples the enable while clk is low. The proof also
+# assumes that every flop starts at 0, that scan_en stays low and that rst_n
+# stays low for at least the given number of edges once it is sampled low.
 if ! yosys -q -l induction.log -s "$root/tests/formal/oldest_gate_induction.ys" > /dev/null 2>&1; then
   grep -m3 ERROR induction.log || true
   echo "FAIL the induction model did not build"

@@ -27,7 +27,7 @@ STAMPS := $(OUT)/stamps
 SOURCES := $(wildcard flow/*.tcl scripts/*.tcl constraints/*.sdc) $(DESIGN_JSON) $(RTL_FILES)
 stamps = $(addprefix $(STAMPS)/,$(addsuffix .sum,$(1)))
 
-.PHONY: all synth floorplan place ci ci-place ci-flow ci-check-func ci-check-shift ci-check-floorplan check-floorplan clean-flow
+.PHONY: all synth floorplan place ci ci-place ci-flow ci-check-func ci-check-shift ci-check-floorplan ci-check-floorplan-fault check-floorplan clean-flow
 
 all: place
 
@@ -77,13 +77,22 @@ $(OUT)/3_place.odb: $(call stamps,flow/place.tcl $(SETTINGS) constraints/func.sd
 # make -j runs them side by side.
 ci-place: $(OUT)/3_3_stitch.odb
 
-ci-flow: ci-check-func ci-check-shift ci-check-floorplan
+ci-flow: ci-check-func ci-check-shift ci-check-floorplan ci-check-floorplan-fault
 
 ci-check-func ci-check-shift: ci-check-%: $(OUT)/3_3_stitch.odb
 	CHECK_MODE=$* $(OPENROAD) -log $(OUT)/logs/check_flow_$*.log flow/check_flow.tcl
 
 ci-check-floorplan: $(OUT)/3_3_stitch.odb
 	$(OPENROAD) -log $(OUT)/logs/check_floorplan.log scripts/check_floorplan.tcl
+
+# Show that the floorplan check fails on a loop register without a column
+ci-check-floorplan-fault: $(OUT)/3_3_stitch.odb
+	FAULT_INPUT=$(OUT)/3_3_stitch.odb FAULT_COPY=$(OUT)/fault_ungrouped.odb \
+	  $(OPENROAD) -log $(OUT)/logs/fault_ungrouped.log tests/faults/column_register_ungrouped.tcl
+	! CHECK_INPUT=$(OUT)/fault_ungrouped.odb $(OPENROAD) -log $(OUT)/logs/check_fault_ungrouped.log \
+	  scripts/check_floorplan.tcl > /dev/null
+	grep -q "^FAIL loop register .* has no column" $(OUT)/logs/check_fault_ungrouped.log
+	@echo "floorplan check fails on a loop register without a column, as it must"
 
 check-floorplan: $(OUT)/3_place.odb
 	CHECK_INPUT=3_place.odb $(OPENROAD) -log $(OUT)/logs/check_floorplan.log scripts/check_floorplan.tcl

@@ -236,10 +236,16 @@ The findings were taken up as follows.
 * S4 is fixed: the frozen core applies at the RTL's lane count, and another
   lane count gets its core sized from its netlist. The four-lane
   floorplan has not been run since.
-* S5 stays open. The column check still counts the members of the
-  column groups, which are now the loop registers alone (4,347 in run 17),
-  since the hold buffers stay outside the strips, but a register that the
-  name pattern missed would still pass unseen.
+* S5 is fixed. The column check now gathers the registers whose names
+  carry the ``loop_s`` prefix by a plain match, apart from the slice
+  script's pattern, fails on any that has no column group, and counts the
+  other group members apart. On run 17's final database it reports 4,347
+  loop registers and no other cells in their columns. ``make
+  ci-check-floorplan-fault`` takes one register out of its group in a copy
+  of the placed database, and the check fails on the copy with ``FAIL loop
+  register g_lane\[0\].u_lane.u_loop.loop_s1_active_reg has no column``.
+  CI runs it beside the other checks of the placed database. A loop
+  register whose name lost the prefix in synthesis would still go unseen.
 * S6 is fixed: the slice stage counts the registers that it moves and stops
   on any in the flow. On run 12's global placement, whose registers were
   placed free, it stopped with 4,347 moved; on run 16's it moved none.

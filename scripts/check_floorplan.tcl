@@ -239,7 +239,27 @@ foreach group [[block] getGroups] {
   }
 }
 if {!$held} { fail "no loop register is held in a column" }
-if {$held && !$outside} { pass "$held loop registers in their columns" }
+
+# find the loop registers by their stage prefix alone
+# The slice script's own name pattern would pass a register that it missed,
+# so the registers are gathered here by a looser match and each must be a
+# member of a column group. Hold buffers in a group are counted apart.
+set loop_registers 0
+set ungrouped 0
+foreach inst [[block] getInsts] {
+  if {![string match "*.${slice_prefix}s*" [$inst getName]]} continue
+  if {![regexp {^(SDF|DFF|ASYNC_DFF)} [[$inst getMaster] getName]]} continue
+  incr loop_registers
+  if {[$inst getGroup] eq "NULL" && [incr ungrouped] <= 3} {
+    fail "loop register [$inst getName] has no column"
+  }
+}
+if {!$loop_registers} { fail "no register carries the loop prefix ${slice_prefix}s" }
+if {$ungrouped > 3} { fail "[expr {$ungrouped - 3}] more loop registers have no column" }
+set others [expr {$held - ($loop_registers - $ungrouped)}]
+if {$held && !$outside && $loop_registers && !$ungrouped} {
+  pass "$loop_registers loop registers and $others other cells in their columns"
+}
 
 # follow each scan chain from scan_in to scan_out
 # A chain link may pass through buffers, so each net is searched through

@@ -48,7 +48,7 @@ record "flow through global placement" $flow_status "$out/flow.log"
 # Check the placed database and judge its constraints and taps side by side
 if [ $flow_status -eq 0 ]; then
   echo "running the flow checks and signoff --early on the placed database"
-  make -j 3 ci-flow > "$out/flow_checks.log" 2>&1 &
+  make -j 4 ci-flow > "$out/flow_checks.log" 2>&1 &
   checks_job=$!
   signoff run signoff/sassuolo_sd.toml --early build/sassuolo_sd/3_3_stitch.odb \
     --out build/signoff/ci_early -j 8 > "$out/signoff_early.log" 2>&1 &

@@ -101,9 +101,6 @@ Open:
   the first freeze saw any difference when the synchronized reset was
   dropped from the gate enable of the distributor's `oldest` register, so
   a mutant there would survive; the reason has not been worked out.
-- The column check counts the members of the column groups, so a loop
-  register that the slice script's name pattern missed would pass unseen
-  (design review finding S5).
 - The core reset runs do not tell apart a core side of the profile
   handshake that the core reset clears, because the core then serves the
   command again and its read word has no reset. The design keeps that side

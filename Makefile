@@ -27,7 +27,7 @@ STAMPS := $(OUT)/stamps
 SOURCES := $(wildcard flow/*.tcl scripts/*.tcl constraints/*.sdc) $(DESIGN_JSON) $(RTL_FILES)
 stamps = $(addprefix $(STAMPS)/,$(addsuffix .sum,$(1)))
 
-.PHONY: all synth floorplan place ci ci-place ci-flow ci-check-func ci-check-shift ci-check-floorplan ci-check-floorplan-fault check-floorplan clean-flow
+.PHONY: all synth floorplan place ci ci-place ci-flow ci-check-func ci-check-shift ci-check-floorplan ci-check-floorplan-fault check-floorplan formal-oldest formal-oldest-faults clean-flow
 
 all: place
 
@@ -84,6 +84,19 @@ ci-check-func ci-check-shift: ci-check-%: $(OUT)/3_3_stitch.odb
 
 ci-check-floorplan: $(OUT)/3_3_stitch.odb
 	$(OPENROAD) -log $(OUT)/logs/check_floorplan.log scripts/check_floorplan.tcl
+
+# Prove the oldest-register gate mutant equal to the design, and see the
+# proof fail on a one-edge reset and on a dropped reset branch
+formal-oldest:
+	tests/formal/oldest_gate_reset.sh gate 2
+
+formal-oldest-faults:
+	mkdir -p build/formal
+	! tests/formal/oldest_gate_reset.sh gate 1 > build/formal/gate_1.log 2>&1
+	grep -q "^FAIL k-induction returned FAIL" build/formal/gate_1.log
+	! tests/formal/oldest_gate_reset.sh branch 2 > build/formal/branch_2.log 2>&1
+	grep -q "^FAIL k-induction returned FAIL" build/formal/branch_2.log
+	@echo "oldest-register proof fails on a one-edge reset and on a dropped reset branch, as it must"
 
 # Show that the floorplan check fails on a loop register without a column
 ci-check-floorplan-fault: $(OUT)/3_3_stitch.odb

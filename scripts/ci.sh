@@ -29,6 +29,11 @@ nice -n 10 signoff run signoff/sassuolo_sd.toml --only lock,design,bench,coverag
   --out build/signoff/ci_function -j 4 > "$out/signoff_function.log" 2>&1 &
 function_job=$!
 
+# Start the formal check of the oldest-register gate beside the flow
+echo "starting the formal check of the oldest-register gate"
+nice -n 10 make formal-oldest formal-oldest-faults > "$out/formal.log" 2>&1 &
+formal_job=$!
+
 # Run the model's self-test
 echo "running the model self-test"
 python3 model/test_model.py > "$out/model.log" 2>&1
@@ -66,6 +71,10 @@ else
   record "flow checks of the placed database (no placed database)" 1 "$out/flow.log"
   record "signoff --early on the placed database (no placed database)" 1 "$out/flow.log"
 fi
+
+# Collect the formal check
+wait $formal_job
+record "formal check of the oldest-register gate, and its two faults" $? "$out/formal.log"
 
 # Collect the function checks
 wait $function_job

@@ -6,7 +6,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 mutation=${1:-gate}
 reset_edges=${2:-2}
 bound=${BOUND_FRAMES:-30}
-build=${FORMAL_BUILD:-/var/cache/sassuolo/formal}/oldest_${mutation}_${reset_edges}
+build=${FORMAL_BUILD:-$root/build/formal}/oldest_${mutation}_${reset_edges}
 mkdir -p "$build"
 cd "$build"
 rm -rf oldest_gate_induction

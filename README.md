@@ -78,6 +78,19 @@ synthesis to a routed GDS without a router violation, signed off at run
 abstract LEF, Liberty at SS and FF, netlist, SPEF, SDC) build with `make
 views` and are described in `doc/integration.rst`.
 
+A mutant that drops the synchronized reset from the clock gate enable of
+the distributor's `oldest` register survives every test, and it is proven
+equal to the design. The first reset edge clears `open_number` and every
+`outstanding` entry, so at the second edge the gate opens whenever
+`oldest` is not 0, and the reset loads 0. Until then `oldest` reaches only
+the next value of `in_ready`, which the same reset edge clears, so no
+output can differ. `make formal-oldest` proves this by k-induction on a
+model in which each clock gate is an enable flop, from an all-zero start,
+with `scan_en` low and every reset held for at least two edges (the
+integration notes ask for four), and searches the model with the gate
+latches to 15 cycles. `make formal-oldest-faults` shows the proof failing
+on a one-edge reset and on a dropped reset branch. Both run in CI.
+
 Open:
 
 - Run 17 was made in steps at three commits whose stage scripts agree
@@ -97,10 +110,6 @@ Open:
   gated branches would need fewer.
 - CI takes 20 to 21 minutes on a quiet machine against its aim of 20, 15
   of them in global placement.
-- Neither the testbench nor a cycle-by-cycle comparison with the RTL of
-  the first freeze saw any difference when the synchronized reset was
-  dropped from the gate enable of the distributor's `oldest` register, so
-  a mutant there would survive; the reason has not been worked out.
 - The core reset runs do not tell apart a core side of the profile
   handshake that the core reset clears, because the core then serves the
   command again and its read word has no reset. The design keeps that side
@@ -112,12 +121,13 @@ Open:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off checks of the function (lock, design, bench, coverage, mutants), the model self-test, the four-state reset simulation, the flow through global placement with its checks, and `signoff run --early` on the placed database |
+| `make ci` | the test command: sign-off checks of the function (lock, design, bench, coverage, mutants), the model self-test, the four-state reset simulation, the formal check of the `oldest` gate with its two faults, the flow through global placement with its checks (and the column check seen failing on a register taken out of its column), and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, scan flops, power grid, slice placement, global placement, scan chains, detailed placement and repair, in `build/sassuolo_sd` |
 | `make cts global-route route eco finish views` | clock tree, global routing and repair, detailed routing, ECO, fill and the hand-off views |
 | `make signoff THREADS=14` | everything above from a clean checkout, then the whole `signoff run` beside the scan shift simulation of the final database, the four-state simulation, `scripts/check_floorplan.tcl` on the final database (outline, utilization, SLVT share, slice columns, chains) and the clock gating report; `THREADS` sets the threads of the clock tree and routing stages, whose results repeat exactly at a fixed count (run 17 used 14) |
 | `make image`, `make clock-report`, `make clock-gating-report`, `make power-sources` | the layout picture, the clock trees' skew and insertion delay at both corners, the share of flops behind a clock gate, and the bump feed points for the drop analysis |
 | `make views`, `make handoff-views`, `make slice-place` | the hand-off views, their copy into `views/`, and the slice placement on its own (see `doc/integration.rst`) |
+| `make formal-oldest`, `make formal-oldest-faults` | the proof that the `oldest` gate mutant equals the design, and the proof seen failing on its two faults |
 | `tb/run_bench.sh` | the testbench's ten runs, outside the sign-off tool |
 | `python3 model/generate_cases.py` | writes the testbench cases in `tests/cases` again |
 | `scripts/scan_shift_sim.sh` | shifts a pattern through all nine scan chains of a stitched netlist |

@@ -16,8 +16,9 @@ the orientation R0. The pins lie on the block's M4 and M5 tracks (48 nm
 pitch, 12 nm offset), and the die is not a whole number of pitches wide or
 high, so a mirrored instance would put its pins off the top's tracks. For
 flat timing you read the netlist once and the SPEF once for each instance
-(``read_spef -path``). The views come from run 17, which passed sign-off,
-and the README lists what stays open.
+(``read_spef -path``). The views are those of release 1.0. They come from
+run 17, which passed sign-off, and run 18, the release run, built them
+again equal byte for byte. The README lists what stays open.
 
 Views
 -----
@@ -311,7 +312,8 @@ Figures
 
 The views in ``views/`` and these figures come from the final database of
 run 17, the first routed without a violation, and from its ``signoff
-run``.
+run``. Run 18 (release 1.0) repeats that database exactly and passed
+sign-off with the release bars on the same figures.
 
 ======================================  ===========================================  =======================
 figure                                  value                                        source

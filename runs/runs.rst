@@ -27,6 +27,7 @@ run  stage reached               WNS (ps)  TNS (ps)  hold SS (ps)  hold FF (ps) 
 15   detailed placement stopped                                                                     3                  ``10_routable_columns.rst``
 16   clock tree stopped          0.3       0         not run       not run       not run   not run  3                  ``10_routable_columns.rst``
 17   routed, sign-off pass       14.7      0         12.1          0.8           0         0        3      12,172      ``10_routable_columns.rst``
+18   release, sign-off pass      14.7      0         12.1          0.8           0         0        3      12,172      ``11_release.rst``
 ===  ==========================  ========  ========  ============  ============  ========  =======  =====  ==========  =========================
 
 Runs 3 and 4 differ in the power grid only. Run 4's slack is the global
@@ -49,13 +50,18 @@ and run 16's slack is that of its placement. Run 17 is the first layout
 of the RTL frozen at commit ``3da9e03``, routed without a violation, and
 its slack is sign-off's; its ``make signoff`` ended ``SIGNOFF PASS``.
 Run 9 is ``make route`` on a fresh clone and repeats the placement and
-clock tree figures of runs 5 and 6.
+clock tree figures of runs 5 and 6. Run 18 is release 1.0, ``make signoff
+THREADS=14`` on a fresh clone of commit ``0168a42`` with sign-off's
+release bars, and it repeats run 17 byte for byte.
 
 CI
 --
 
-``make ci`` on a fresh clone of commit ``95310d6`` took 18.4 minutes and
-ended with ``5 passed, 0 failed``: the function checks (design, bench,
-coverage, mutants), the model self-test, the four-state simulation, the
-flow through global placement with its checks, and ``signoff --early`` on
-the placed database.
+``make ci`` on a fresh clone of commit ``0f62ae8`` took 20.4 minutes on a
+quiet machine and ended with ``6 passed, 0 failed``. Synthesis took 2
+minutes and global placement 14, and the flow checks and ``signoff
+--early`` on the placed database another 2.4, while the function checks
+(lock, design, bench, coverage, mutants) ran beside the flow. At commit
+``c22e60b``, with the formal check of the ``oldest`` gate and the failing
+column-check case added beside the flow, it took 24.3 minutes beside run
+18's sign-off and ended with ``7 passed, 0 failed``.

@@ -10,62 +10,58 @@ and OpenROAD Tcl flow.
 
 ![Routed design, cells coloured by lane and unit](doc/images/routed.png)
 
-The picture (`make image`) shows run 17's routed design with every
-standard cell coloured by its lane and unit and the routing left out. The
-window buffers and the profile table stand at the top, the survivor
-memories at the bottom, and each lane's loop registers sit in 17 columns
-of short strips between them. Gates that synthesis left without a
-hierarchical name take the unit of the cells that they connect to, so
-their colours are approximate.
+The picture (`make image`) shows run 17's routed design, which run 18
+repeats, with every standard cell coloured by its lane and unit and the
+routing left out. The window buffers and the profile table stand at the
+top, the survivor memories at the bottom, and each lane's loop registers
+sit in 17 columns of short strips between them. Gates that synthesis left
+without a hierarchical name take the unit of the cells that they connect
+to, so their colours are approximate.
 
-**Status: signed off at run 17.** Run 17 took the RTL frozen at commit
-`3da9e03` through the whole flow, with the router uncapped, and `make
-signoff` at commit `931b214` ended `SIGNOFF PASS sassuolo_sd: 29 passed;
-not applicable: frozen, antenna, levels, faults, record`. The project's
-own checks passed beside it: the scan shift simulation of all nine
-chains, the four-state reset simulation, the final-database check
-(outline, utilization, SLVT share, slice columns, chains) and the clock
-gating share. The pending list is empty. Run 17 was built in steps at
-three commits (below), so a single `make signoff THREADS=14` from a clean
-checkout of one commit has not yet been run, and release 1.0 with
-sign-off's release bars is still to come.
+**Status: signed off, release 1.0.** Release 1.0 is commit `0168a42`.
+Run 18 built it from a fresh clone with an empty build folder by `make
+signoff THREADS=14`, and `signoff run --release` ended `SIGNOFF PASS
+sassuolo_sd: 30 passed; not applicable: frozen, antenna, levels, faults`.
+The project's own checks passed beside it: the scan shift simulation of
+all nine chains, the four-state reset simulation, the final-database
+check (outline, utilization, SLVT share, slice columns, chains) and the
+clock gating share. The pending list is empty. Run 18 repeats run 17
+exactly: every database from synthesis to the final one is equal byte for
+byte, and so are the committed views.
 
 ## Targets and results
 
-Figures come from run 17 (`runs/10_routable_columns.rst`): a fresh clone
-built to placement at commit `3ed556e` and from the clock tree on at
-commit `ae0a877` (later commits changed no script of those stages), then
-the ECO, fill and views at commit `e489144`, which changed only the ECO,
-and `make signoff` at commit `931b214`, which emptied the pending list.
-Synthesis was kept with `make -o` over a change of the bench list in
-`design.json`, which synthesis does not read. The sign-off figures are in
-`runs/signoff.csv`, written by `signoff run --record`.
+Figures come from run 18, the release run of commit `0168a42`
+(`runs/11_release.rst`), and equal run 17's (`runs/10_routable_columns.rst`),
+whose databases run 18 repeats. The sign-off figures are in
+`runs/signoff.csv`, written by `signoff run --record` from run 17 and
+matched by run 18's release run.
 
 | target (specification) | measured | source |
 |---|---|---|
 | lanes: 4 planned, 3 accepted | 3 (nearer 51,000 cells) | `runs/01_lane_count.rst` |
 | throughput: 750 real symbols per 1,000 cycles a lane | 2,250 with 3 lanes (750 a lane) | sign-off `bench`, `goals` |
-| about 51,000 placed cells | 65,807 synthesized, 77,973 placed and routed (with trees, 7,877 hold buffers, repair buffers and taps) | run 17 |
-| 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | setup +14.7 ps at SS in `func` (loop stage 1 to 2), +6.35 ns in `shift` | run 17, sign-off `slack` |
-| hold met at every corner | +0.8 ps at FF, +5.4 ps at TT, +12.1 ps at SS, in both modes | run 17, sign-off `slack` |
-| port budgets (500, 750, 625 ps; 2.0 ns; 3.0 ns in shift) | `sdc`, `constrained` and `exceptions` pass; port register skew 53.4 ps at SS against 62.5 ps | run 17, sign-off |
-| outline frozen with the RTL | die 175.554 x 146.610 um (25,738 um2), core 172.854 x 143.910 um; 56.0% at the floorplan, 61.8% routed | run 17, `goals`, `scripts/check_floorplan.tcl` |
-| signal routing M1 to M7, M8 and M9 for power | 0 router violations, 0 shorts, 0 opens, no signal above M7 | run 17, sign-off `routing` |
-| DRC and LVS: no class beyond a stock block's | `drc` and `lvs` pass (the deck ran on 54 of 270 windows, which sign-off draws) | run 17, sign-off |
-| static IR drop at most 2% a rail | VDD 1.52%, VSS 1.60% (11.2 mV), with 16 um bump pads on the M9 straps | run 17, sign-off `ir` |
-| power on the workload | 55.3 mW at TT, 40.3 mW of it in the macros (an estimate, typical-only macro views) | run 17, sign-off `power` |
-| slew, capacitance, fanout | 0 pins over at SS, TT and FF; worst slew 306 ps against 320 ps | run 17, sign-off `electrical` |
-| clock slew at most 60 ps at TT | 55.5 ps, 0 of 15,201 register clock pins over | run 17, sign-off `clocks` |
-| clock skew | `clk` insertion 351 ps at SS, whole spread 80 ps, loop registers 22.4 ps against the 45 ps budget (17.2 ps at FF) | run 17, `scripts/clock_report.tcl` |
-| SLVT at most 25% of cells | 0.6% | run 17, `scripts/check_floorplan.tcl` |
-| loop registers in bit-slice columns through routing | all 4,347 in their columns | run 17, `scripts/check_floorplan.tcl` |
-| full scan, nine chains | eight chains of 1,861 or 1,862 flops on `clk`, one of 310 on `ctl_clk`, all flushed in the final database | run 17, `scripts/scan_shift_sim.sh` |
-| clock gating throughout | 271 gates, 69.57% of flops behind a gate against the floor of 69.5% | run 17, `scripts/clock_gating_report.tcl` |
+| about 51,000 placed cells | 65,807 synthesized, 77,973 placed and routed (with trees, 7,877 hold buffers, repair buffers and taps) | run 18 |
+| 800 MHz at SS, 0.63 V, 100 C, 5% OCV, 35 ps setup uncertainty | setup +14.7 ps at SS in `func` (loop stage 1 to 2), +6.35 ns in `shift` | run 18, sign-off `slack` |
+| hold met at every corner | +0.8 ps at FF, +5.4 ps at TT, +12.1 ps at SS, in both modes | run 18, sign-off `slack` |
+| port budgets (500, 750, 625 ps; 2.0 ns; 3.0 ns in shift) | `sdc`, `constrained` and `exceptions` pass; port register skew 53.4 ps at SS against 62.5 ps | run 18, sign-off |
+| outline frozen with the RTL | die 175.554 x 146.610 um (25,738 um2), core 172.854 x 143.910 um; 56.0% at the floorplan, 61.8% routed | run 18, `goals`, `scripts/check_floorplan.tcl` |
+| signal routing M1 to M7, M8 and M9 for power | 0 router violations, 0 shorts, 0 opens, no signal above M7 | run 18, sign-off `routing` |
+| DRC and LVS: no class beyond a stock block's | `drc` and `lvs` pass (the deck ran on 54 of 270 windows, which sign-off draws) | run 18, sign-off |
+| static IR drop at most 2% a rail | VDD 1.52%, VSS 1.60% (11.2 mV), with 16 um bump pads on the M9 straps | run 18, sign-off `ir` |
+| power on the workload | 55.3 mW at TT, 40.3 mW of it in the macros (an estimate, typical-only macro views) | run 18, sign-off `power` |
+| slew, capacitance, fanout | 0 pins over at SS, TT and FF; worst slew 306 ps against 320 ps | run 18, sign-off `electrical` |
+| clock slew at most 60 ps at TT | 55.5 ps, 0 of 15,201 register clock pins over | run 18, sign-off `clocks` |
+| clock skew | `clk` insertion 351 ps at SS, whole spread 80 ps, loop registers 22.4 ps against the 45 ps budget (17.2 ps at FF) | run 18, `scripts/clock_report.tcl` |
+| SLVT at most 25% of cells | 0.6% | run 18, `scripts/check_floorplan.tcl` |
+| loop registers in bit-slice columns through routing | all 4,347 in their columns | run 18, `scripts/check_floorplan.tcl` |
+| full scan, nine chains | eight chains of 1,861 or 1,862 flops on `clk`, one of 310 on `ctl_clk`, all flushed in the final database | run 18, `scripts/scan_shift_sim.sh` |
+| clock gating throughout | 271 gates, 69.57% of flops behind a gate against the floor of 69.5% | run 18, `scripts/clock_gating_report.tcl` |
 | testbench on the RTL | 10 runs pass, coverage 100% of lines and branches, mutants 30 of 30 | sign-off `bench`, `coverage`, `mutants` |
-| bench on the netlists | `gatesim` 20 of 20 items | run 17 |
-| logic of the final netlist | `equiv`, `rtl`, `structure` and `crossings` pass | run 17 |
-| no control output unknown after reset | 39 passed, 0 failed | `scripts/four_state_sim.sh`, run 17 |
-| flow time | 51 min to global route, 90 min of detailed routing, 187 minutes from a clean checkout to the end of sign-off | run 17, `runs/10_routable_columns.rst` |
+| bench on the netlists | `gatesim` 20 of 20 items | run 18 |
+| logic of the final netlist | `equiv`, `rtl`, `structure` and `crossings` pass | run 18 |
+| no control output unknown after reset | 39 passed, 0 failed | `scripts/four_state_sim.sh`, run 18 |
+| flow time | 52 min to global route, 110 min of detailed routing, 213 minutes from a clean checkout to the end of sign-off | run 18, `runs/11_release.rst` |
 
 ## Closed and open
 
@@ -73,8 +69,8 @@ Closed: the specification with its bit-exact reference model, the RTL at
 three lanes frozen with its outline, clock gating throughout by a stated
 rule, the self-checking testbench with the unclipped LLR case, coverage
 and mutants in CI, the constraints of both modes, and the whole flow from
-synthesis to a routed GDS without a router violation, signed off at run
-17 with the project's own checks passing. The hand-off views (GDS,
+synthesis to a routed GDS without a router violation, signed off with
+sign-off's release bars at run 18 with the project's own checks passing. The hand-off views (GDS,
 abstract LEF, Liberty at SS and FF, netlist, SPEF, SDC) build with `make
 views` and are described in `doc/integration.rst`.
 
@@ -93,10 +89,6 @@ on a one-edge reset and on a dropped reset branch. Both run in CI.
 
 Open:
 
-- Run 17 was made in steps at three commits whose stage scripts agree
-  with the last; one `make signoff THREADS=14` from a clean checkout of a
-  single commit, and the release run with sign-off's release bars, have
-  not been run yet.
 - Hold at FF passes by 0.8 ps and at TT by 5.4 ps. The threshold swaps of
   the ECO stage mended the last 5.1 ps at FF without moving a wire, but a
   top that reads the block flat may lose a few more picoseconds.
@@ -108,14 +100,48 @@ Open:
   6,944 endpoints, the worst of them scan inputs, while the registers of
   `clk` arrive over 80 ps at SS. A tree balanced more tightly across the
   gated branches would need fewer.
-- CI takes 20 to 21 minutes on a quiet machine against its aim of 20, 15
-  of them in global placement.
+- CI took 20.4 minutes on a quiet machine at commit `0f62ae8`, against
+  its aim of 20, and 24.3 minutes at commit `c22e60b` beside a sign-off
+  run. Of that, 2 minutes are synthesis and 15 global placement, which the
+  flow checks and `signoff --early` need, and the other checks run beside
+  them.
 - The core reset runs do not tell apart a core side of the profile
   handshake that the core reset clears, because the core then serves the
   command again and its read word has no reset. The design keeps that side
   on the control reset, as design review finding R9 asks.
 - The four-lane configuration passes the testbench and synthesizes, but
   it has not been placed, and the frozen outline holds three lanes.
+
+## Release notes
+
+Release 1.0 is commit `0168a42`, signed off by run 18 with sign-off's
+release bars (`SIGNOFF PASS`, 30 passed, nothing pending). It contains:
+
+- the RTL of three detector lanes, frozen with its outline at commit
+  `3da9e03`, with full scan in nine chains and clock gating throughout;
+- the specification, the bit-exact reference model, the testbench with
+  its ten runs (the clipped and the unclipped LLR cases among them) and
+  the constraints of the `func` and `shift` modes;
+- the flow from synthesis to GDS, whose every stage repeats exactly at
+  14 threads (run 18 equals run 17 byte for byte);
+- the hand-off views in `views/` (abstract LEF, Liberty at SS and FF),
+  which sign-off's `rebuilt` check compares with the views of each run,
+  and `doc/integration.rst` for the GDS, netlist, SPEF and SDC that `make
+  views` writes.
+
+To rebuild it, check out `0168a42` into a fresh clone, point `build/` at
+an empty folder with about 5 GB free, and run `make signoff THREADS=14
+SIGNOFF_ARGS=--release`. On 15 cores this took 178 minutes to the views
+and 35 minutes of sign-off, with a detailed-route peak of 31 GB.
+
+What stays open is listed under Closed and open above: the 0.8 ps of hold
+margin at FF, the hold buffers of the clock-tree stage, CI at 20 to 24
+minutes against 20, the core-reset case of finding R9 and the unplaced
+four-lane configuration. The commits after the release change no RTL and
+no flow stage, so they rebuild the same layout. They make the column
+check find every loop register by its prefix (4,347 on run 18's final
+database, and a failing case in CI) and add the proof of the `oldest`
+gate mutant.
 
 ## Using the repository
 
@@ -124,7 +150,7 @@ Open:
 | `make ci` | the test command: sign-off checks of the function (lock, design, bench, coverage, mutants), the model self-test, the four-state reset simulation, the formal check of the `oldest` gate with its two faults, the flow through global placement with its checks (and the column check seen failing on a register taken out of its column), and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, scan flops, power grid, slice placement, global placement, scan chains, detailed placement and repair, in `build/sassuolo_sd` |
 | `make cts global-route route eco finish views` | clock tree, global routing and repair, detailed routing, ECO, fill and the hand-off views |
-| `make signoff THREADS=14` | everything above from a clean checkout, then the whole `signoff run` beside the scan shift simulation of the final database, the four-state simulation, `scripts/check_floorplan.tcl` on the final database (outline, utilization, SLVT share, slice columns, chains) and the clock gating report; `THREADS` sets the threads of the clock tree and routing stages, whose results repeat exactly at a fixed count (run 17 used 14) |
+| `make signoff THREADS=14` | everything above from a clean checkout, then the whole `signoff run` beside the scan shift simulation of the final database, the four-state simulation, `scripts/check_floorplan.tcl` on the final database (outline, utilization, SLVT share, slice columns, chains) and the clock gating report; `THREADS` sets the threads of the clock tree and routing stages, whose results repeat exactly at a fixed count (runs 17 and 18 used 14); `SIGNOFF_ARGS=--release` adds sign-off's release bars, and `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` in a run of its own |
 | `make image`, `make clock-report`, `make clock-gating-report`, `make power-sources` | the layout picture, the clock trees' skew and insertion delay at both corners, the share of flops behind a clock gate, and the bump feed points for the drop analysis |
 | `make views`, `make handoff-views`, `make slice-place` | the hand-off views, their copy into `views/`, and the slice placement on its own (see `doc/integration.rst`) |
 | `make formal-oldest`, `make formal-oldest-faults` | the proof that the `oldest` gate mutant equals the design, and the proof seen failing on its two faults |

@@ -29,11 +29,6 @@ nice -n 10 signoff run signoff/sassuolo_sd.toml --only lock,design,bench,coverag
   --out build/signoff/ci_function -j 4 > "$out/signoff_function.log" 2>&1 &
 function_job=$!
 
-# Start the formal check of the oldest-register gate beside the flow
-echo "starting the formal check of the oldest-register gate"
-nice -n 10 make formal-oldest formal-oldest-faults > "$out/formal.log" 2>&1 &
-formal_job=$!
-
 # Run the model's self-test
 echo "running the model self-test"
 python3 model/test_model.py > "$out/model.log" 2>&1
@@ -49,6 +44,13 @@ echo "running the flow through global placement"
 make ci-place > "$out/flow.log" 2>&1
 flow_status=$?
 record "flow through global placement" $flow_status "$out/flow.log"
+
+# Start the formal check of the oldest-register gate
+# It waits for global placement, which took two minutes longer with the
+# check running beside it.
+echo "starting the formal check of the oldest-register gate"
+make -j 2 formal-oldest formal-oldest-faults > "$out/formal.log" 2>&1 &
+formal_job=$!
 
 # Check the placed database and judge its constraints and taps side by side
 if [ $flow_status -eq 0 ]; then

@@ -64,4 +64,9 @@ minutes and global placement 14, and the flow checks and ``signoff
 (lock, design, bench, coverage, mutants) ran beside the flow. At commit
 ``c22e60b``, with the formal check of the ``oldest`` gate and the failing
 column-check case added beside the flow, it took 24.3 minutes beside run
-18's sign-off and ended with ``7 passed, 0 failed``.
+18's sign-off and ended with ``7 passed, 0 failed``. The formal check
+then moved after global placement, beside the checks of the placed
+database, and ``make ci`` on a fresh clone of commit ``29dd8c2`` took 18.5
+minutes on a quiet machine with ``7 passed, 0 failed``: 16.2 minutes to
+the placed database, 2.0 more for ``signoff --early``, and the formal
+check ending with it.

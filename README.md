@@ -100,11 +100,10 @@ Open:
   6,944 endpoints, the worst of them scan inputs, while the registers of
   `clk` arrive over 80 ps at SS. A tree balanced more tightly across the
   gated branches would need fewer.
-- CI took 20.4 minutes on a quiet machine at commit `0f62ae8`, against
-  its aim of 20, and 24.3 minutes at commit `c22e60b` beside a sign-off
-  run. Of that, 2 minutes are synthesis and 15 global placement, which the
-  flow checks and `signoff --early` need, and the other checks run beside
-  them.
+- CI took 18.5 minutes on a quiet machine at commit `29dd8c2` (7
+  passed, 0 failed), under its aim of 20. Synthesis and global placement
+  (16 minutes) are its critical path, so a slower machine or a busy one
+  takes it past 20 (24.3 minutes beside a sign-off run).
 - The core reset runs do not tell apart a core side of the profile
   handshake that the core reset clears, because the core then serves the
   command again and its read word has no reset. The design keeps that side
@@ -135,13 +134,12 @@ SIGNOFF_ARGS=--release`. On 15 cores this took 178 minutes to the views
 and 35 minutes of sign-off, with a detailed-route peak of 31 GB.
 
 What stays open is listed under Closed and open above: the 0.8 ps of hold
-margin at FF, the hold buffers of the clock-tree stage, CI at 20 to 24
-minutes against 20, the core-reset case of finding R9 and the unplaced
-four-lane configuration. The commits after the release change no RTL and
-no flow stage, so they rebuild the same layout. They make the column
-check find every loop register by its prefix (4,347 on run 18's final
-database, and a failing case in CI) and add the proof of the `oldest`
-gate mutant.
+margin at FF, the hold buffers of the clock-tree stage, the core-reset
+case of finding R9 and the unplaced four-lane configuration. The commits
+after the release change no RTL and no flow stage, so they rebuild the
+same layout. They make the column check find every loop register by its
+prefix (4,347 on run 18's final database, and a failing case in CI) add
+the proof of the `oldest` gate mutant, and bring CI to 18.5 minutes.
 
 ## Using the repository
 

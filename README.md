@@ -138,7 +138,7 @@ margin at FF, the hold buffers of the clock-tree stage, the core-reset
 case of finding R9 and the unplaced four-lane configuration. The commits
 after the release change no RTL and no flow stage, so they rebuild the
 same layout. They make the column check find every loop register by its
-prefix (4,347 on run 18's final database, and a failing case in CI) add
+prefix (4,347 on run 18's final database, and a failing case in CI), add
 the proof of the `oldest` gate mutant, and bring CI to 18.5 minutes.
 
 ## Using the repository

@@ -338,6 +338,13 @@ power on the workload (estimate)        55.3 mW at TT, 40.3 mW of it in the macr
 static drop (estimate)                  VDD 1.52% (10.6 mV), VSS 1.60% (11.2 mV)     run 17, sign-off
 ======================================  ===========================================  =======================
 
+Hold inside the block passes by only 0.8 ps at FF. Sign-off's help on
+closing (section asap7, at 20,000 cells and more) reports that a top which
+times a block flat read hold inside it 4 to 6 ps worse than the block
+alone, so if you time the two instances flat, expect hold misses of a few
+picoseconds inside them at FF, which only a new ECO of the block can mend. The README lists this as
+open.
+
 Paths into and out of the macros are timed on their typical views with a
 10% derate, so their slack is an estimate as well. The clock report
 (``make clock-report``) measures from the clock pin driven by a

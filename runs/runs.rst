@@ -28,6 +28,7 @@ run  stage reached               WNS (ps)  TNS (ps)  hold SS (ps)  hold FF (ps) 
 16   clock tree stopped          0.3       0         not run       not run       not run   not run  3                  ``10_routable_columns.rst``
 17   routed, sign-off pass       14.7      0         12.1          0.8           0         0        3      12,172      ``10_routable_columns.rst``
 18   release, sign-off pass      14.7      0         12.1          0.8           0         0        3      12,172      ``11_release.rst``
+19   new machine, sign-off pass  14.7      0         12.1          0.8           0         0        3      12,172      ``12_replaced_machine.rst``
 ===  ==========================  ========  ========  ============  ============  ========  =======  =====  ==========  =========================
 
 Runs 3 and 4 differ in the power grid only. Run 4's slack is the global
@@ -52,7 +53,10 @@ its slack is sign-off's; its ``make signoff`` ended ``SIGNOFF PASS``.
 Run 9 is ``make route`` on a fresh clone and repeats the placement and
 clock tree figures of runs 5 and 6. Run 18 is release 1.0, ``make signoff
 THREADS=14`` on a fresh clone of commit ``0168a42`` with sign-off's
-release bars, and it repeats run 17 byte for byte.
+release bars, and it repeats run 17 byte for byte. Run 19 is ``make
+signoff THREADS=14`` on a fresh clone of commit ``76369a4`` on a replaced
+machine, and it repeats run 18's router counts, swaps, views and sign-off
+figures.
 
 CI
 --
@@ -69,4 +73,6 @@ then moved after global placement, beside the checks of the placed
 database, and ``make ci`` on a fresh clone of commit ``29dd8c2`` took 18.5
 minutes on a quiet machine with ``7 passed, 0 failed``: 16.2 minutes to
 the placed database, 2.0 more for ``signoff --early``, and the formal
-check ending with it.
+check ending with it. On the replaced machine, ``make ci`` on a
+fresh clone of commit ``76369a4`` took 16.4 minutes beside the start of
+run 19 and ended with ``7 passed, 0 failed``.

@@ -27,15 +27,20 @@ all nine chains, the four-state reset simulation, the final-database
 check (outline, utilization, SLVT share, slice columns, chains) and the
 clock gating share. The pending list is empty. Run 18 repeats run 17
 exactly: every database from synthesis to the final one is equal byte for
-byte, and so are the committed views.
+byte, and so are the committed views. Run 19 built commit `76369a4`,
+whose layout is release 1.0's, again from a fresh clone on a replaced
+machine, and `signoff run` ended `SIGNOFF PASS` with the same figures, the
+committed views rebuilt equal and all 21 recorded figures matched
+(`runs/12_replaced_machine.rst`).
 
 ## Targets and results
 
 Figures come from run 18, the release run of commit `0168a42`
 (`runs/11_release.rst`), and equal run 17's (`runs/10_routable_columns.rst`),
-whose databases run 18 repeats. The sign-off figures are in
-`runs/signoff.csv`, written by `signoff run --record` from run 17 and
-matched by run 18's release run.
+whose databases run 18 repeats, and run 19 of commit `76369a4` on a
+replaced machine repeats them (`runs/12_replaced_machine.rst`). The
+sign-off figures are in `runs/signoff.csv`, written by `signoff run
+--record` from run 17 and matched by the sign-off runs of runs 18 and 19.
 
 | target (specification) | measured | source |
 |---|---|---|
@@ -61,7 +66,7 @@ matched by run 18's release run.
 | bench on the netlists | `gatesim` 20 of 20 items | run 18 |
 | logic of the final netlist | `equiv`, `rtl`, `structure` and `crossings` pass | run 18 |
 | no control output unknown after reset | 39 passed, 0 failed | `scripts/four_state_sim.sh`, run 18 |
-| flow time | 52 min to global route, 110 min of detailed routing, 213 minutes from a clean checkout to the end of sign-off | run 18, `runs/11_release.rst` |
+| flow time | 52 min to global route, 110 min of detailed routing, 213 minutes from a clean checkout to the end of sign-off (run 19: 128 minutes of detailed routing, 213 in all) | run 18, `runs/11_release.rst`; run 19 |
 
 ## Closed and open
 
@@ -90,8 +95,13 @@ on a one-edge reset and on a dropped reset branch. Both run in CI.
 Open:
 
 - Hold at FF passes by 0.8 ps and at TT by 5.4 ps. The threshold swaps of
-  the ECO stage mended the last 5.1 ps at FF without moving a wire, but a
-  top that reads the block flat may lose a few more picoseconds.
+  the ECO stage mended the last 5.1 ps at FF without moving a wire, but
+  sign-off's help on closing (section asap7, at 20,000 cells and more)
+  reports that a top which times a block flat read hold inside it 4 to 6
+  ps worse than the block alone, so such a top may read a miss at FF.
+  The swaps cannot add that margin, and an ECO of delay cells with only
+  the changed nets routed again has not been run
+  (`runs/12_replaced_machine.rst`).
 - A rerouting ECO costs more than the whole route on this design (a
   million router violations at 30% of the first iteration in run 17), so
   the ECO stage only swaps threshold flavours. A miss that swaps cannot
@@ -101,8 +111,9 @@ Open:
   `clk` arrive over 80 ps at SS. A tree balanced more tightly across the
   gated branches would need fewer.
 - CI took 18.5 minutes on a quiet machine at commit `29dd8c2` (7
-  passed, 0 failed), under its aim of 20. Synthesis and global placement
-  (16 minutes) are its critical path, so a slower machine or a busy one
+  passed, 0 failed), under its aim of 20, and 16.4 minutes at commit
+  `76369a4` on the replaced machine beside the start of run 19.
+  Synthesis and global placement (16 minutes) are its critical path, so a slower machine or a busy one
   takes it past 20 (24.3 minutes beside a sign-off run).
 - The core reset runs do not tell apart a core side of the profile
   handshake that the core reset clears, because the core then serves the

@@ -13,7 +13,7 @@ finish: $(OUT)/6_final.odb
 views: $(VIEWS)
 
 # Clock tree and repair
-$(OUT)/4_cts.odb: $(call stamps,flow/cts.tcl scripts/clock_report.tcl $(SETTINGS) constraints/func.sdc) $(OUT)/3_place.odb
+$(OUT)/4_cts.odb: $(call stamps,flow/cts.tcl flow/scan_reorder.tcl scripts/hold_classes.tcl scripts/clock_report.tcl $(SETTINGS) constraints/func.sdc) $(OUT)/3_place.odb
 	$(OPENROAD) -log $(OUT)/logs/4_cts.log flow/cts.tcl
 
 # Global routing and repair

@@ -256,13 +256,30 @@ detailed_placement
 estimate_parasitics -placement
 report_corners "after the tree"
 
+# list the hold endpoints of the tree by class
+source scripts/hold_classes.tcl
+set hold_margin 10
+hold_classes $hold_margin $out_dir/4_cts_hold_tree.txt "after the tree"
+
+# order the scan chains along the clock trees
+# The chains were stitched by location before the trees existed, so most
+# links joined flops on different leaves whose common clock path ended
+# near the root. The 5% derates then cost up to 30 ps of each such link's
+# hold slack, and 6,381 scan inputs needed hold buffers in run 18. Taken
+# depth first through each tree, consecutive flops share a leaf or its
+# parent. No cell moves.
+source flow/scan_reorder.tcl
+reorder_scan_chains
+estimate_parasitics -placement
+hold_classes $hold_margin $out_dir/4_cts_hold_reordered.txt "after the scan order"
+
 # repair setup, then hold at both corners
-# The hold margin covers the few ps by which flat timing at the top reads
-# worse than the block alone. The kit's delay cells are barred for their
-# weak drive, but serve hold well, so they are freed for the hold repair.
+# The margin of 10 ps leaves links within one leaf alone, whose hold slack
+# at FF starts at 12.6 ps, and global routing adds the routing gap to the
+# links across leaves. The kit's delay cells are barred for their weak
+# drive, but serve hold well, so they are freed for the hold repair.
 set snapshot [master_snapshot]
 repair_timing -setup -repair_tns 100 -max_utilization [expr {100 * $max_utilization}]
-set hold_margin 5
 unset_dont_use [get_lib_cells */HB*x*_ASAP7_75t_L]
 repair_timing -hold -hold_margin $hold_margin -max_utilization [expr {100 * $max_utilization}]
 set_dont_use $dont_use
@@ -288,6 +305,7 @@ check_placement -verbose
 estimate_parasitics -placement
 report_corners "after repair"
 
+hold_classes $hold_margin $out_dir/4_cts_hold_repaired.txt "after repair"
 source scripts/clock_report.tcl
 
 global_connect

@@ -70,7 +70,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100 -max_utilization [expr {100 * $max_utilization}]
-set hold_margin 5
+set hold_margin 10
 unset_dont_use [get_lib_cells */HB*x*_ASAP7_75t_L]
 repair_timing -hold -hold_margin $hold_margin -max_utilization [expr {100 * $max_utilization}]
 set_dont_use $dont_use
@@ -96,29 +96,44 @@ global_route -end_incremental -congestion_report_file $out_dir/5_1_congestion_me
 estimate_parasitics -global_routing
 report_corners "global route repaired"
 
-# delay the register inputs that the hold repair leaves
-# In run 12 the hold repair left a few scan-in pins failing at FF, the
-# worst by 15.6 ps, where the capture register's clock arrives 48 ps after
-# the launch register's. The repair gave no reason, and the driver of the
-# worst had 945 ps of setup slack. A delay cell in front of a register's
-# scan or data input delays the paths into that input alone, and the logic
-# that the same driver feeds keeps its timing, so it is added only where
-# the input has 300 ps of setup slack or more. Each round adds one delay
-# cell an input, beside its register.
+set routed_hold_margin 15
+
+# delay the inputs whose launch clock leaves the capture clock's leaf
+# Routing took 10.1 ps of hold at FF in run 17, where the capture and
+# launch clocks part above the leaf and the derates act on the routed
+# clock wires as well. A link within one leaf shares its clock wire, so the
+# repair above holds its margin, and only links across leaves, from ports
+# and into macros get the routing gap on top. A delay cell before a
+# register's or a macro's input delays the paths into that input alone, so
+# it is added only where the input has 300 ps of setup slack or more. Each
+# round adds one delay cell an input, beside its cell.
 proc delay_register_holds {margin} {
   set cell HB1xp67_ASAP7_75t_L
   set master [[ord::get_db] findMaster $cell]
   set added 0
   for {set round 1} {$round <= 3} {incr round} {
-    # take the endpoints first, since a setup query drops the hold paths
+    # take the paths apart first, since a setup query drops the hold paths
     set ends [lmap path [find_timing_paths -path_delay min -slack_max [sta::time_sta_ui [expr {$margin * 1e-12}]] \
-        -group_path_count 1000 -endpoint_path_count 1] { get_property $path endpoint }]
+        -group_path_count 100000 -endpoint_path_count 1] {
+      list [get_property $path endpoint] [get_property $path startpoint]
+    }]
     set pins {}
-    foreach pin $ends {
-      if {[get_property $pin lib_pin_name] ni {SI D}} continue
+    foreach entry $ends {
+      lassign $entry pin start
+      set cell_inst [sta::sta_to_db_inst [$pin instance]]
+      if {![[$cell_inst getMaster] isBlock]} {
+        if {[get_property $pin lib_pin_name] ni {SI D}} continue
+        # a link within one leaf keeps the margin of the repair
+        if {![$start is_top_level_port]} {
+          set launch [[sta::sta_to_db_inst [$start instance]] findITerm CLK]
+          set capture [$cell_inst findITerm CLK]
+          if {$launch ne "NULL" && [$launch getNet] eq [$capture getNet]} continue
+        }
+      }
       set setup [get_property $pin slack_max]
       if {$setup < 300} {
-        puts [format "route: %s keeps its hold miss, with %.1f ps of setup slack" [get_full_name $pin] $setup]
+        puts [format "route: %s keeps its hold slack under %.0f ps, with %.1f ps of setup slack" \
+          [get_full_name $pin] $margin $setup]
         continue
       }
       lappend pins $pin
@@ -128,8 +143,8 @@ proc delay_register_holds {margin} {
     set snapshot [master_snapshot]
     global_route -start_incremental
     foreach pin $pins {
-      set register [sta::sta_to_db_inst [$pin instance]]
-      set input [$register findITerm [get_property $pin lib_pin_name]]
+      set owner [sta::sta_to_db_inst [$pin instance]]
+      set input [$owner findITerm [get_property $pin lib_pin_name]]
       set net [$input getNet]
       set delay [odb::dbInst_create [block] $master hold_input_$added]
       set delayed [odb::dbNet_create [block] hold_input_net_$added]
@@ -137,12 +152,16 @@ proc delay_register_holds {margin} {
       $input connect $delayed
       [$delay findITerm A] connect $net
       [$delay findITerm Y] connect $delayed
-      lassign [$register getLocation] x y
+      if {[[$owner getMaster] isBlock]} {
+        lassign [$input getAvgXY] - x y
+      } else {
+        lassign [$owner getLocation] x y
+      }
       $delay setLocation $x $y
       $delay setPlacementStatus PLACED
-      puts [format "route: delay cell %s before %s" [$delay getName] [get_full_name $pin]]
       incr added
     }
+    puts "route: round $round, [llength $pins] delay cells"
     global_connect
     legalize_changed $snapshot
     global_route -end_incremental -congestion_report_file $::out_dir/5_1_congestion_scan.rpt
@@ -150,7 +169,7 @@ proc delay_register_holds {margin} {
   }
   return $added
 }
-puts "route: [delay_register_holds $hold_margin] delay cells before register inputs"
+puts "route: [delay_register_holds $routed_hold_margin] delay cells before register and macro inputs"
 report_corners "global route delayed"
 save_stage 5_1_grt.odb
 

@@ -157,9 +157,11 @@ foreach net [[block] getNets] {
 }
 
 # hang each macro on the register tree through a buffer of its own
-# The buffer copies the nearest ungated leaf buffer and hangs on that leaf's
-# parent net, so the macro sees the registers' latency without loading a
-# leaf net with a long branch.
+# The buffer copies the nearest ungated leaf buffer and hangs one level
+# above that leaf's parent net. Hung on the parent net itself, the macros
+# were clocked 17 to 28 ps after the registers at FF, and their inputs
+# took 518 of the tree stage's hold endpoints, while every macro input had
+# 144 ps of setup slack or more and the survivor memories' outputs only 7.
 set macro_index 0
 foreach entry $macro_clock_pins {
   lassign $entry iterm clock
@@ -181,7 +183,14 @@ foreach entry $macro_clock_pins {
     set buffer [odb::dbInst_create [block] [$best getMaster] $name]
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    set parent [[$best findITerm A] getNet]
+    foreach iterm [$parent getITerms] {
+      set driver [$iterm getInst]
+      if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
+        set parent [[$driver findITerm A] getNet]
+      }
+    }
+    [$buffer findITerm A] connect $parent
     set macro_buffer($macro) [odb::dbNet_create [block] ${name}_net]
     $macro_buffer($macro) setSigType CLOCK
     [$buffer findITerm Y] connect $macro_buffer($macro)

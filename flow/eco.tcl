@@ -48,8 +48,13 @@ proc pass_on {} {
   puts "stage: wrote 5_3_eco.odb, a copy of 5_2_route.odb"
 }
 
-# pass the database on when nothing fails
-if {[report_corners "routed"] >= 0} {
+# pass the database on when it meets the margins
+# ECO_HOLD_MARGIN raises the hold margin for a trial of the delay cells on
+# a copy of the stage folder.
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+set routed_worst [report_corners "routed"]
+set routed_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$routed_worst >= 0 && $routed_hold >= $hold_margin} {
   puts "eco: nothing to repair"
   pass_on
   exit
@@ -99,12 +104,9 @@ proc swap_on_path {outputs direction} {
   return 1
 }
 
-# mend the last misses by threshold swaps alone
-# A rerouting ECO costs more here than the whole route: in run 17 the
-# router took 47 new hold buffers and 416 rerouted nets for over a million
-# violations at 30% of its first iteration, at 35 GB. The kit's threshold
-# flavours of a cell share one layout, so a swap keeps every wire.
-set hold_margin 5
+# mend the misses by threshold swaps first
+# The kit's threshold flavours of a cell share one layout, so a swap keeps
+# every wire.
 set swapped 0
 for {set round 1} {$round <= 6} {incr round} {
   set count 0
@@ -136,8 +138,76 @@ foreach corner {SS FF} {
   }
   puts "eco: after the swaps $corner [join $figures {, }]"
 }
-if {$worst < 0} { puts "eco: WARNING misses left after the swaps, passed on to sign-off" }
 
-# save the swapped database
-# No extraction has run in this session, so the router's patches are kept.
+# add a delay cell before each input that the swaps leave under the margin
+# Only the nets whose pins change lose their wires, and the router takes
+# them again around the routed design. No extraction has run in this
+# session, so the router's patches stay in the database. An input gets a
+# cell only with 100 ps of setup slack at SS, three times the cell's delay.
+set ends [lmap path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 \
+  -endpoint_path_count 1] { get_property $path endpoint }]
+set pins {}
+foreach pin $ends {
+  set owner [sta::sta_to_db_inst [$pin instance]]
+  if {![[$owner getMaster] isBlock] && [get_property $pin lib_pin_name] ni {SI D}} {
+    puts "eco: [get_full_name $pin] is no register or macro input, left to sign-off"
+    continue
+  }
+  set setup [get_property $pin slack_max]
+  if {$setup < 100} {
+    puts [format "eco: %s keeps its hold slack, with %.1f ps of setup slack" [get_full_name $pin] $setup]
+    continue
+  }
+  lappend pins $pin
+}
+if {[llength $pins]} {
+  set start [clock seconds]
+  set master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_L]
+  set snapshot [master_snapshot]
+  global_route -start_incremental
+  set changed {}
+  set added 0
+  foreach pin $pins {
+    set owner [sta::sta_to_db_inst [$pin instance]]
+    set input [$owner findITerm [get_property $pin lib_pin_name]]
+    set net [$input getNet]
+    set delay [odb::dbInst_create [block] $master eco_hold_$added]
+    set delayed [odb::dbNet_create [block] eco_hold_net_$added]
+    $input disconnect
+    $input connect $delayed
+    [$delay findITerm A] connect $net
+    [$delay findITerm Y] connect $delayed
+    if {[[$owner getMaster] isBlock]} {
+      lassign [$input getAvgXY] - x y
+    } else {
+      lassign [$owner getLocation] x y
+    }
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    lappend changed $net
+    incr added
+  }
+  global_connect
+  legalize_changed $snapshot
+  foreach net [lsort -unique $changed] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental -congestion_report_file $out_dir/5_3_congestion_eco.rpt
+  puts "eco: $added delay cells added, [llength [lsort -unique $changed]] nets routed again"
+  detailed_route -output_drc $out_dir/5_3_eco_drc.rpt -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+  puts [format "eco: %d router violations after the delay cells, %.1f min" $violations \
+    [expr {([clock seconds] - $start) / 60.0}]]
+  if {$violations} {
+    save_stage 5_3_eco_failed.odb
+    error "eco: $violations routing violations left"
+  }
+  puts "eco: timing with the delay cells is read from the extraction of the finish stage"
+} else {
+  puts "eco: no input takes a delay cell"
+  if {$worst < 0} { puts "eco: WARNING misses left after the swaps, passed on to sign-off" }
+}
+
+# save the repaired database
 save_stage 5_3_eco.odb

@@ -105,8 +105,9 @@ set routed_hold_margin 15
 # repair above holds its margin, and only links across leaves, from ports
 # and into macros get the routing gap on top. A delay cell before a
 # register's or a macro's input delays the paths into that input alone, so
-# it is added only where the input has 300 ps of setup slack or more. Each
-# round adds one delay cell an input, beside its cell.
+# it is added only where the input has 100 ps of setup slack or more, three
+# times the cell's delay at SS. Each round adds one delay cell an input,
+# beside its cell.
 proc delay_register_holds {margin} {
   set cell HB1xp67_ASAP7_75t_L
   set master [[ord::get_db] findMaster $cell]
@@ -131,7 +132,7 @@ proc delay_register_holds {margin} {
         }
       }
       set setup [get_property $pin slack_max]
-      if {$setup < 300} {
+      if {$setup < 100} {
         puts [format "route: %s keeps its hold slack under %.0f ps, with %.1f ps of setup slack" \
           [get_full_name $pin] $margin $setup]
         continue

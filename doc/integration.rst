@@ -225,8 +225,9 @@ chain    clock        flops             ports
 =======  ===========  ================  ===========================
 
 The scan flops (SDFH) have only an inverted output, so the data is
-inverted at every flop of a chain. The order of every chain is written to
-``scan_chains.txt`` in the build folder. ``scripts/scan_shift_sim.sh``
+inverted at every flop of a chain. The chains follow the clock trees, so
+the order of every chain is written after the clock-tree stage, to
+``scan_chains_cts.txt`` in the build folder. ``scripts/scan_shift_sim.sh``
 shifts a pattern through every chain of the final netlist and reports
 whether each chain inverts overall.
 

@@ -111,3 +111,33 @@ built = "$stages/views/sassuolo_sd_SS.lib"
 [[rebuilt]]
 committed = "views/sassuolo_sd_FF.lib"
 built = "$stages/views/sassuolo_sd_FF.lib"
+
+# Project fault cases
+# Give stages as a relative path. The layout faults rewrite the final
+# database in the copy that sign-off plants them in, and an absolute path
+# would name the real one. They run only at a release, which has it.
+[[fault]]
+name = "column_register_ungrouped"
+build = "FAULT_INPUT=$stages/6_final.odb FAULT_COPY=$stages/6_final.odb openroad -no_splash -no_init -exit -threads 1 tests/faults/column_register_ungrouped.tcl"
+command = "OUT=$stages CHECK_INPUT=6_final.odb openroad -no_splash -no_init -exit -threads 1 scripts/check_floorplan.tcl"
+says = "has no column"
+needs = ["$stages/6_final.odb", "$stages/6_final.def"]
+release = true
+
+[[fault]]
+patch = "tests/faults/out_valid_reset.patch"
+fails = "bench"
+
+[[fault]]
+name = "out_valid_reset_four_state"
+patch = "tests/faults/out_valid_reset.patch"
+command = "FOUR_STATE_BUILD=build/four_state_fault scripts/four_state_sim.sh"
+says = "out_valid: unknown in"
+
+[[fault]]
+name = "scan_chain_cut"
+build = "tests/faults/scan_chain_cut.sh $stages/6_final.odb $stages/6_final.odb"
+command = "SCAN_SHIFT_BUILD=build/scan_shift_fault SCAN_SHIFT_JOBS=2 scripts/scan_shift_sim.sh $stages/6_final.odb"
+says = "the pattern never arrives (broken): FAIL"
+needs = ["$stages/6_final.odb"]
+release = true

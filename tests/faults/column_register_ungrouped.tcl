@@ -2,7 +2,8 @@
 #
 # Writes a copy of a placed database in which the first loop register has no
 # group, so scripts/check_floorplan.tcl must fail on the copy. Never write
-# the copy over a flow stage.
+# the copy over a flow stage of a real build. Sign-off writes it over the
+# final database in its own copy of the project.
 
 read_db $::env(FAULT_INPUT)
 foreach inst [[ord::get_db_block] getInsts] {

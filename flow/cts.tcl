@@ -184,9 +184,9 @@ foreach entry $macro_clock_pins {
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
     set parent [[$best findITerm A] getNet]
-    foreach iterm [$parent getITerms] {
-      set driver [$iterm getInst]
-      if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
+    foreach parent_pin [$parent getITerms] {
+      set driver [$parent_pin getInst]
+      if {[$parent_pin isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
         set parent [[$driver findITerm A] getNet]
       }
     }

@@ -250,3 +250,60 @@ The findings were taken up as follows.
   on any in the flow. On run 12's global placement, whose registers were
   placed free, it stopped with 4,347 moved; on run 16's it moved none.
 * S7 is fixed in the floorplan document.
+
+Chain order after the clock tree
+--------------------------------
+
+The change that orders the scan chains along the clock trees after the
+tree is built, clocks the macros one tree level earlier and sets the hold
+margins from the routing gap (``runs/13_scan_order.rst``) was reviewed on
+a copy of run 20's tree, where the order gave the same figures as in the
+flow (13,622 links across leaves before, 1,642 after).
+
+===  ===========================================  ========  ===============================================  ==============================
+id   failing case                                 severity  fix                                              covered by
+===  ===========================================  ========  ===============================================  ==============================
+C1   The global-route stage puts delay cells      serious   The chain trace follows HB cells as well as      the check on run 21's global
+     (HB1xp67) before scan inputs, and the                  buffers and inverters.                           route database: the old trace
+     floorplan check traces chains through                                                                   fails all nine chains, the new
+     buffers and inverters only, so every                                                                    one passes
+     chain of the final database fails it.
+C2   The order along the tree leaves 310 links    moderate  Buffer each link over 20 um beside its launch    open
+     over 20 um (127 um the longest) and chain              flop and repair slew right after the order.
+     ends of up to 275 um, hung on functional
+     outputs. Before any repair the worst slew
+     was 776 ps and setup at SS -93.5 ps.
+C3   The synchronizer pattern ``*first_stage``    moderate  Match ``*first_stage*``.                         the floorplan check; the flow's
+     never matches ``first_stage_reg``, so                                                                   own guard stays open
+     neither the stitch nor the check keeps a
+     first stage off a chain end.
+C4   The buffers left unloaded are sorted by      minor     Sort them by name.                               open
+     handle, whose order can differ from one
+     session to the next.
+C5   A hold endpoint at an output port would      minor     Skip ports before the lookup.                    open
+     stop the delay-cell step and the hold table
+     on a NULL instance. The worst port hold at
+     FF is 50.5 ps, so it is not reached.
+C6   The integration notes give 1,862 flops a     minor     Correct the texts.                               the documents
+     chain, and the floorplan notes 21.6 um
+     strips and say every pair of flops shares a
+     leaf or its parent.
+C7   The delay-cell step no longer names its      minor     Record the run.                                  ``runs/13_scan_order.rst``
+     pins, and the measurements had no record.
+===  ===========================================  ========  ===============================================  ==============================
+
+The following cases were checked and need no change. Every chain stays on
+one clock, chains 0 to 7 hold 1,861 or 1,862 flops and chain 8 holds 310.
+The walk reaches each flop once, and a clock structure that it misses
+stops the stage, which is how the first run of the macro change was
+caught. No net is left with two drivers, two scan inputs or none, and a
+buffer is removed only when nothing else hangs on its output. The shift
+simulation traces each chain's length and inversion from the netlist, so
+it takes any order. Same-leaf scan links keep at least 10 ps of hold at
+FF after the order.
+
+The findings were taken up as follows. C1, C3 in the check, C6 and C7 are
+fixed. C2, C3 in the flow, C4 and C5 change the clock-tree stage and are
+left for the next run of the flow, since run 21 was already routing. Run
+21's global-route stage repaired the slew of the long links (``electrical``
+in sign-off), and none of its chains ends on a first stage.

@@ -251,7 +251,7 @@ Scan chains
 Every flop is swapped for its scan twin (SDFHx1 to SDFHx3) under the same
 name right after the floorplan. SDFH has only a QN output, so each chain
 inverts at every flop. After global placement, the flops on ``clk`` are
-ordered along vertical strips 21.6 um wide, up one strip and down the next,
+ordered along vertical strips 12.96 um wide, up one strip and down the next,
 and cut into eight chains of equal length. The flops on ``ctl_clk`` form
 chain 8. This first order only serves the placement and its checks.
 
@@ -260,8 +260,8 @@ the trees. Each tree is walked depth first from its port, and at every
 clock net the nearest of its flops and of the centres of its branches
 comes next. The sequence of each clock is cut into the same chains as
 before, so chains 0 to 7 still hold 1,861 or 1,862 flops of ``clk`` and
-chain 8 the 310 flops of ``ctl_clk``. Consecutive flops then share a clock
-leaf, or at least its parent, and a scan link keeps the hold slack that
+chain 8 the 310 flops of ``ctl_clk``. Most consecutive flops then share a
+clock leaf or its parent, and such a scan link keeps the hold slack that
 the 5% derates would take on a clock path that the two flops do not
 share. Only scan inputs and the chain ends are connected anew, and no cell
 moves. No chain ends on the first stage of a synchronizer. The order

@@ -220,7 +220,7 @@ register. In functional mode ``scan_en`` must be low.
 =======  ===========  ================  ===========================
 chain    clock        flops             ports
 =======  ===========  ================  ===========================
-0 to 7   ``clk``      1,862 each        ``scan_in[k]``, ``scan_out[k]``
+0 to 7   ``clk``      1,861 or 1,862    ``scan_in[k]``, ``scan_out[k]``
 8        ``ctl_clk``  310               ``scan_in[8]``, ``scan_out[8]``
 =======  ===========  ================  ===========================
 

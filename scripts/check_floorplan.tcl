@@ -262,8 +262,9 @@ if {$held && !$outside && $loop_registers && !$ungrouped} {
 }
 
 # follow each scan chain from scan_in to scan_out
-# A chain link may pass through buffers, so each net is searched through
-# buffer and inverter trees for the next SI pin or a scan_out port.
+# A chain link may pass through buffers, inverters and the hold repair's
+# delay cells, so each net is searched through them for the next SI pin
+# or a scan_out port.
 proc next_link {net} {
   set found {}
   set queue [list $net]
@@ -276,7 +277,7 @@ proc next_link {net} {
       set inst [$iterm getInst]
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SI"} { lappend found $inst }
-      if {$pin eq "A" && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      if {$pin eq "A" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} { lappend queue $output }
       }
@@ -318,7 +319,8 @@ if {![llength $stitched]} {
     if {[dict keys $clocks] ne $expected} {
       fail "chain $index is clocked by [dict keys $clocks], $expected expected"
     }
-    if {[string match $sync_first_stage [$last getName]]} {
+    # the flow's pattern names the stage without its _reg suffix
+    if {[string match ${sync_first_stage}* [$last getName]]} {
       fail "chain $index ends on the synchronizer stage [$last getName]"
     }
     incr chains

@@ -40,7 +40,7 @@ sdc = ["constraints/shift.sdc"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and chains stitched after placement; functional mode holds scan_en low"
+reason = "scan flops are swapped in, chains stitched after placement and ordered again after the clock tree; functional mode holds scan_en low"
 
 # Scan ports in the functional mode, at the budgets of their clock's
 # functional ports, since the specification gives them none there

@@ -99,6 +99,7 @@ formal-oldest-faults:
 	@echo "oldest-register proof fails on a one-edge reset and on a dropped reset branch, as it must"
 
 # Show that the floorplan check fails on a loop register without a column
+# and on a chain that ends on a synchronizer first stage
 ci-check-floorplan-fault: $(OUT)/3_3_stitch.odb
 	FAULT_INPUT=$(OUT)/3_3_stitch.odb FAULT_COPY=$(OUT)/fault_ungrouped.odb \
 	  $(OPENROAD) -log $(OUT)/logs/fault_ungrouped.log tests/faults/column_register_ungrouped.tcl
@@ -106,6 +107,12 @@ ci-check-floorplan-fault: $(OUT)/3_3_stitch.odb
 	  scripts/check_floorplan.tcl > /dev/null
 	grep -q "^FAIL loop register .* has no column" $(OUT)/logs/check_fault_ungrouped.log
 	@echo "floorplan check fails on a loop register without a column, as it must"
+	FAULT_INPUT=$(OUT)/3_3_stitch.odb FAULT_COPY=$(OUT)/fault_first_stage.odb \
+	  $(OPENROAD) -log $(OUT)/logs/fault_first_stage.log tests/faults/chain_ends_on_first_stage.tcl
+	! CHECK_INPUT=$(OUT)/fault_first_stage.odb $(OPENROAD) -log $(OUT)/logs/check_fault_first_stage.log \
+	  scripts/check_floorplan.tcl > /dev/null
+	grep -q "^FAIL chain .* ends on the synchronizer stage" $(OUT)/logs/check_fault_first_stage.log
+	@echo "floorplan check fails on a chain that ends on a synchronizer first stage, as it must"
 
 check-floorplan: $(OUT)/3_place.odb
 	CHECK_INPUT=3_place.odb $(OPENROAD) -log $(OUT)/logs/check_floorplan.log scripts/check_floorplan.tcl

@@ -141,3 +141,11 @@ command = "SCAN_SHIFT_BUILD=build/scan_shift_fault SCAN_SHIFT_JOBS=2 scripts/sca
 says = "the pattern never arrives (broken): FAIL"
 needs = ["$stages/6_final.odb"]
 release = true
+
+[[fault]]
+name = "chain_ends_on_first_stage"
+build = "FAULT_INPUT=$stages/3_3_stitch.odb FAULT_COPY=$stages/3_3_stitch.odb openroad -no_splash -no_init -exit -threads 1 tests/faults/chain_ends_on_first_stage.tcl"
+command = "OUT=$stages CHECK_INPUT=3_3_stitch.odb openroad -no_splash -no_init -exit -threads 1 scripts/check_floorplan.tcl"
+says = "ends on the synchronizer stage"
+needs = ["$stages/3_3_stitch.odb"]
+release = true

@@ -161,6 +161,8 @@ foreach pin $ends {
   lappend pins $pin
 }
 if {[llength $pins]} {
+  # keep the swapped design, which passes on if the router fails the cells
+  save_stage 5_3_eco_swapped.odb
   set start [clock seconds]
   set master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_L]
   set snapshot [master_snapshot]
@@ -195,13 +197,20 @@ if {[llength $pins]} {
   }
   global_route -end_incremental -congestion_report_file $out_dir/5_3_congestion_eco.rpt
   puts "eco: $added delay cells added, [llength [lsort -unique $changed]] nets routed again"
-  detailed_route -output_drc $out_dir/5_3_eco_drc.rpt -verbose 1
-  set violations [drt::detailed_route_num_drvs]
+  set failed [catch {detailed_route -output_drc $out_dir/5_3_eco_drc.rpt -verbose 1} message]
+  set violations [expr {$failed ? -1 : [drt::detailed_route_num_drvs]}]
   puts [format "eco: %d router violations after the delay cells, %.1f min" $violations \
     [expr {([clock seconds] - $start) / 60.0}]]
-  if {$violations} {
+  # a router error or violation hands the swapped design on instead
+  # Sign-off then judges the hold misses that the delay cells were to mend.
+  if {$failed || $violations} {
+    if {$failed} { puts "eco: WARNING the router stopped: $message" }
+    puts "eco: WARNING the delay cells are dropped, and the swapped design passes on"
     save_stage 5_3_eco_failed.odb
-    error "eco: $violations routing violations left"
+    file copy -force $out_dir/5_3_eco_swapped.odb $out_dir/5_3_eco.odb
+    file mtime $out_dir/5_3_eco.odb [clock seconds]
+    puts "stage: wrote 5_3_eco.odb, a copy of 5_3_eco_swapped.odb"
+    exit
   }
   puts "eco: timing with the delay cells is read from the extraction of the finish stage"
 } else {

@@ -96,7 +96,13 @@ global_route -end_incremental -congestion_report_file $out_dir/5_1_congestion_me
 estimate_parasitics -global_routing
 report_corners "global route repaired"
 
-set routed_hold_margin 15
+# Margins of the delay cells at global route, by input
+# Run 22 measured the hold lost from global route to the routed database at
+# FF on every endpoint under 30 ps: at most 9.9 ps on scan inputs, 11.3 ps
+# on macro inputs and 12.6 ps on data inputs, where a gated branch of the
+# capture clock gains wire delay in routing. Each margin leaves 5 ps after
+# its input's worst loss.
+set routed_hold_margin {SI 15 D 18 macro 18}
 
 # delay the inputs whose launch clock leaves the capture clock's leaf
 # Routing took 10.1 ps of hold at FF in run 17, where the capture and
@@ -108,7 +114,8 @@ set routed_hold_margin 15
 # it is added only where the input has 100 ps of setup slack or more, three
 # times the cell's delay at SS. Each round adds one delay cell an input,
 # beside its cell.
-proc delay_register_holds {margin} {
+proc delay_register_holds {margins} {
+  set margin [tcl::mathfunc::max {*}[dict values $margins]]
   set cell HB1xp67_ASAP7_75t_L
   set master [[ord::get_db] findMaster $cell]
   set added 0
@@ -116,14 +123,15 @@ proc delay_register_holds {margin} {
     # take the paths apart first, since a setup query drops the hold paths
     set ends [lmap path [find_timing_paths -path_delay min -slack_max [sta::time_sta_ui [expr {$margin * 1e-12}]] \
         -group_path_count 100000 -endpoint_path_count 1] {
-      list [get_property $path endpoint] [get_property $path startpoint]
+      list [get_property $path endpoint] [get_property $path startpoint] [get_property $path slack]
     }]
     set pins {}
     foreach entry $ends {
-      lassign $entry pin start
+      lassign $entry pin start slack
       set cell_inst [sta::sta_to_db_inst [$pin instance]]
-      if {![[$cell_inst getMaster] isBlock]} {
-        if {[get_property $pin lib_pin_name] ni {SI D}} continue
+      set input [expr {[[$cell_inst getMaster] isBlock] ? "macro" : [get_property $pin lib_pin_name]}]
+      if {![dict exists $margins $input] || $slack >= [dict get $margins $input]} continue
+      if {$input ne "macro"} {
         # a link within one leaf keeps the margin of the repair
         if {![$start is_top_level_port]} {
           set launch [[sta::sta_to_db_inst [$start instance]] findITerm CLK]
@@ -134,7 +142,7 @@ proc delay_register_holds {margin} {
       set setup [get_property $pin slack_max]
       if {$setup < 100} {
         puts [format "route: %s keeps its hold slack under %.0f ps, with %.1f ps of setup slack" \
-          [get_full_name $pin] $margin $setup]
+          [get_full_name $pin] [dict get $margins $input] $setup]
         continue
       }
       lappend pins $pin

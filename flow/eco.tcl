@@ -127,6 +127,7 @@ puts "eco: $swapped cells swapped to another threshold flavour"
 # ps in run 17 while no failing path existed, so the figures come from the
 # worst path of each kind at each corner.
 set worst 0.0
+set worst_hold 1e9
 foreach corner {SS FF} {
   set figures {}
   foreach delay {max min} {
@@ -135,6 +136,7 @@ foreach corner {SS FF} {
     set slack [get_property $path slack]
     lappend figures [format "%s %.1f ps" [dict get {max setup min hold} $delay] $slack]
     set worst [expr {min($worst, $slack)}]
+    if {$delay eq "min"} { set worst_hold [expr {min($worst_hold, $slack)}] }
   }
   puts "eco: after the swaps $corner [join $figures {, }]"
 }
@@ -144,6 +146,17 @@ foreach corner {SS FF} {
 # them again around the routed design. No extraction has run in this
 # session, so the router's patches stay in the database. An input gets a
 # cell only with 100 ps of setup slack at SS, three times the cell's delay.
+# The cells are added only when ECO_DELAY_CELLS is 1: on run 22 the router
+# worked over the whole die for one cell (13.7 minutes and 32 GB for its
+# first iteration, 1,462 spacing violations on M1 and M2) and stopped in
+# its third with DRT-1231 on a pin that the ECO had not touched.
+if {!([info exists ::env(ECO_DELAY_CELLS)] && $::env(ECO_DELAY_CELLS))} {
+  if {$worst < 0 || $worst_hold < $hold_margin} {
+    puts "eco: WARNING misses or hold under $hold_margin ps left after the swaps, passed on to sign-off"
+  }
+  save_stage 5_3_eco.odb
+  exit
+}
 set ends [lmap path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 \
   -endpoint_path_count 1] { get_property $path endpoint }]
 set pins {}

@@ -304,6 +304,10 @@ FF after the order.
 
 The findings were taken up as follows. C1, C3 in the check, C6 and C7 are
 fixed. C2, C3 in the flow, C4 and C5 change the clock-tree stage and are
-left for the next run of the flow, since run 21 was already routing. Run
-21's global-route stage repaired the slew of the long links (``electrical``
-in sign-off), and none of its chains ends on a first stage.
+left for the next run of the flow, since run 21 was already routing, and
+stay open. Run 22's global-route stage repaired the slew of the long
+links: sign-off's ``electrical`` check passed on its final database, with
+a worst slew of 306 ps against 320 ps, and ``crossings`` passed, with no
+chain ending on a first stage. Run 22 repeated run 21's link counts, chain
+lengths and delay cells, so the handle order of C4 did not change its
+result there.

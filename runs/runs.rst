@@ -29,6 +29,10 @@ run  stage reached               WNS (ps)  TNS (ps)  hold SS (ps)  hold FF (ps) 
 17   routed, sign-off pass       14.7      0         12.1          0.8           0         0        3      12,172      ``10_routable_columns.rst``
 18   release, sign-off pass      14.7      0         12.1          0.8           0         0        3      12,172      ``11_release.rst``
 19   new machine, sign-off pass  14.7      0         12.1          0.8           0         0        3      12,172      ``12_replaced_machine.rst``
+20   clock tree, trials                                                          not run   not run  3                  ``13_scan_order.rst``
+21   detailed route stopped      0.0       0         26.0          10.3          0         not run  3                  ``13_scan_order.rst``
+22   routed, partial sign-off    18.9      0         10.7          4.3           0         0        3      11,674      ``14_release_1_1.rst``
+23   routed, sign-off pass       18.0      0         12.2          6.1           0         0        3      11,702      ``14_release_1_1.rst``
 ===  ==========================  ========  ========  ============  ============  ========  =======  =====  ==========  =========================
 
 Runs 3 and 4 differ in the power grid only. Run 4's slack is the global
@@ -56,7 +60,18 @@ THREADS=14`` on a fresh clone of commit ``0168a42`` with sign-off's
 release bars, and it repeats run 17 byte for byte. Run 19 is ``make
 signoff THREADS=14`` on a fresh clone of commit ``76369a4`` on a replaced
 machine, and it repeats run 18's router counts, swaps, views and sign-off
-figures.
+figures. Run 20 rebuilt commit ``f78eeec`` to its clock tree, on which the
+chain orders of ``13_scan_order.rst`` were tried; its figures are the
+trials' table there. Run 21 is commit ``c3b846e``, the flow
+with the chains ordered along the tree and the delay cells, from run 20's
+placement; its slack is that of its global route, and its detailed
+routing was cut off with the machine that ran it. Run 22 is the same flow
+from an empty build folder at commit ``b2feee5``, and its slack is that of
+a sign-off run of the timing, clock, electrical, crossing and power checks
+alone. Run 23 is run 22's clock-tree database through the flow of commit
+``af62ce8``, with delay-cell margins set by input; its slack is that of
+its ``make signoff SIGNOFF_ARGS=--record``, which ended ``SIGNOFF PASS``
+and wrote ``runs/signoff.csv``.
 
 CI
 --

@@ -16,9 +16,10 @@ the orientation R0. The pins lie on the block's M4 and M5 tracks (48 nm
 pitch, 12 nm offset), and the die is not a whole number of pitches wide or
 high, so a mirrored instance would put its pins off the top's tracks. For
 flat timing you read the netlist once and the SPEF once for each instance
-(``read_spef -path``). The views are those of release 1.0. They come from
-run 17, which passed sign-off, and run 18, the release run, built them
-again equal byte for byte. The README lists what stays open.
+(``read_spef -path``). The views are those of release 1.1. They come from
+run 23, which passed sign-off, and the release run built them again from
+an empty build folder (see the README for its figures). The README lists
+what stays open.
 
 Views
 -----
@@ -312,39 +313,39 @@ Figures
 -------
 
 The views in ``views/`` and these figures come from the final database of
-run 17, the first routed without a violation, and from its ``signoff
-run``. Run 18 (release 1.0) repeats that database exactly and passed
-sign-off with the release bars on the same figures.
+run 23, release 1.1's layout, and from its ``signoff run``.
 
 ======================================  ===========================================  =======================
 figure                                  value                                        source
 ======================================  ===========================================  =======================
-``clk`` mean insertion delay            350.5 ps at SS, 206.1 ps at FF               run 17, clock report
-``clk`` register arrivals               330.1 to 410.2 ps at SS, 194.4 to 247.1 ps   run 17, clock report
+``clk`` mean insertion delay            351.3 ps at SS, 206.7 ps at FF               run 23, clock report
+``clk`` register arrivals               329.7 to 409.8 ps at SS, 194.2 to 246.4 ps   run 23, clock report
                                         at FF
-``clk`` skew                            80.1 ps at SS, 52.7 ps at FF                 run 17, clock report
-``clk`` loop register skew              22.4 ps at SS, 17.2 ps at FF                 run 17, clock report
-``clk`` port registers from the mean    53.4 ps at SS, 37.0 ps at FF                 run 17, clock report
-``ctl_clk`` mean insertion delay        160.7 ps at SS, 92.3 ps at FF                run 17, clock report
-``ctl_clk`` skew                        12.5 ps at SS, 8.1 ps at FF                  run 17, clock report
-``clk`` clock tree path, rising         278.4 to 372.3 ps at SS, 174.0 to 234.2 ps   run 17, timing models
+``clk`` skew                            80.1 ps at SS, 52.2 ps at FF                 run 23, clock report
+``clk`` loop register skew              23.7 ps at SS, 15.6 ps at FF                 run 23, clock report
+``clk`` port registers from the mean    20.2 ps at SS, 13.7 ps at FF                 run 23, clock report
+``ctl_clk`` mean insertion delay        159.4 ps at SS, 91.6 ps at FF                run 23, clock report
+``ctl_clk`` skew                        12.7 ps at SS, 8.4 ps at FF                  run 23, clock report
+``clk`` clock tree path, rising         278.2 to 372.2 ps at SS, 174.0 to 233.6 ps   run 23, timing models
                                         at FF
-``ctl_clk`` clock tree path, rising     118.0 to 138.2 ps at SS, 72.0 to 83.9 ps     run 17, timing models
+``ctl_clk`` clock tree path, rising     117.9 to 138.3 ps at SS, 71.8 to 84.1 ps     run 23, timing models
                                         at FF
-``clk`` pin capacitance                 13.1 fF at SS, 13.6 fF at FF                 run 17, timing models
-setup slack                             +14.7 ps at SS, +364.5 ps at FF              run 17, sign-off
-hold slack                              +12.1 ps at SS, +5.4 ps at TT, +0.8 ps at    run 17, sign-off
+``clk`` pin capacitance                 13.1 fF at SS, 13.6 fF at FF                 run 23, timing models
+setup slack                             +18.0 ps at SS, +347.6 ps at FF              run 23, sign-off
+hold slack                              +12.2 ps at SS, +7.9 ps at TT, +6.1 ps at    run 23, sign-off
                                         FF
-power on the workload (estimate)        55.3 mW at TT, 40.3 mW of it in the macros   run 17, sign-off
-static drop (estimate)                  VDD 1.52% (10.6 mV), VSS 1.60% (11.2 mV)     run 17, sign-off
+power on the workload (estimate)        55.2 mW at TT, 40.3 mW of it in the macros   run 23, sign-off
+static drop (estimate)                  VDD 1.51% (10.6 mV), VSS 1.60% (11.2 mV)     run 23, sign-off
 ======================================  ===========================================  =======================
 
-Hold inside the block passes by only 0.8 ps at FF. Sign-off's help on
-closing (section asap7, at 20,000 cells and more) reports that a top which
-times a block flat read hold inside it 4 to 6 ps worse than the block
-alone, so if you time the two instances flat, expect hold misses of a few
-picoseconds inside them at FF, which only a new ECO of the block can mend. The README lists this as
-open.
+Hold inside the block passes by 6.1 ps at FF, with no ECO. Sign-off's
+help on closing (section asap7, at 20,000 cells and more) reports that a
+top which times a block flat read hold inside it 4 to 6 ps worse than the
+block alone, so if you time the two instances flat, expect hold to pass
+inside them at FF by as little as a picosecond or two. The README lists
+this as open. The block's ECO stage cannot add delay cells without the
+router reworking the whole die (``runs/14_release_1_1.rst``), so a miss
+there needs the flow again from global route, with a wider margin.
 
 Paths into and out of the macros are timed on their typical views with a
 10% derate, so their slack is an estimate as well. The clock report

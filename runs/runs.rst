@@ -91,3 +91,7 @@ the placed database, 2.0 more for ``signoff --early``, and the formal
 check ending with it. On the replaced machine, ``make ci`` on a
 fresh clone of commit ``76369a4`` took 16.4 minutes beside the start of
 run 19 and ended with ``7 passed, 0 failed``.
+At commit ``335cfa0``, with the chain check's failing case on a chain that
+ends on a synchronizer's first stage, ``make ci`` on a fresh clone took 8.3
+minutes beside the start of run 22, on the machine of runs 22 and 23, 7.3 of them
+to the placed database, and ended with ``7 passed, 0 failed``.

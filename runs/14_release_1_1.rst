@@ -223,3 +223,57 @@ views                               3.1           2.8
 ==================================  ============  ============
 
 Run 22's ECO time is that of the failed delay cell.
+
+Run 24: release 1.1
+-------------------
+
+A fresh clone of commit ``af62ce8`` with an empty build folder ran ``make
+THREADS=14 views clock-report`` in 76.6 minutes on 15 cores. Its databases
+from synthesis to ``6_final.odb`` and its abstract and Liberty views equal
+run 23's byte for byte; its ``6_final.gds`` has the same size and differs
+in 1,312 bytes, the first of them in the library header's date. The clone
+then moved to commit ``8ece327``, which changes no flow source (only
+documents, the views, the picture and ``runs/signoff.csv``), and ``make
+signoff THREADS=14 SIGNOFF_ARGS=--release`` rebuilt only the clock report
+and ended, after 18.3 minutes::
+
+    PASS  faults       5 of 5 items passed, 190 s
+    PASS  record       21 of 21 items passed, 0 s
+    figures: ... cell_area_um2=11702 wire_length_um=5.4334e+05 power_mw=55.174 period_ns=1.25 setup_slack_ns=0.018025 hold_slack_ns=0.006114 ...
+    SIGNOFF PASS sassuolo_sd: 31 passed; not applicable: frozen, antenna, levels
+    PASS signoff run: SIGNOFF PASS sassuolo_sd: 31 passed; not applicable: frozen, antenna, levels
+    5 passed, 0 failed
+
+Each planted fault turned a passing item into a failing one::
+
+    chain_ends_on_first_stage | the command exited with 1 and printed 'ends on the synchronizer stage'
+    out_valid_reset_four_state | the command exited with 1 and printed 'out_valid: unknown in'
+    column_register_ungrouped | the command exited with 1 and printed 'has no column'
+    out_valid_reset | caught by bench:run/test=core_reset: BENCH FAIL: 74 failures in test core_reset, ...
+    scan_chain_cut | the command exited with 1 and printed 'the pattern never arrives (broken): FAIL'
+
+The ``rebuilt`` check found the abstract and both Liberty views equal to
+those in ``views/``, and ``record`` found all 21 figures equal to run 23's
+in ``runs/signoff.csv``. The commit is kept under the local tag
+``release-1.1``.
+
+==================================  ============
+stage                               run 24 (min)
+==================================  ============
+synthesis, floorplan, grid          1.4
+global placement                    6.7
+slice regions, scan chains          0.3
+detailed placement and repair       1.6
+clock trees, chain order, repair    4.8
+global routing and repair           5.0
+detailed routing                    48.7
+extraction, ECO                     1.7
+fill and final reports              2.1
+views                               3.2
+clock report                        1.2
+``signoff run`` and own checks      18.3
+total                               94.9
+==================================  ============
+
+The sign-off time includes a second clock report, which ``make signoff``
+runs again.

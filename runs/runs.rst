@@ -33,6 +33,7 @@ run  stage reached               WNS (ps)  TNS (ps)  hold SS (ps)  hold FF (ps) 
 21   detailed route stopped      0.0       0         26.0          10.3          0         not run  3                  ``13_scan_order.rst``
 22   routed, partial sign-off    18.9      0         10.7          4.3           0         0        3      11,674      ``14_release_1_1.rst``
 23   routed, sign-off pass       18.0      0         12.2          6.1           0         0        3      11,702      ``14_release_1_1.rst``
+24   release, sign-off pass      18.0      0         12.2          6.1           0         0        3      11,702      ``14_release_1_1.rst``
 ===  ==========================  ========  ========  ============  ============  ========  =======  =====  ==========  =========================
 
 Runs 3 and 4 differ in the power grid only. Run 4's slack is the global
@@ -71,7 +72,10 @@ a sign-off run of the timing, clock, electrical, crossing and power checks
 alone. Run 23 is run 22's clock-tree database through the flow of commit
 ``af62ce8``, with delay-cell margins set by input; its slack is that of
 its ``make signoff SIGNOFF_ARGS=--record``, which ended ``SIGNOFF PASS``
-and wrote ``runs/signoff.csv``.
+and wrote ``runs/signoff.csv``. Run 24 is release 1.1: the flow from an
+empty build folder in a fresh clone of commit ``af62ce8``, equal to run 23
+byte for byte, and ``make signoff THREADS=14 SIGNOFF_ARGS=--release`` in
+that clone at commit ``8ece327``.
 
 CI
 --

@@ -1,21 +1,26 @@
 # Sassuolo-SD build
 
 DESIGN := sassuolo_sd
-DESIGN_JSON ?= design.json
-FLOW_HOME ?= /opt/orfs/flow
 
-# The lane count follows the RTL's default. A run at another count builds
-# in a folder of its own.
-RTL_LANES := $(shell sed -n 's/^ *parameter LANES *= *\([0-9]*\).*/\1/p' rtl/$(DESIGN).v)
-LANES ?= $(RTL_LANES)
-OUT ?= build/$(DESIGN)$(if $(filter-out $(RTL_LANES),$(LANES)),_lanes$(LANES))
+# A configuration other than the default three lanes has its own design
+# description, which sets the lane count by a define, and its own build
+# folder and sign-off configuration (VARIANT=4lane).
+VARIANT ?=
+SUFFIX := $(if $(VARIANT),_$(VARIANT))
+DESIGN_JSON ?= design$(SUFFIX).json
+SIGNOFF_CONFIG ?= signoff/$(DESIGN)$(SUFFIX).toml
+LANES := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)")).get("defines", {}).get("SASSUOLO_SD_LANES", ""))')
+LANES := $(or $(LANES),$(shell sed -n 's/^`define SASSUOLO_SD_LANES *\([0-9]*\).*/\1/p' rtl/$(DESIGN).v))
+OUT ?= build/$(DESIGN)$(SUFFIX)
+VIEWS_DIR := views$(if $(VARIANT),/$(VARIANT))
+FLOW_HOME ?= /opt/orfs/flow
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 OPENROAD := openroad -no_splash -no_init -exit
 YOSYS := yosys -q
 
-export LANES OUT FLOW_HOME RTL_FILES
+export VARIANT DESIGN_JSON SIGNOFF_CONFIG LANES OUT FLOW_HOME RTL_FILES
 
 SETTINGS := flow/settings.tcl flow/open.tcl
 
@@ -27,7 +32,7 @@ STAMPS := $(OUT)/stamps
 SOURCES := $(wildcard flow/*.tcl scripts/*.tcl constraints/*.sdc) $(DESIGN_JSON) $(RTL_FILES)
 stamps = $(addprefix $(STAMPS)/,$(addsuffix .sum,$(1)))
 
-.PHONY: all synth floorplan place ci ci-place ci-flow ci-check-func ci-check-shift ci-check-floorplan ci-check-floorplan-fault check-floorplan formal-oldest formal-oldest-faults clean-flow
+.PHONY: all synth floorplan place ci ci-place ci-flow ci-check-scan-guard ci-check-func ci-check-shift ci-check-floorplan ci-check-floorplan-fault check-floorplan formal-oldest formal-oldest-faults clean-flow
 
 all: place
 
@@ -77,7 +82,7 @@ $(OUT)/3_place.odb: $(call stamps,flow/place.tcl $(SETTINGS) constraints/func.sd
 # make -j runs them side by side.
 ci-place: $(OUT)/3_3_stitch.odb
 
-ci-flow: ci-check-func ci-check-shift ci-check-floorplan ci-check-floorplan-fault
+ci-flow: ci-check-func ci-check-shift ci-check-floorplan ci-check-floorplan-fault ci-check-scan-guard
 
 ci-check-func ci-check-shift: ci-check-%: $(OUT)/3_3_stitch.odb
 	CHECK_MODE=$* $(OPENROAD) -log $(OUT)/logs/check_flow_$*.log flow/check_flow.tcl
@@ -113,6 +118,15 @@ ci-check-floorplan-fault: $(OUT)/3_3_stitch.odb
 	  scripts/check_floorplan.tcl > /dev/null
 	grep -q "^FAIL chain .* ends on the synchronizer stage" $(OUT)/logs/check_fault_first_stage.log
 	@echo "floorplan check fails on a chain that ends on a synchronizer first stage, as it must"
+
+# Show that the stitch keeps every synchronizer first stage off a chain end,
+# and that the old pattern, which misses the register names, does not
+ci-check-scan-guard: $(OUT)/3_3_stitch.odb
+	GUARD_INPUT=$(OUT)/3_3_stitch.odb $(OPENROAD) -log $(OUT)/logs/scan_guard.log tests/scan/first_stage_guard.tcl > /dev/null
+	! GUARD_INPUT=$(OUT)/3_3_stitch.odb GUARD_PATTERN='*first_stage' $(OPENROAD) \
+	  -log $(OUT)/logs/scan_guard_fault.log tests/scan/first_stage_guard.tcl > /dev/null
+	grep -q "^FAIL the guard leaves a chain ending on the synchronizer stage" $(OUT)/logs/scan_guard_fault.log
+	@echo "the stitch's guard keeps first stages off the chain ends, and fails with the old pattern, as it must"
 
 check-floorplan: $(OUT)/3_place.odb
 	CHECK_INPUT=3_place.odb $(OPENROAD) -log $(OUT)/logs/check_floorplan.log scripts/check_floorplan.tcl

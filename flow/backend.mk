@@ -59,7 +59,8 @@ $(OUT)/views/$(DESIGN)_%.sdc: $(call stamps,flow/views.tcl $(SETTINGS) constrain
 
 # Copy the abstract and the timing views into views/ for hand-off
 handoff-views: $(addprefix $(OUT)/views/$(DESIGN),.lef _SS.lib _FF.lib)
-	cp $^ views/
+	mkdir -p $(VIEWS_DIR)
+	cp $^ $(VIEWS_DIR)/
 
 # Slice placement on its own, on a placed database without slice regions
 SLICE_DB ?= $(OUT)/3_1_global.odb

@@ -36,12 +36,12 @@ foreach inst [[block] getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# place the core of the outline frozen with the RTL
-# The outline came from 56% starting utilization at the freeze. A netlist
-# that has changed since only moves the utilization, which must stay under
-# the ceiling. Another lane count gets its core sized as at the freeze.
-if {$lanes == $rtl_lanes} {
-  lassign $frozen_core core_width core_height
+# place the core of the configuration's frozen outline
+# A netlist that has changed since the freeze only moves the utilization,
+# which must stay under the ceiling. A configuration without a frozen core
+# gets one sized by the same rule.
+if {[dict exists $frozen_cores $lanes]} {
+  lassign [dict get $frozen_cores $lanes] core_width core_height
 } else {
   set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
   set core_width [snap [expr {sqrt($core_area * $aspect_ratio)}] $site_width]

@@ -128,6 +128,7 @@ proc delay_register_holds {margins} {
     set pins {}
     foreach entry $ends {
       lassign $entry pin start slack
+      if {[$pin is_top_level_port]} continue
       set cell_inst [sta::sta_to_db_inst [$pin instance]]
       set input [expr {[[$cell_inst getMaster] isBlock] ? "macro" : [get_property $pin lib_pin_name]}]
       if {![dict exists $margins $input] || $slack >= [dict get $margins $input]} continue

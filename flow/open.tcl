@@ -53,6 +53,27 @@ proc floorplan_value {key} {
   return [$property getValue]
 }
 
+# move a synchronizer's first stage off the end of each chain
+# Its output can be metastable after a capture, so it must not reach
+# scan_out. The flop swapped in keeps the chain's length.
+proc first_stages_off_ends {chains} {
+  set fixed {}
+  foreach chain $chains {
+    set end [expr {[llength $chain] - 1}]
+    if {[string match $::sync_first_stage [[lindex $chain $end] getName]]} {
+      for {set index [expr {$end - 1}]} {$index >= 0} {incr index -1} {
+        if {![string match $::sync_first_stage [[lindex $chain $index] getName]]} break
+      }
+      if {$index < 0} { error "scan: a chain holds only synchronizer first stages" }
+      set swap [lindex $chain $index]
+      lset chain $index [lindex $chain $end]
+      lset chain $end $swap
+    }
+    lappend fixed $chain
+  }
+  return $fixed
+}
+
 # trace a clock net back through gates and buffers to its port
 proc clock_root {net} {
   global root_of

@@ -40,25 +40,7 @@ for {set chain 0} {$chain < $scan_chains_core} {incr chain} {
 lappend chains [serpentine $flops(ctl_clk)]
 
 # keep a synchronizer's first stage off the end of every chain
-# Its output is metastable after a capture, so it must not reach scan_out.
-proc is_first_stage {inst} {
-  return [string match $::sync_first_stage [$inst getName]]
-}
-set fixed {}
-foreach chain $chains {
-  set end [expr {[llength $chain] - 1}]
-  if {[is_first_stage [lindex $chain $end]]} {
-    for {set index [expr {$end - 1}]} {$index >= 0} {incr index -1} {
-      if {![is_first_stage [lindex $chain $index]]} break
-    }
-    if {$index < 0} { error "scan: a chain holds only synchronizer first stages" }
-    set swap [lindex $chain $index]
-    lset chain $index [lindex $chain $end]
-    lset chain $end $swap
-  }
-  lappend fixed $chain
-}
-set chains $fixed
+set chains [first_stages_off_ends $chains]
 
 # return the net on a flop's output, creating one if it is unused
 proc output_net {inst} {

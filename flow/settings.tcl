@@ -2,10 +2,10 @@
 
 # design
 set design sassuolo_sd
-# The lane count follows the RTL's default unless LANES is given.
-regexp {parameter\s+LANES\s*=\s*(\d+)} [read [set handle [open rtl/$design.v]]] - lanes
+# The lane count comes from make, which reads the design description's
+# define, and otherwise from the RTL's default.
+regexp {`define\s+SASSUOLO_SD_LANES\s+(\d+)} [read [set handle [open rtl/$design.v]]] - lanes
 close $handle
-set rtl_lanes $lanes
 if {[info exists ::env(LANES)]} { set lanes $::env(LANES) }
 set out_dir [expr {[info exists ::env(OUT)] ? $::env(OUT) : "build/$design"}]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
@@ -55,11 +55,11 @@ set abc_driver BUFx2_ASAP7_75t_L
 set abc_load_ff 3.9
 
 # floorplan
-# The core was sized at 56% starting utilization and 1.2:1, then frozen
-# with the RTL.
+# Each configuration's core was sized at 56% starting utilization and
+# 1.2:1 from its netlist with scan, then frozen, by lane count.
 set core_utilization 0.56
 set aspect_ratio 1.2
-set frozen_core {172.854 143.910}
+set frozen_cores {3 {172.854 143.910} 4 {194.778 162.270}}
 set site asap7sc7p5t
 set row_height 0.27
 set site_width 0.054
@@ -116,7 +116,12 @@ set m9_resistance 8.9e-3
 set scan_chains_core 8
 set scan_chains_control 1
 set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
-set sync_first_stage {*first_stage}
+set sync_first_stage {*first_stage*}
+# A scan link longer than this gets a buffer beside its launch flop after
+# the chains are ordered, so that the wire does not load the flop's
+# functional output.
+set scan_link_max_length 20.0
+set scan_link_buffer BUFx2_ASAP7_75t_L
 
 # slice placement
 set slice_prefix loop_

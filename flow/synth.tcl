@@ -30,7 +30,9 @@ foreach file [concat $liberty_files $macro_libs] {
 
 # read the RTL
 set rtl_files [lsearch -all -inline -not $::env(RTL_FILES) rtl/models/*]
-read_verilog -defer -sv {*}$rtl_files
+# The define selects the lane count. Setting the parameter by hierarchy as
+# well elaborates exactly as before the define, which keeps the netlists.
+read_verilog -defer -sv -DSASSUOLO_SD_LANES=$lanes {*}$rtl_files
 hierarchy -check -top $design -chparam LANES $lanes
 
 # elaborate and flatten

@@ -1,7 +1,12 @@
 // Sassuolo-SD top level
 
+// Lane count of the configuration, three unless the design description sets it
+`ifndef SASSUOLO_SD_LANES
+`define SASSUOLO_SD_LANES 3
+`endif
+
 module sassuolo_sd #(
-  parameter LANES = 3
+  parameter LANES = `SASSUOLO_SD_LANES
 ) (
   input         clk,
   input         rst_n,

@@ -45,9 +45,20 @@ if {$utilization < $core_utilization - 0.01 || $utilization > $max_utilization} 
 pass [format "core %.2f x %.2f um, aspect %.3f, utilization %.1f%%" $core_width $core_height $aspect \
   [expr {100 * $utilization}]]
 
-# check the outline frozen with the RTL
-set frozen_die {175.554 146.610}
-set frozen_core {172.854 143.910}
+# check the outline frozen for the lane count
+# The lane count is that of the lanes' macros in the database.
+set lanes [llength [lsort -unique [lmap inst $macros {
+  expr {[set lane [lane_of [$inst getName]]] ne "" ? $lane : [continue]}
+}]]]
+set frozen_outlines {
+  3 {{175.554 146.610} {172.854 143.910}}
+  4 {{197.478 164.970} {194.778 162.270}}
+}
+if {![dict exists $frozen_outlines $lanes]} {
+  fail "no frozen outline for $lanes lanes"
+  set frozen_outlines [dict create $lanes {{0 0} {0 0}}]
+}
+lassign [dict get $frozen_outlines $lanes] frozen_die frozen_core
 set die_size [list [microns [$die dx]] [microns [$die dy]]]
 set core_size [list $core_width $core_height]
 foreach kind {die core} {
@@ -319,8 +330,7 @@ if {![llength $stitched]} {
     if {[dict keys $clocks] ne $expected} {
       fail "chain $index is clocked by [dict keys $clocks], $expected expected"
     }
-    # the flow's pattern names the stage without its _reg suffix
-    if {[string match ${sync_first_stage}* [$last getName]]} {
+    if {[string match $sync_first_stage [$last getName]]} {
       fail "chain $index ends on the synchronizer stage [$last getName]"
     }
     incr chains

@@ -41,6 +41,7 @@ proc hold_classes {margin_ps report_path {label ""}} {
   set rows {}
   foreach entry $found {
     lassign $entry end_pin start_pin slack launch data
+    if {[$end_pin is_top_level_port]} continue
     set end_inst [sta::sta_to_db_inst [$end_pin instance]]
     set lib_pin [get_property $end_pin lib_pin_name]
     if {[[$end_inst getMaster] isBlock]} {

@@ -13,7 +13,8 @@ lanes and out at the south-east.
 The floorplan script (``flow/floorplan.tcl``) derives every size below from
 the synthesized netlist and ``flow/settings.tcl``. It finds the macros by
 their master and lane name, so the same script writes the three-lane and
-the four-lane floorplan. You select the lane count with ``LANES``.
+the four-lane floorplan. The lane count comes from the design description
+(``make VARIANT=4lane`` selects ``design_4lane.json``).
 
 Outline
 -------
@@ -29,11 +30,13 @@ is the width over 1.2, rounded down to the 0.27 um row. Five rows of margin
 =====================  ===============  ===============
 quantity               three lanes      four lanes
 =====================  ===============  ===============
-cells with scan        10,845 um2       14,167 um2
+cells with scan        10,845 um2       14,095 um2
 macros                 3,101 um2        3,616 um2
-core                   172.85 x 143.91  195.21 x 162.54
-die                    175.55 x 146.61  197.91 x 165.24
-utilization            56.1%            56.1%
+core                   172.85 x 143.91  194.78 x 162.27
+core area              24,875 um2       31,606 um2
+die                    175.55 x 146.61  197.48 x 164.97
+die area               25,738 um2       32,578 um2
+utilization            56.1%            56.0%
 =====================  ===============  ===============
 
 The outline is fixed at RTL freeze, as the specification states, and
@@ -41,8 +44,10 @@ The outline is fixed at RTL freeze, as the specification states, and
 floorplan script takes the frozen core from ``flow/settings.tcl`` rather
 than from the netlist, so a netlist that changes only moves the
 utilization, which the floorplan script and the check hold under 70%.
-The frozen outline holds three lanes. A build at another lane count gets
-its core sized from its netlist as above.
+The four-lane derivative's outline was derived in the same way from its
+first netlist with scan (85,408 cells before scan, 12,652 um2) and fixed
+in ``flow/settings.tcl`` and in the check before its first placement. Its
+exact sizes are core 194.778 x 162.270 um and die 197.478 x 164.970 um.
 
 Lane bands
 ----------
@@ -63,13 +68,13 @@ and the band width *w*\ :sub:`i` is the core width shared in proportion to
 =====  ===========================  ===========================
 lane   three lanes (w x h, um)      four lanes (w x h, um)
 =====  ===========================  ===========================
-0      47.55 x 77.99                43.54 x 96.62
-1      62.65 x 59.19                54.06 x 77.82
-2      62.65 x 59.19                54.06 x 77.82
-3                                   43.54 x 96.62
+0      47.55 x 77.99                43.43 x 96.35
+1      62.65 x 59.19                53.96 x 77.55
+2      62.65 x 59.19                53.96 x 77.55
+3                                   43.43 x 96.35
 =====  ===========================  ===========================
 
-Each loop area is 3,708 um2 with three lanes and 4,207 um2 with four.
+Each loop area is 3,708 um2 with three lanes and 4,185 um2 with four.
 
 Macros
 ------
@@ -297,3 +302,220 @@ overlapping, and an unconnected supply pin or grid. The second holds the
 design to this document: outline and utilization, halos and channels, pin
 edges, macro orientation, signal and supply layers, the loop registers in
 their columns and the nine chains.
+
+Long paths of the four-lane derivative
+--------------------------------------
+
+The four-lane floorplan puts the distributor and the packer in opposite
+corners and lane 3's window buffer at the east edge, so the wires between
+units grow by about an eighth, and the profile table's wire to lane 3 by
+half. They all exist in the three-lane block. The RTL is frozen and the
+derivative has no pipeline register of its own, so each of these paths
+must close within one 1,250 ps cycle at SS. The budgets below start from
+the same paths in run 23's routed three-lane database and lengthen their
+wire to the four-lane distances.
+
+``scripts/long_paths.tcl`` reports the worst path of each group at SS in
+the functional mode, with its slack, its ends and its length. It reads
+the extracted SS parasitics of a routed database and otherwise estimates
+them from the placement, as the flow does at that stage. You run it
+with ``make long-paths`` on the global placement and with
+``make long-paths-placed`` on the placed design, adding ``VARIANT=4lane``
+for the derivative. The summary goes to
+``reports/long_paths_3_1_global.txt`` or ``reports/long_paths_3_place.txt``
+in the build folder. The target fails when a group matches no path. In
+the group names, lane 3 stands for the last lane, which is lane 2 in the
+three-lane block.
+
+===================================  ==============================  ==============================
+group                                launch                          capture
+===================================  ==============================  ==============================
+a distributor to lane 3 register     any distributor register        lane 3's write registers in
+                                                                     the distributor
+a write bus to lane 3                lane 3's write registers        lane 3's window buffer write
+                                                                     pins
+b delivered report                   the packer's ``delivered_*``    the distributor's outstanding
+                                     registers                       table
+b oldest window                      the outstanding table and the   any distributor register
+                                     oldest pointer
+c lane 0 beat register               lane 0's LLR stage and          lane 0's beat registers
+                                     survivor memory
+c lane 0 beat to packer              lane 0's beat registers         any packer register
+c packer ready to lane 0             lane 0's ``beat_valid``,        lane 0's LLR stage, clock
+                                     through the packer's grant      gates included
+d table read                         the profile table macro         its ``tap_data`` registers
+d taps to lane 0 and to lane 3       the ``tap_data`` registers      the lane's next-window
+                                                                     registers
+d tap valid to lane 0 and to lane 3  the lane's ``tap_valid``        any register of the lane
+                                     register
+===================================  ==============================  ==============================
+
+The placer can pull the registers at one end of a path to the unit at the
+other end. In run 23 and in the four-lane placement alike, the outstanding
+table and the oldest pointer stand beside the packer, and lane 0's beat
+registers move towards the packer. In the four-lane placement lane 3's
+write registers also stand at its window buffer. The wire then falls on
+the leg before or after the named path, so the groups name those legs
+too.
+
+Budget method
+~~~~~~~~~~~~~
+
+Each path is split as its timing report gives it:
+
+* launch is the clock to output of the start register or macro,
+* wire is the net delays and the delays of buffers,
+* logic is the delay of every other cell,
+* setup is the setup time of the capture register, macro or clock gate,
+* clock is the 35 ps setup uncertainty plus the clock skew, which is the
+  launch clock's latency less the capture clock's latency and the
+  pessimism removed.
+
+The constraints derate cells and nets by 5% and macros by 10%, so launch,
+wire and logic carry the OCV of the data path and the clock column that of
+the clock paths. Total is the sum of the five, and slack is 1,250 ps less
+the total. Times are in ps. The distance from launch to capture and the
+length along the path are in um. Figures are rounded, so a slack can
+differ from the report by 1 ps.
+
+Repeated wire costs 0.83 ps per um in run 23. That is the mean over the
+170 buffer stages with hops of 60 um or more (81 um on average) on the
+worst paths to the 6,000 worst endpoints of each clock, with extracted
+parasitics and the derate. A stage costs about 50 ps plus 0.195 ps per um
+of hop (a fit over the 618 stages with hops of 20 um or more), and the
+long buffer hops of the paths below give 0.57 to 1.17 ps per um.
+
+The unit distances are taken between positions on the floorplan
+databases (``2_3_pdn.odb``) of run 23 and of build ``sassuolo_sd_4lane``.
+A position is the centre of the named pins or of the loop area, in um.
+
+=================================  ==============  ==============
+position                           three lanes     four lanes
+=================================  ==============  ==============
+sample pins (distributor)          (0.1, 108.6)    (0.1, 122.4)
+LLR pins (packer)                  (175.5, 38.0)   (197.4, 42.6)
+lane 3 window buffer write pins    (165.8, 127.6)  (187.8, 146.0)
+lane 0 survivor memory read pins   (9.7, 6.0)      (9.7, 6.0)
+profile table read pins            (94.9, 104.5)   (82.1, 122.8)
+lane 0 loop area                   (25.1, 76.1)    (23.1, 85.3)
+lane 3 loop area                   (142.9, 66.7)   (174.4, 85.3)
+=================================  ==============  ==============
+
+==================================  ===========  ==========
+unit distance (um)                  three lanes  four lanes
+==================================  ===========  ==========
+a distributor to lane 3 buffer      185          211
+b packer to distributor             246          277
+c lane 0 survivor memory to packer  198          224
+d table to lane 0 loop area         98           97
+d table to lane 3 loop area         86           130
+==================================  ===========  ==========
+
+The budget puts the whole four-lane unit distance on the one path, which
+is the worst case that the placer can make. Its length is the larger of
+the four-lane unit distance and the three-lane length grown by the change
+in the unit distance. Both are doubled for the paths that go out and back
+(the packer's ready and the tap valid). The extra length is added to the
+wire at 0.83 ps per um, and launch, logic, setup and clock stay as run 23
+measured them. Every budget figure is therefore an estimate.
+
+Budgets
+~~~~~~~
+
+In the tables, run 23 is the three-lane release, routed, with extracted SS
+parasitics and propagated clocks. Budget is the four-lane estimate.
+Global placement is build ``sassuolo_sd_4lane`` at ``3_1_global.odb``,
+with parasitics estimated from the placement and ideal clocks, so its
+clock column holds the uncertainty alone. No four-lane database has been
+routed yet.
+
+================================  ================  ========  ======  ======  ====  =====  =====  =====  =====  =====
+path                              figure            distance  length  launch  wire  logic  setup  clock  total  slack
+================================  ================  ========  ======  ======  ====  =====  =====  =====  =====  =====
+a distributor to lane 3 register  run 23            22        37      127     9     497    57     126    816    434
+                                  budget            211       211     127     154   497    57     126    961    289
+                                  global placement  140       148     53      304   328    47     35     767    483
+a write bus to lane 3             run 23            82        83      92      246   121    55     74     588    662
+                                  budget            211       211     92      352   121    55     74     694    556
+                                  global placement  5         6       71      195   75     55     35     431    819
+================================  ================  ========  ======  ======  ====  =====  =====  =====  =====  =====
+
+In run 23 lane 2's write registers stand between the distributor and the
+buffer, so the bus itself carries 82 um. In the four-lane placement they
+stand at lane 3's buffer, and the 140 um lie on the leg from the
+distributor's stage registers. With the whole 211 um on either leg the
+budget keeps 289 ps or more.
+
+==================  ================  ========  ======  ======  ====  =====  =====  =====  =====  =====
+path                figure            distance  length  launch  wire  logic  setup  clock  total  slack
+==================  ================  ========  ======  ======  ====  =====  =====  =====  =====  =====
+b delivered report  run 23            15        17      98      4     220    20     46     388    862
+                    budget            277       277     98      220   220    20     46     604    646
+                    global placement  9         13      92      1     204    23     35     355    895
+b oldest window     run 23            162       176     132     72    446    25     94     769    481
+                    budget            277       277     132     155   446    25     94     852    398
+                    global placement  109       140     51      139   470    25     35     720    530
+==================  ================  ========  ======  ======  ====  =====  =====  =====  =====  =====
+
+The outstanding table and the oldest pointer stand beside the packer in
+both placements, so the report itself stays short and the unit distance
+lies between the oldest pointer and ``in_ready``. That leg keeps 398 ps in
+the budget. At four-lane global placement ``in_ready`` stands in the
+middle of the die (105, 79), and its port path still keeps 227 ps there
+(measured on the same database).
+
+========================  ================  ========  ======  ======  ====  =====  =====  =====  =====  =====
+path                      figure            distance  length  launch  wire  logic  setup  clock  total  slack
+========================  ================  ========  ======  ======  ====  =====  =====  =====  =====  =====
+c lane 0 beat register    run 23            97        100     240     67    784    20     85     1,196  54
+                          budget            224       224     240     171   784    20     85     1,300  -50
+                          global placement  134       136     240     53    840    45     35     1,213  37
+c lane 0 beat to packer   run 23            80        97      63      174   475    19     94     825    425
+                          budget            224       224     63      280   475    19     94     931    319
+                          global placement  94        131     79      74    686    28     35     902    348
+c packer ready to lane 0  run 23            13        69      63      10    421    49     158    701    549
+                          budget            13        449     63      325   421    49     158    1,016  234
+                          global placement  0         76      79      64    612    28     35     818    432
+========================  ================  ========  ======  ======  ====  =====  =====  =====  =====  =====
+
+The handshake with the packer keeps 234 ps in the budget even when it
+spans the 224 um both ways. The tight leg is the one before it. Lane 0's
+beat registers stand 97 um from its survivor memory in run 23 and 134 um
+in the four-lane placement, towards the packer, and the path from the
+memory read through the LLR logic already takes 1,196 ps in run 23. At
+four-lane global placement it keeps 37 ps (34 ps after placement), which
+gives about 24 ps after routing with run 23's skew (estimate). The leg
+holds up to about 165 um along the path, so with the registers at the
+packer it would miss by about 50 ps (estimate). Should it miss after the
+clock tree, you can hold lane 0's beat registers in lane 0's band. The
+handshake then takes the wire with about 230 ps to spare (estimate).
+
+=====================  ================  ========  ======  ======  ====  =====  =====  =====  =====  =====
+path                   figure            distance  length  launch  wire  logic  setup  clock  total  slack
+=====================  ================  ========  ======  ======  ====  =====  =====  =====  =====  =====
+d table read           run 23            28        28      240     5     0      24     81     350    900
+                       budget            28        28      240     5     0      24     81     350    900
+                       global placement  27        27      240     5     0      28     35     308    942
+d taps to lane 0       run 23            116       116     118     20    119    41     84     382    868
+                       budget            114       115     118     20    119    41     84     382    868
+                       global placement  101       102     107     20    126    52     35     340    910
+d taps to lane 3       run 23            153       153     118     99    119    34     67     437    813
+                       budget            197       197     118     136   119    34     67     474    776
+                       global placement  145       152     107     101   126    41     35     410    840
+d tap valid to lane 0  run 23            73        214     101     163   642    18     90     1,014  236
+                       budget            73        210     101     163   642    18     90     1,014  236
+                       global placement  9         156     102     106   694    23     35     960    290
+d tap valid to lane 3  run 23            150       255     110     190   668    22     91     1,081  169
+                       budget            150       343     110     263   668    22     91     1,154  96
+                       global placement  46        85      78      13    794    33     35     953    297
+=====================  ================  ========  ======  ======  ====  =====  =====  =====  =====  =====
+
+The tap words keep more than 770 ps, and the table read stays beside the
+table. The tightest path of the group is the last lane's tap valid, which
+runs from the table into the lane's queue and back to its pending mask
+beside the table. It keeps 169 ps in run 23, 96 ps in the budget
+(estimate) at 343 um, and 297 ps at four-lane global placement, where it is
+85 um long.
+
+After placement (``3_place.odb`` of the same build) every slack in the
+groups is 0 to 17 ps lower than at global placement.

@@ -1,6 +1,7 @@
 # Back end: clock tree, routing, ECO, fill and hand-off views
 
 .PHONY: cts global-route route eco finish views clock-report clock-gating-report power-sources signoff image
+.PHONY: long-paths long-paths-placed
 .PHONY: view-gds view-lef view-netlist view-liberty view-spef view-sdc handoff-views slice-place
 
 VIEWS := $(addprefix $(OUT)/views/$(DESIGN),.gds .lef _SS.lib _FF.lib _func.sdc _shift.sdc)
@@ -21,8 +22,13 @@ $(OUT)/5_1_grt.odb: $(call stamps,flow/global_route.tcl $(SETTINGS) constraints/
 	$(OPENROAD) -log $(OUT)/logs/5_1_grt.log flow/global_route.tcl
 
 # Antennas and detailed routing
+# The router runs under a memory cap, which stops it with a message rather
+# than leave the machine to the kernel's out-of-memory kill. Its peak goes
+# to logs/5_2_route.peak.
+ROUTE_MEMORY_CAP_GB ?= 44
 $(OUT)/5_2_route.odb: $(call stamps,flow/detail_route.tcl $(SETTINGS)) $(OUT)/5_1_grt.odb
-	$(OPENROAD) -log $(OUT)/logs/5_2_route.log flow/detail_route.tcl
+	scripts/memory_cap.sh $(ROUTE_MEMORY_CAP_GB) $(OUT)/logs/5_2_route.peak \
+	  $(OPENROAD) -log $(OUT)/logs/5_2_route.log flow/detail_route.tcl
 
 # Parasitics of the routed database, in a session of their own
 $(OUT)/5_3_eco_input.spef: $(call stamps,flow/extract.tcl $(SETTINGS)) $(OUT)/5_2_route.odb
@@ -79,6 +85,13 @@ clock-gating-report: $(OUT)/6_final.odb
 # Clock skew and insertion delay of the final database
 clock-report: $(OUT)/6_final.odb
 	$(OPENROAD) -log $(OUT)/logs/clock_report.log scripts/clock_report.tcl
+
+# Long paths between units at global placement and after placement
+long-paths: $(OUT)/reports/long_paths_3_1_global.txt
+long-paths-placed: $(OUT)/reports/long_paths_3_place.txt
+
+$(OUT)/reports/long_paths_%.txt: $(call stamps,scripts/long_paths.tcl $(SETTINGS) constraints/func.sdc) $(OUT)/%.odb
+	LONG_PATHS_INPUT=$(OUT)/$*.odb $(OPENROAD) -log $(OUT)/logs/long_paths_$*.log scripts/long_paths.tcl
 
 # Layout picture of the final database
 image: $(OUT)/6_final.odb

@@ -29,6 +29,12 @@ nice -n 10 signoff run signoff/sassuolo_sd.toml --only lock,design,bench,coverag
   --out build/signoff/ci_function -j 4 > "$out/signoff_function.log" 2>&1 &
 function_job=$!
 
+# Start the four-lane configuration's design and bench checks
+echo "starting signoff design and bench checks of the four-lane configuration"
+nice -n 10 signoff run signoff/sassuolo_sd_4lane.toml --only design,bench \
+  --out build/signoff/ci_function_4lane -j 2 > "$out/signoff_function_4lane.log" 2>&1 &
+four_lane_job=$!
+
 # Run the model's self-test
 echo "running the model self-test"
 python3 model/test_model.py > "$out/model.log" 2>&1
@@ -84,6 +90,18 @@ status=$?
 tail -8 "$out/signoff_function.log"
 grep -q "SIGNOFF PARTIAL" "$out/signoff_function.log"
 record "signoff lock, design, bench, coverage and mutants" $((status || $?)) "$out/signoff_function.log"
+
+# Collect the four-lane checks
+wait $four_lane_job
+status=$?
+tail -4 "$out/signoff_function_4lane.log"
+grep -q "SIGNOFF PARTIAL" "$out/signoff_function_4lane.log"
+verdict=$?
+# hold the figures to the configuration's goals, which --only leaves out
+grep -o "bench_lanes=[0-9]* bench_symbols_per_kcycle=[0-9]*" "$out/signoff_function_4lane.log" \
+  | awk -F'[= ]' '{ exit !($2 == 4 && $4 >= 3000) }'
+record "signoff design and bench of the four-lane configuration (4 lanes, 3,000 symbols per 1,000 cycles)" \
+  $((status || verdict || $?)) "$out/signoff_function_4lane.log"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -7,13 +7,16 @@ cd "$root"
 build=${FOUR_STATE_BUILD:-/var/cache/sassuolo/checks/four_state}
 mkdir -p "$build"
 
-# Take the design files from design.json, the macro models and the kit's clock gate
-read -r -a rtl <<< "$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')"
+# Take the design files and defines from the design description, the macro models and the kit's clock gate
+design_json=${DESIGN_JSON:-design.json}
+read -r -a rtl <<< "$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design_json")"
+read -r -a defines <<< "$(python3 -c 'import json, sys; print(" ".join("-D%s=%s" % item for item in json.load(open(sys.argv[1])).get("defines", {}).items()))' "$design_json")"
 models=(rtl/models/*.v tests/models/icg_cell.v)
 
 # Build with Icarus, which starts every register and memory unknown
 echo "four-state: building the RTL with $(iverilog -V 2>&1 | head -1)"
-iverilog -g2012 -o "$build/four_state.vvp" -s four_state_tb \
+echo "four-state: $design_json ${defines[*]}"
+iverilog -g2012 "${defines[@]}" -o "$build/four_state.vvp" -s four_state_tb \
   tests/four_state/four_state_tb.v "${rtl[@]}" "${models[@]}" > "$build/build.log" 2>&1 \
   || { cat "$build/build.log"; echo "0 passed, 1 failed"; exit 1; }
 

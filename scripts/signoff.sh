@@ -5,7 +5,8 @@ cd "$(dirname "$0")/.."
 
 design=sassuolo_sd
 stages=${OUT:-build/$design}
-out=build/signoff_checks
+config=${SIGNOFF_CONFIG:-signoff/$design.toml}
+out=build/signoff_checks${VARIANT:+_$VARIANT}
 mkdir -p "$out"
 passed=0
 failed=0
@@ -24,7 +25,7 @@ record() {
 echo "starting signoff run on $stages/6_final.odb"
 # SIGNOFF_ARGS can add --record, to renew runs/signoff.csv, and SIGNOFF_JOBS
 # sets the number of parallel checks.
-signoff run signoff/$design.toml -D stages="$stages" -j ${SIGNOFF_JOBS:-8} ${SIGNOFF_ARGS:-} > "$out/signoff.log" 2>&1 &
+signoff run "$config" -D stages="$stages" -j ${SIGNOFF_JOBS:-8} ${SIGNOFF_ARGS:-} > "$out/signoff.log" 2>&1 &
 signoff_job=$!
 
 # Flush every scan chain of the final netlist

@@ -268,19 +268,19 @@ C1   The global-route stage puts delay cells      serious   The chain trace foll
      floorplan check traces chains through                                                                   fails all nine chains, the new
      buffers and inverters only, so every                                                                    one passes
      chain of the final database fails it.
-C2   The order along the tree leaves 310 links    moderate  Buffer each link over 20 um beside its launch    open
-     over 20 um (127 um the longest) and chain              flop and repair slew right after the order.
+C2   The order along the tree leaves 310 links    moderate  Buffer each link over 20 um beside its launch    the clock-tree stage's link
+     over 20 um (127 um the longest) and chain              flop and repair slew right after the order.      report in runs 25 and 26
      ends of up to 275 um, hung on functional
      outputs. Before any repair the worst slew
      was 776 ps and setup at SS -93.5 ps.
-C3   The synchronizer pattern ``*first_stage``    moderate  Match ``*first_stage*``.                         the floorplan check; the flow's
-     never matches ``first_stage_reg``, so                                                                   own guard stays open
-     neither the stitch nor the check keeps a
-     first stage off a chain end.
-C4   The buffers left unloaded are sorted by      minor     Sort them by name.                               open
+C3   The synchronizer pattern ``*first_stage``    moderate  Match ``*first_stage*``.                         the floorplan check, and
+     never matches ``first_stage_reg``, so                                                                   ``make ci-check-scan-guard``
+     neither the stitch nor the check keeps a                                                                (the guard seen failing with
+     first stage off a chain end.                                                                            the old pattern)
+C4   The buffers left unloaded are sorted by      minor     Sort them by name.                               runs 25 and 26
      handle, whose order can differ from one
      session to the next.
-C5   A hold endpoint at an output port would      minor     Skip ports before the lookup.                    open
+C5   A hold endpoint at an output port would      minor     Skip ports before the lookup.                    reading of the two scripts
      stop the delay-cell step and the hold table
      on a NULL instance. The worst port hold at
      FF is 50.5 ps, so it is not reached.
@@ -302,7 +302,7 @@ simulation traces each chain's length and inversion from the netlist, so
 it takes any order. Same-leaf scan links keep at least 10 ps of hold at
 FF after the order.
 
-The findings were taken up as follows. C1, C3 in the check, C6 and C7 are
+The findings were first taken up as follows. C1, C3 in the check, C6 and C7 were
 fixed. C2, C3 in the flow, C4 and C5 change the clock-tree stage and are
 left for the next run of the flow, since run 21 was already routing, and
 stay open. Run 22's global-route stage repaired the slew of the long
@@ -311,3 +311,52 @@ a worst slew of 306 ps against 320 ps, and ``crossings`` passed, with no
 chain ending on a first stage. Run 22 repeated run 21's link counts, chain
 lengths and delay cells, so the handle order of C4 did not change its
 result there.
+
+The rest were fixed in the flow with the four-lane derivative and first
+built in runs 25 and 26. The stitch and the order share one guard, which
+matches the register names, and ``make ci-check-scan-guard`` shows it
+failing when the old pattern is put back. Buffers left unloaded are
+removed in name order. The delay-cell step and the hold table skip port
+endpoints before the instance lookup, which no run has reached yet. After
+the order, each link over 20 um gets a BUFx2 beside its launch flop
+through the resizer, whose slew repair does not see a driver made
+directly in the database, and the slew is repaired at once. On the
+three-lane placement (run 25) 324 links and 9 chain ends were buffered,
+the worst slew at their loads fell from 569 ps to 303 ps, and setup at SS
+before the timing repair from -93.5 ps to -44.6 ps.
+
+Review of the four-lane derivative
+----------------------------------
+
+The plan for the four-lane derivative was read once more after release
+1.1, against the requirements and the three-lane block's run records.
+
+===  ===========================================  ========  ===============================================  ==============================
+id   failing case                                 severity  fix                                              covered by
+===  ===========================================  ========  ===============================================  ==============================
+D1   Views renamed to ``sassuolo_sd_4lane``       serious   The derivative is signed off and handed off as   the derivative's sign-off run
+     would hand off a GDS top cell and a netlist            ``sassuolo_sd``, its lane count set by a define  on the views that it hands off
+     module that no DRC, LVS or bench run saw,              in ``design_4lane.json``, with its views in      (run 26), the integration
+     and no RTL module of that name exists.                 ``views/4lane/``. A chip holds one               notes
+                                                            configuration.
+D2   The four-lane detailed route can need 40     serious   The route starts only from a global route with   the route stage's memory cap
+     to 48 GB (estimate) on a 48 GiB machine,               no overflow, runs alone under a memory cap       (``scripts/memory_cap.sh``),
+     and a route killed by the kernel after an              that stops it with a message, and its first      run 26's record
+     hour leaves no result.                                 iteration's peak is recorded.
+D3   With the 50 um bump array the four-lane      serious   The drop is estimated at the floorplan, both     the drop estimate
+     core gets the same nine VDD bumps for                  alignments are tried, and the pitch that         (``scripts/drop_estimate.tcl``,
+     about 36% more current, 2.03% on VDD                   carries it with margin is chosen: 45 um, VDD     floorplan notes), sign-off
+     (estimate). The plan also counted the                  on the core centre, 1.33% and 1.39%              ``ir`` on run 26
+     nine macros at 15.0 mW for the drop,                   (estimate). The macros' allowance is added to
+     where sign-off adds that allowance to                  their Liberty power, as sign-off does.
+     their Liberty power.
+D4   The long-wire budget missed the packer's     moderate  Each long path is budgeted in the floorplan      ``make long-paths`` and
+     delivered-window report to the                         notes from run 23's routed figures before the    ``make long-paths-placed`` on
+     distributor (about 300 um) and lane 0's                first placement, and reported by name at global  run 26
+     beat handshake with the packer (about 2 x              placement and after placement.
+     150 um).
+D5   The define changes the RTL file, so every    minor     The three-lane block is rebuilt from the         run 25
+     stage of the three-lane block is built                 changed sources, compared with release 1.1's
+     again.                                                 databases and views, and signed off again
+                                                            where they differ.
+===  ===========================================  ========  ===============================================  ==============================

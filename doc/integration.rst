@@ -248,9 +248,19 @@ stay within the chip's budget.
 
 The register files and the profile table have typical Liberty views only.
 Their power, and the drop that it causes, are therefore estimates. The
-drop analysis counts 1.8 mW for each register file and 0.6 mW for the
-table, and the power on the workload takes the macros' power from their
-Liberty views.
+power on the workload takes the macros' power from their Liberty views,
+and the drop analysis adds 1.8 mW for each register file and 0.6 mW for
+the table to it.
+
+The four-lane derivative draws about 73 mW for the drop (estimate), a
+third more than the three-lane block on a core that is only a quarter
+larger. With the 50 um array its VDD drop was estimated at 2.03%, so it is
+fed from the same 16 um pads at a 45 um pitch, with the VDD bumps on the
+lattice through the core centre and the VSS bumps 22.5 um off in both
+directions (``signoff/power_sources_4lane.toml``). The estimate at the
+floorplan gives 1.33% on VDD and 1.39% on VSS there, and up to 1.8% with
+the array shifted off that lattice by a quarter pitch, so your bump plan
+must match or beat this pitch and its alignment.
 
 Slice placement
 ---------------

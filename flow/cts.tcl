@@ -276,10 +276,34 @@ hold_classes $hold_margin $out_dir/4_cts_hold_tree.txt "after the tree"
 # near the root. The 5% derates then cost up to 30 ps of each such link's
 # hold slack, and 6,381 scan inputs needed hold buffers in run 18. Taken
 # depth first through each tree, consecutive flops share a leaf or its
-# parent. No cell moves.
+# parent. No flop moves.
+set snapshot [master_snapshot]
 source flow/scan_reorder.tcl
-reorder_scan_chains
+set scan_link_loads [reorder_scan_chains]
 estimate_parasitics -placement
+
+# report the worst slew at the loads of the buffered scan links
+proc report_link_slew {pins label} {
+  set worst 0.0
+  foreach pin $pins {
+    set worst [expr {max($worst, [get_property [get_pins $pin] slew_max])}]
+  }
+  puts [format "cts: %s, worst slew %.1f ps at the loads of %d buffered scan links" $label $worst [llength $pins]]
+}
+
+# repair the slew of the long scan links
+# The buffers of the order stand on their launch flops and drive links of
+# up to a few hundred microns. The repair is run right after the order so
+# that the timing repair below sees links of normal slew, and the new cells
+# alone are legalized. One pass left chain 6's end at 569 ps while it
+# buffered the head of the same chain, and a second pass repairs it.
+report_link_slew $scan_link_loads "after the scan order"
+repair_design
+repair_design
+legalize_changed $snapshot
+estimate_parasitics -placement
+report_link_slew $scan_link_loads "after the link repair"
+report_corners "after the link repair"
 hold_classes $hold_margin $out_dir/4_cts_hold_reordered.txt "after the scan order"
 
 # repair setup, then hold at both corners

@@ -242,21 +242,7 @@ proc reorder_scan_chains {} {
   lappend chains $ordered
 
   # keep a synchronizer's first stage off the end of every chain
-  set fixed {}
-  foreach chain $chains {
-    set end [expr {[llength $chain] - 1}]
-    if {[string match $::sync_first_stage [[lindex $chain $end] getName]]} {
-      for {set index [expr {$end - 1}]} {$index >= 0} {incr index -1} {
-        if {![string match $::sync_first_stage [[lindex $chain $index] getName]]} break
-      }
-      if {$index < 0} { error "scan reorder: a chain holds only synchronizer first stages" }
-      set swap [lindex $chain $index]
-      lset chain $index [lindex $chain $end]
-      lset chain $end $swap
-    }
-    lappend fixed $chain
-  }
-  set chains $fixed
+  set chains [first_stages_off_ends $chains]
 
   # connect the scan inputs and chain ends anew
   set old_buffers {}
@@ -293,7 +279,8 @@ proc reorder_scan_chains {} {
   set removed 0
   while {[llength $old_buffers]} {
     set next {}
-    foreach buffer [lsort -unique $old_buffers] {
+    foreach name [lsort -unique [lmap buffer $old_buffers { $buffer getName }]] {
+      set buffer [[block] findInst $name]
       set output [[$buffer findITerm Y] getNet]
       if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} continue
       set input [[$buffer findITerm A] getNet]
@@ -314,6 +301,51 @@ proc reorder_scan_chains {} {
     }
   }
 
+  # buffer the long links beside their launch flops
+  # A flop's scan output is also its functional output, and the order along
+  # the tree leaves some links across the block, up to the chain ends at the
+  # scan_out buffers. Each link over the limit is moved to a buffer placed
+  # on its launch flop, which the legalization after the order moves to a
+  # free site. The buffers go in through the resizer, because its slew
+  # repair skips drivers that are made directly in the database. The
+  # resizer refuses to insert until the parasitics follow the new links.
+  estimate_parasitics -placement
+  set long_links 0
+  set long_ends 0
+  set longest_link 0.0
+  set longest_end 0.0
+  set buffered {}
+  set index 0
+  foreach chain $chains {
+    set loads [lmap inst [lrange $chain 1 end] { $inst findITerm SI }]
+    lappend loads [lindex $ends($index) 1]
+    foreach inst $chain load $loads {
+      lassign [[$inst findITerm QN] getAvgXY] - launch_x launch_y
+      lassign [$load getAvgXY] - load_x load_y
+      set length [microns [expr {abs($load_x - $launch_x) + abs($load_y - $launch_y)}]]
+      if {$length <= $::scan_link_max_length} continue
+      if {[[$load getMTerm] getName] eq "SI"} {
+        incr long_links
+        set longest_link [expr {max($longest_link, $length)}]
+      } else {
+        incr long_ends
+        set longest_end [expr {max($longest_end, $length)}]
+      }
+      set pin "[[$load getInst] getName]/[[$load getMTerm] getName]"
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell $::scan_link_buffer -load_pins [get_pins $pin] \
+        -location [list [microns $x] [microns $y]] \
+        -buffer_name "[$inst getName]_scan_buffer" -net_name "[$inst getName]_scan_wire"
+      lappend buffered $pin
+    }
+    incr index
+  }
+  puts [format "scan reorder: %d links between flops over %.1f um, the longest %.1f um" \
+    $long_links $::scan_link_max_length $longest_link]
+  puts [format "scan reorder: %d chain ends over %.1f um, the longest %.1f um" \
+    $long_ends $::scan_link_max_length $longest_end]
+  puts "scan reorder: [llength $buffered] buffers added beside their launch flops"
+
   # report the links and write the chains
   lassign [reorder_links $before] leaves_before parents_before
   lassign [reorder_links $chains] leaves_after parents_after
@@ -330,4 +362,5 @@ proc reorder_scan_chains {} {
     incr index
   }
   close $report
+  return $buffered
 }

@@ -21,6 +21,22 @@ run 23, which passed sign-off, and the release run built them again from
 an empty build folder (see the README for its figures). The README lists
 what stays open.
 
+The four-lane derivative
+------------------------
+
+The four-lane derivative is a second configuration of the same block, for
+a modem that needs 1.2 GBaud a polarization. Its design description,
+``design_4lane.json``, sets the define ``SASSUOLO_SD_LANES`` to 4, and
+``make VARIANT=4lane`` builds it in ``build/sassuolo_sd_4lane``. The cell,
+the top module and every port keep the name ``sassuolo_sd``, so its views
+are the ones that its own sign-off run judged, and they are kept apart in
+``views/4lane``. A chip holds one configuration, since its two instances
+are the same block. If your netlist instantiates the RTL rather than the
+views, set the define in your own design description as
+``design_4lane.json`` does. The derivative has its own outline (die
+197.478 x 164.970 um) and bump pitch (see Power below), and the README
+says which of its checks are closed.
+
 Views
 -----
 

@@ -4,17 +4,17 @@ sassuolo_sd,bench_lanes,3
 sassuolo_sd,bench_steady_end_ns,19042.5
 sassuolo_sd,bench_steady_start_ns,15202.5
 sassuolo_sd,bench_symbols_per_kcycle,2250
-sassuolo_sd,cell_area_um2,11702.5
+sassuolo_sd,cell_area_um2,11732
 sassuolo_sd,core_area_um2,24875.4
 sassuolo_sd,die_area_um2,25738
 sassuolo_sd,excepted_endpoints,2124
 sassuolo_sd,exceptions,14
-sassuolo_sd,hold_slack_ns,0.006114
+sassuolo_sd,hold_slack_ns,0.0055
 sassuolo_sd,max_delays_ns,11.25
 sassuolo_sd,period_ns,1.25
-sassuolo_sd,power_mw,55.1739
-sassuolo_sd,setup_slack_ns,0.018025
+sassuolo_sd,power_mw,55.1722
+sassuolo_sd,setup_slack_ns,0.011065
 sassuolo_sd,symbols_per_kcycle_per_lane,750
 sassuolo_sd,synth_cells,65807
 sassuolo_sd,timed_endpoints,63784
-sassuolo_sd,wire_length_um,543337
+sassuolo_sd,wire_length_um,544179

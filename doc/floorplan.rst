@@ -116,8 +116,8 @@ for each bit of the 17-bit residual. The loop area is inset by four sites
 ======  =============  ============
 lane    three lanes    four lanes
 ======  =============  ============
-outer   2.772 um       2.434 um
-middle  3.660 um       3.053 um
+outer   2.772 um       2.529 um
+middle  3.660 um       3.149 um
 ======  =============  ============
 
 The registers of a column sit in a strip at its west side, one SDFHx1
@@ -228,7 +228,13 @@ M8 under every M9 strap. The mesh above replaced it in run 11.
 M9 carries block pins. Sign-off feeds each rail from bump pads 16 um wide
 at a pitch of 50 um, with points 4 um apart on every strap of the rail's
 net under a pad, which ``scripts/power_sources.tcl`` places (see the
-integration notes). The flow's own grid check needs a resistance for M8
+integration notes). The four-lane derivative is fed at a pitch of 45 um.
+``scripts/drop_estimate.tcl`` estimated its drop before placement with
+the macros drawing their power where they stand and the logic spread
+evenly over the rows, as sign-off's own analysis is set up. Calibrated on
+run 23, where it read 1.54% and 1.62% against sign-off's 1.51% and
+1.60%, it gave 2.03% on VDD at 50 um and 1.33% and 1.39% at 45 um, and
+sign-off then measured 1.32% and 1.38% on the routed design (run 26). The flow's own grid check needs a resistance for M8
 and M9, which the kit leaves out, so it sets 8.4e-3 and 8.9e-3 ohm per
 square from the extraction rules.
 

@@ -152,3 +152,129 @@ whole stage at 37.9 GB, which ``scripts/memory_cap.sh`` sampled as 37.0
 GiB. The three-lane route of run 23 peaked at 30.3 GB in 52.8 minutes,
 so the four-lane route needed a quarter more memory and a fifth more
 time, and stayed 6 GB under the cap.
+
+Extraction, ECO, fill and views
+-------------------------------
+
+The flow's timer on the extracted routed database read setup +9.8 ps at
+SS and hold +1.9 ps at FF, and the ECO stage swapped one cell to another
+threshold flavour, after which hold read +5.4 ps at FF::
+
+    eco: routed SS setup WNS 9.8 ps TNS 0.0 ps, hold WNS 30.6 ps
+    eco: routed FF setup WNS 300.4 ps TNS 0.0 ps, hold WNS 1.9 ps
+    eco: 1 cells swapped to another threshold flavour
+    finish: cells 94175 (R 62.4%, L 36.8%, SL 0.8%), cell area 15305.9 um2, macros 3616.0 um2, utilization 60.3%
+
+The stages from extraction to the views took 12 minutes, beside run 25's
+detailed route. The final clock report gives a loop-register skew of 28.0
+ps at SS (20.5 ps at FF), within the 45 ps budget, and ``clk`` an
+insertion of 390.3 ps and a spread of 88.2 ps at SS.
+
+Sign-off
+--------
+
+``make VARIANT=4lane THREADS=14 signoff`` ran the whole
+``signoff/sassuolo_sd_4lane.toml`` in both modes beside the project's own
+checks. Its first start was stopped after six minutes, when run 25's
+router and the sign-off together left less than 1.5 GB of memory free,
+and it was started again once that route had ended. It took 27 minutes
+and ended::
+
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for sassuolo_sd_4lane: run once with --record, and commit it
+    figures: ... synth_cells=85408 die_area_um2=32578 core_area_um2=31607 cell_area_um2=15306 wire_length_um=7.1881e+05 power_mw=70.621 period_ns=1.25 setup_slack_ns=0.009837 hold_slack_ns=0.005434 ...
+    SIGNOFF FAIL sassuolo_sd_4lane (not signed off): 30 passed; failed: record; not applicable: frozen, antenna, levels
+    4 passed, 1 failed
+
+Every other check passed, ``faults`` with the two cases that run outside
+a release (the three layout cases are planted only at a release). The
+project's own checks passed: the shift simulation of all nine chains
+(``shift: 9 passed, 0 failed``), the four-state reset simulation at four
+lanes (39 passed), the final-database check and the clock gating share.
+
+=====================================  =============================
+failing check, by class                cause
+=====================================  =============================
+``record`` (the run's record)          no recorded figures yet for
+                                       ``sassuolo_sd_4lane``
+=====================================  =============================
+
+=====================================  ==============================================
+figure                                 run 26
+=====================================  ==============================================
+setup at SS, ``func``                  +9.8 ps (lane 2's queue head pointer to its
+                                       pending mask)
+hold at FF, TT, SS, both modes         +5.4, +16.9, +28.7 ps
+setup in ``shift``                     +6.31 ns at SS
+port register skew at SS               38.6 ps (``clk``, limit 62.5 ps)
+clock slew at TT                       58.3 ps, 0 of 19,805 pins over 60 ps
+worst slew                             297 ps at SS (limit 320 ps)
+static drop                            VDD 1.32%, VSS 1.38% (9.7 mV), at the corner
+                                       window buffers
+power on the workload at TT            70.6 mW
+cells, standard-cell area              94,175, 15,306 um2 (60.3% routed)
+SLVT share                             0.8%
+clock gating share                     69.15% (floor 69.0% at four lanes)
+=====================================  ==============================================
+
+The drop estimate at the floorplan (1.33% and 1.39%) was within 0.01
+points of sign-off's figures. The mutant check passed and noted one
+surviving control mutant, ``buffer_release`` of lane 0's loop stuck at 1
+(``rtl/search_loop.v`` line 546), which the locked testbench does not
+kill in the four-lane configuration.
+
+Run 25: the three-lane block rebuilt
+------------------------------------
+
+Run 25 built the three-lane block from main in ``build/sassuolo_sd``,
+from an empty build folder, with 14 threads from the clock tree on, and
+compared each stage with run 23's (release 1.1):
+
+===============================================  ===========================
+output                                           against run 23
+===============================================  ===========================
+``1_synth.v``                                    equal
+``2_1_floorplan.odb`` to ``3_place.odb``         equal, every stage
+``4_cts.odb`` to ``6_final.odb``, GDS            differ (buffered scan links)
+abstract ``sassuolo_sd.lef``                     equal
+Liberty at SS and FF, netlist, SDC               differ
+===============================================  ===========================
+
+The clock-tree stage buffered 324 links and 9 chain ends over 20 um
+(longest 127.6 and 260.9 um) and brought their worst slew from 569.1 to
+303.1 ps, with the same trees and clock figures as run 23. Global route
+then put 1,303 delay cells where run 23 put 1,215, and the hold cells
+added by the flow rose from 2,066 to 2,164 (821 at the tree, 40 at global
+route, 1,303 delay cells). The route took 55 minutes, 53.8 in the router,
+partly beside the four-lane views and the first sign-off start, at a
+peak of 30.6 GB, with no violation.
+
+Since the databases differ, ``make THREADS=14 signoff
+SIGNOFF_ARGS=--record`` ran the whole sign-off again and renewed
+``runs/signoff.csv``. It ended ``SIGNOFF PASS sassuolo_sd: 30 passed; not
+applicable: frozen, antenna, levels, record``, with the project's own
+checks ``5 passed, 0 failed``.
+
+=====================================  ==============  ==============
+figure                                 run 23          run 25
+=====================================  ==============  ==============
+setup at SS, ``func``                  +18.0 ps        +11.1 ps
+hold at FF, TT, SS                     +6.1, +7.9,     +5.5, +10.7,
+                                       +12.2 ps        +13.9 ps
+setup in ``shift``                     +6.35 ns        +6.35 ns
+hold cells added by the flow           2,066           2,164
+cells placed and routed                71,768          72,191
+standard-cell area                     11,702 um2      11,732 um2
+power on the workload at TT            55.17 mW        55.17 mW
+static drop VDD, VSS                   1.51%, 1.60%    1.51%, 1.60%
+clock slew at TT                       57.1 ps         56.5 ps
+port register skew at SS               13.7 ps         14.2 ps
+wire length                            543,337 um      544,179 um
+=====================================  ==============  ==============
+
+Setup at SS lost 6.9 ps, on the same path class (lane 2's queue head
+pointer to its pending mask), and hold at FF 0.6 ps. The buffered links
+are the only change to the layout's inputs, so the 98 further hold cells
+(7 at the tree, 3 at global route and 88 delay cells) come with them, but
+they were not traced endpoint by endpoint. Release 1.1 stays as it was
+signed off (commit ``8ece327``).

@@ -34,6 +34,8 @@ run  stage reached               WNS (ps)  TNS (ps)  hold SS (ps)  hold FF (ps) 
 22   routed, partial sign-off    18.9      0         10.7          4.3           0         0        3      11,674      ``14_release_1_1.rst``
 23   routed, sign-off pass       18.0      0         12.2          6.1           0         0        3      11,702      ``14_release_1_1.rst``
 24   release, sign-off pass      18.0      0         12.2          6.1           0         0        3      11,702      ``14_release_1_1.rst``
+25   rebuild, sign-off pass      11.1      0         13.9          5.5           0         0        3      11,732      ``15_four_lane.rst``
+26   first pass, sign-off        9.8       0         28.7          5.4           0         0        4      15,306      ``15_four_lane.rst``
 ===  ==========================  ========  ========  ============  ============  ========  =======  =====  ==========  =========================
 
 Runs 3 and 4 differ in the power grid only. Run 4's slack is the global
@@ -75,7 +77,11 @@ its ``make signoff SIGNOFF_ARGS=--record``, which ended ``SIGNOFF PASS``
 and wrote ``runs/signoff.csv``. Run 24 is release 1.1: the flow from an
 empty build folder in a fresh clone of commit ``af62ce8``, equal to run 23
 byte for byte, and ``make signoff THREADS=14 SIGNOFF_ARGS=--release`` in
-that clone at commit ``8ece327``.
+that clone at commit ``8ece327``. Run 25 is the three-lane block rebuilt
+from main at commit ``1cb59dc`` in an empty build folder, with the lane
+count read from the define and the scan links buffered at the chain
+order, and run 26 is the four-lane derivative's first pass on the same
+flow (``make VARIANT=4lane``). Their slack and hold are sign-off's.
 
 CI
 --
@@ -99,3 +105,7 @@ At commit ``335cfa0``, with the chain check's failing case on a chain that
 ends on a synchronizer's first stage, ``make ci`` on a fresh clone took 8.3
 minutes beside the start of run 22, on the machine of runs 22 and 23, 7.3 of them
 to the placed database, and ended with ``7 passed, 0 failed``.
+At commit ``91841d2``, with the four-lane design and bench checks and the
+chain-end guard's failing case added, ``make ci`` on a fresh clone with an
+empty HOME took 11.3 minutes beside two sign-off runs and ended with ``8
+passed, 0 failed``.

@@ -129,6 +129,12 @@ summary line reported 16 inserted cells. The database holds 1,159 cells
 that it named ``hold``, which the table gives. Global route then raised
 those inputs to 10.2 ps.
 
+A trial of the clock-tree and global-route stages on the same placed
+database, at commit ``6154832`` before the scan links were buffered and
+with 8 threads, had shown the four-lane layout routable first: no
+overflow, setup 0.0 ps at SS and hold 10.1 ps at FF at global route, with
+1,710 delay cells. It was not routed further.
+
 Detailed routing
 ----------------
 
@@ -222,6 +228,18 @@ points of sign-off's figures. The mutant check passed and noted one
 surviving control mutant, ``buffer_release`` of lane 0's loop stuck at 1
 (``rtl/search_loop.v`` line 546), which the locked testbench does not
 kill in the four-lane configuration.
+
+A second run, ``make VARIANT=4lane THREADS=14 signoff
+SIGNOFF_ARGS=--record``, rebuilt nothing but the clock report, took 27
+minutes alone and ended::
+
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS sassuolo_sd_4lane: 30 passed; not applicable: frozen, antenna, levels, record
+    5 passed, 0 failed
+
+with the same figures. Its ``runs/signoff.csv`` rows are the derivative's
+record from here on. The release bars, and with them the three layout
+fault cases, were not run.
 
 Run 25: the three-lane block rebuilt
 ------------------------------------

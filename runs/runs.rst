@@ -35,7 +35,7 @@ run  stage reached               WNS (ps)  TNS (ps)  hold SS (ps)  hold FF (ps) 
 23   routed, sign-off pass       18.0      0         12.2          6.1           0         0        3      11,702      ``14_release_1_1.rst``
 24   release, sign-off pass      18.0      0         12.2          6.1           0         0        3      11,702      ``14_release_1_1.rst``
 25   rebuild, sign-off pass      11.1      0         13.9          5.5           0         0        3      11,732      ``15_four_lane.rst``
-26   first pass, sign-off        9.8       0         28.7          5.4           0         0        4      15,306      ``15_four_lane.rst``
+26   first pass, sign-off pass   9.8       0         28.7          5.4           0         0        4      15,306      ``15_four_lane.rst``
 ===  ==========================  ========  ========  ============  ============  ========  =======  =====  ==========  =========================
 
 Runs 3 and 4 differ in the power grid only. Run 4's slack is the global

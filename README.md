@@ -6,22 +6,25 @@ and Q rails as PAM-4 sequences with a breadth-first list search over a
 six-symbol interference history, and sends max-log LLRs to the LDPC decoder.
 It is one flat ASAP7 block at 800 MHz with three detector lanes and seven
 SRAM macros, built from hand-written Verilog with the project's own Yosys
-and OpenROAD Tcl flow.
+and OpenROAD Tcl flow. A four-lane derivative with nine macros is built
+from the same sources as a second hard block (see Four-lane derivative
+below).
 
-![Routed design, cells coloured by lane and unit](doc/images/routed.png)
+![Routed three-lane design, cells coloured by lane and unit](doc/images/routed.png)
 
-The picture (`make image`) shows run 23's routed design, release 1.1's
-layout, with every standard cell coloured by its lane and unit and the
-routing left out. The window buffers and the profile table stand at the
-top, the survivor memories at the bottom, and each lane's loop registers
-sit in 17 columns of short strips between them. Gates that synthesis left
-without a hierarchical name take the unit of the cells that they connect
-to, so their colours are approximate.
+The picture (`make image`) shows run 25's routed three-lane design, the
+rebuild of main, with every standard cell coloured by its lane and unit
+and the routing left out. The window buffers and the profile table stand
+at the top, the survivor memories at the bottom, and each lane's loop
+registers sit in 17 columns of short strips between them. Gates that
+synthesis left without a hierarchical name take the unit of the cells
+that they connect to, so their colours are approximate.
 
-**Status: signed off, release 1.1.** Release 1.1 is commit `8ece327`
-(local tag `release-1.1`). Run 24 built it from a fresh clone with an
-empty build folder: the flow (`make THREADS=14 views clock-report`, at
-commit `af62ce8`, whose flow sources `8ece327` keeps) repeated run 23's
+**Status: three-lane block signed off, release 1.1; four-lane derivative
+through its first pass and signed off without the release bars.** Release 1.1 is commit `8ece327` (local tag
+`release-1.1`). Run 24 built it from a fresh clone with an empty build
+folder: the flow (`make THREADS=14 views clock-report`, at commit
+`af62ce8`, whose flow sources `8ece327` keeps) repeated run 23's
 databases and views byte for byte, and after the clone moved to
 `8ece327`, which adds only documents, views and the sign-off record, `make
 signoff THREADS=14 SIGNOFF_ARGS=--release` rebuilt nothing but the clock
@@ -30,8 +33,22 @@ frozen, antenna, levels`, with `faults` 5 of 5 and `record` 21 of 21. The
 project's own checks passed beside it (`5 passed, 0 failed`): the scan
 shift simulation of all nine chains, the four-state reset simulation, the
 final-database check (outline, utilization, SLVT share, slice columns,
-chains) and the clock gating share. The pending list is empty. Release
-1.0 (commit `0168a42`) stays as its notes below say.
+chains) and the clock gating share. Release 1.0 (commit `0168a42`) stays
+as its notes below say.
+
+Since release 1.1, main selects the lane count by a define and carries
+the flow fixes of the chain-order review (C2 to C5 in
+`doc/design_review.rst`), which change the three-lane layout from the
+clock tree on. Run 25 rebuilt the three-lane block from main (flow
+sources of commit `1cb59dc`) in an empty build folder. Its netlist and
+every database up to placement equal run 23's byte for byte, and its
+abstract is unchanged. Its routed database, GDS and Liberty views differ,
+so `make THREADS=14 signoff SIGNOFF_ARGS=--record` signed it off again:
+`SIGNOFF PASS sassuolo_sd: 30 passed; not applicable: frozen, antenna,
+levels, record`, with the own checks `5 passed, 0 failed`, and renewed
+`runs/signoff.csv` and the views in `views/` (commit `e4a56f0`). Its
+figures are in the second table below and in `runs/15_four_lane.rst`.
+The sign-off pending list is empty.
 
 ## Targets and results
 
@@ -80,10 +97,27 @@ Release 1.1 was held to these targets of its own, against release 1.0:
 | loop-register skew at SS | 22.4 ps | within 45 ps | 23.7 ps | met |
 | every other sign-off figure and goal | pass | pass | pass, at the frozen outline with all 4,347 loop registers in their columns | met |
 
+Main's three-lane block, rebuilt by run 25, against release 1.1:
+
+| figure | release 1.1 (run 24) | main (run 25) |
+|---|---|---|
+| setup at SS in `func` | +18.0 ps | +11.1 ps |
+| hold at FF, TT, SS, both modes | +6.1, +7.9, +12.2 ps | +5.5, +10.7, +13.9 ps |
+| setup in `shift` | +6.35 ns | +6.35 ns |
+| hold cells added by the flow | 2,066 | 2,164 (821 at the tree, 40 at global route, 1,303 delay cells) |
+| scan links buffered at the chain order | none | 333 (324 links and 9 chain ends over 20 um) |
+| cells placed and routed, standard-cell area | 71,769, 11,702 um2 | 72,191, 11,732 um2 |
+| power on the workload at TT | 55.17 mW | 55.17 mW |
+| static drop VDD, VSS | 1.51%, 1.60% | 1.51%, 1.60% |
+| clock slew at TT, port register skew at SS | 57.1 ps, 13.7 ps | 56.5 ps, 14.2 ps |
+| detailed routing | 48.7 min, 30 GB | 53.8 min in the router (beside other runs), 30.6 GB |
+
 ## Closed and open
 
 Closed: the specification with its bit-exact reference model, the RTL at
-three lanes frozen with its outline, clock gating throughout by a stated
+three lanes frozen with its outline (changed since only by the define
+`SASSUOLO_SD_LANES`, default 3, that selects the lane count, and with the
+three-lane netlist unchanged by it), clock gating throughout by a stated
 rule, the self-checking testbench with the unclipped LLR case, coverage
 and mutants in CI, the constraints of both modes, the whole flow from
 synthesis to a routed GDS without a router violation, signed off with
@@ -108,15 +142,18 @@ on a one-edge reset and on a dropped reset branch. Both run in CI.
 
 Open:
 
-- The flow adds 2,066 hold cells, 66 more than the 2,000 aimed at for
-  release 1.1. Run 22, with delay cells under 15 ps at global route for
-  every input, needed 1,583 but routed at +4.3 ps at FF; the data and
-  macro inputs lose up to 12.6 ps of hold in routing, where their capture
-  clock's gated branch gains wire delay, and run 23's margin of 18 ps for
-  them took 483 cells more (`runs/14_release_1_1.rst`). Tightening the
-  gated branches of the slots against their launch branches, or a margin
-  by endpoint rather than by kind of input, has not been tried.
-- Hold at FF passes by 6.1 ps. Sign-off's help on closing (section asap7,
+- The flow adds 2,164 hold cells in main (run 25), 164 more than the
+  2,000 aimed at for release 1.1, whose 2,066 already missed it by 66.
+  Run 22, with delay cells under 15 ps at global route for every input,
+  needed 1,583 but routed at +4.3 ps at FF; the data and macro inputs lose
+  up to 12.6 ps of hold in routing, where their capture clock's gated
+  branch gains wire delay, and run 23's margin of 18 ps for them took 483
+  cells more (`runs/14_release_1_1.rst`). The buffered scan links of run
+  25 came with 98 more. Tightening the gated branches of the slots against
+  their launch branches, or a margin by endpoint rather than by kind of
+  input, has not been tried.
+- Hold at FF passes by 6.1 ps in release 1.1, 5.5 ps in main and 5.4 ps
+  in the four-lane derivative. Sign-off's help on closing (section asap7,
   at 20,000 cells and more) reports that a top which times a block flat
   read hold inside it 4 to 6 ps worse than the block alone, so such a top
   may read as little as a picosecond or two at FF.
@@ -129,20 +166,99 @@ Open:
   `ECO_DELAY_CELLS=1`. Destroying the wires of the nets that DRT-1231
   names and routing again, as sign-off's help on closing suggests, has not
   been tried.
-- Findings C2 to C5 of the review of the chain order
-  (`doc/design_review.rst`) stay open in the flow: long scan links are
-  mended by the repair of global route rather than buffered when the
-  chains are ordered; the stitch's own guard against a chain ending on a
-  synchronizer's first stage does not match the register's name, so only
-  the floorplan check and sign-off's `crossings` hold that rule; unloaded
-  buffers are removed in handle order; and a hold endpoint at an output
-  port would stop the delay-cell step.
+- Findings C2 to C5 of the review of the chain order are fixed in main
+  (runs 25 and 26). The delay-cell step's skip of port endpoints (C5) has
+  not been reached by any run, since no port endpoint comes near the
+  margin.
 - The core reset runs do not tell apart a core side of the profile
   handshake that the core reset clears, because the core then serves the
   command again and its read word has no reset. The design keeps that side
   on the control reset, as design review finding R9 asks.
-- The four-lane configuration passes the testbench and synthesizes, but
-  it has not been placed, and the frozen outline holds three lanes.
+- The four-lane derivative has been through one pass only; its open
+  items are listed in its own section below.
+
+## Four-lane derivative
+
+The four-lane derivative is the configuration that the specification
+plans: four lanes and nine macros, 3,000 real symbols per 1,000 cycles
+(1.2 GBaud, 4.8 Gb/s at 800 MHz). It is built from the same RTL,
+testbench, constraints and flow scripts as the three-lane block. Its
+design description `design_4lane.json` sets the define
+`SASSUOLO_SD_LANES` to 4, `make VARIANT=4lane` builds it in
+`build/sassuolo_sd_4lane`, and `signoff/sassuolo_sd_4lane.toml` signs it
+off against the locked `signoff/sassuolo_sd_4lane.limits.toml`. The cell
+and top module keep the name `sassuolo_sd`, and the hand-off views are in
+`views/4lane`.
+
+![Routed four-lane design, cells coloured by lane and unit](doc/images/routed_4lane.png)
+
+**Status: first pass, signed off without the release bars.** Run 26
+(`runs/15_four_lane.rst`) took it from synthesis to a routed GDS and whole
+sign-off runs in both modes, with the flow sources of commit `1cb59dc`.
+The first run failed only `record`, for want of recorded figures, and the
+`--record` run that followed (`make VARIANT=4lane THREADS=14 signoff
+SIGNOFF_ARGS=--record`) ended `SIGNOFF PASS sassuolo_sd_4lane: 30 passed`,
+with the project's own checks `5 passed, 0 failed`.
+The outline is fixed at die 197.478 x 164.970 um (32,578 um2) and core
+194.778 x 162.270 um (31,606 um2), derived from the four-lane netlist with
+scan and its nine macros by the three-lane rule. Its closure and release
+1.2 are the next work.
+
+| figure | three-lane release 1.1 (run 24) | four-lane first pass (run 26) |
+|---|---|---|
+| synthesized cells, placed cells, hold cells | 65,807 / 71,769 / 2,066 | 85,408 / 94,174 / 3,045 (1,159 at the tree, 71 at global route, 1,815 delay cells) |
+| die and core, utilization at the floorplan and routed | 175.554 x 146.610 um; 56.0% / 59.9% | 197.478 x 164.970 um, core 194.778 x 162.270 um; 56.0% / 60.3% |
+| setup at SS in `func`, after placement and routed | +18.0 ps routed | -0.0 ps after placement, +9.8 ps routed |
+| hold at FF, TT and SS in both modes | +6.1 / +7.9 / +12.2 ps | +5.4 / +16.9 / +28.7 ps, the same in both modes |
+| shift mode setup | +6.35 ns | +6.31 ns |
+| router violations, global-route overflow | 0 / 0 | 0 / 0 |
+| static drop VDD, VSS; bump pitch | 1.51% / 1.60%; 50 um | 1.32% / 1.38%; 45 um (estimate at the floorplan 1.33% / 1.39%) |
+| power on the workload at TT | 55.17 mW | 70.6 mW (an estimate, typical-only macro views) |
+| clock slew at TT, loop-register skew at SS | 57.1 ps / 23.7 ps | 58.3 ps / 28.0 ps |
+| SLVT share, loop registers in columns | 0.6% / 4,347 of 4,347 | 0.8% / 5,796 of 5,796 |
+| chains, clock gating share | 9 chains / 69.57% | 9 chains (8 of 2,436 or 2,437 flops on `clk`, 310 on `ctl_clk`) / 69.15% (floor 69.0% at four lanes) |
+| detailed-route time and peak memory | 49 min / 30 GB | 63.5 min / 37.9 GB (34.9 GB in the first iteration), alone under a 44 GB cap |
+| sign-off verdict and failing checks | SIGNOFF PASS | `SIGNOFF FAIL sassuolo_sd_4lane: 30 passed; failed: record` (no recorded figures yet), then `SIGNOFF PASS sassuolo_sd_4lane: 30 passed; not applicable: frozen, antenna, levels, record` in a `--record` run of its own, which wrote its figures to `runs/signoff.csv` |
+
+The numbers in this table come from run 26's sign-off (`runs/15_four_lane.rst`),
+except the hold-cell and cell counts, which are read from its final
+database, and the route time and memory, which come from the route log and
+the memory cap.
+
+Closed for the derivative: its design description, sign-off
+configuration and outline; the bench in CI (4 lanes read from the
+identification register, 3,000 symbols per 1,000 cycles); the floorplan by
+the plan's rule with all 5,796 loop registers in their columns through
+routing; the long paths budgeted before placement and reported by name
+(`make long-paths`, `make long-paths-placed`); the bump pitch chosen from
+the drop estimate; setup after placement at -0.0 ps against the -62.5 ps
+allowed; nine chains ordered along the trees and flushed by the shift
+simulation; a route with no violation under the memory cap; and a whole
+sign-off run in both modes that passed, with its figures recorded.
+
+Open for the derivative:
+
+- The locked limits hold no goal on its die area yet, so `goals` does not
+  hold the outline; `scripts/check_floorplan.tcl` holds it at 197.478 x
+  164.970 um.
+- The three layout fault cases run only at a release and have not been
+  planted in the four-lane build.
+- The mutant check passed at 19 of 20 control mutants caught. One
+  survivor, lane 0's `buffer_release` stuck at 1 (`rtl/search_loop.v`
+  line 546), is not killed by the testbench in the four-lane
+  configuration, although the three-lane runs catch every control mutant
+  drawn. The testbench is locked, so the test that would kill it stays
+  open.
+- Hold at FF is +5.4 ps, after one threshold swap of the ECO stage (+1.9
+  ps before it), with 3,045 hold cells.
+- Lane 0's beat registers keep the least slack of the named long paths
+  (33.7 ps after placement), since the placer draws them towards the
+  packer.
+- Its power and drop rest on the macros' typical-only views, and the
+  drop on the bump plan that the integration notes state (45 um, VDD on
+  the core centre; the estimate reaches 1.8% with the array off that
+  lattice).
+- Release 1.2, with its release bars, is the next work.
 
 ## Release notes
 
@@ -214,11 +330,13 @@ above and in `runs/11_release.rst`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off checks of the function (lock, design, bench, coverage, mutants), the model self-test, the four-state reset simulation, the formal check of the `oldest` gate with its two faults, the flow through global placement with its checks (the column check seen failing on a register taken out of its column, and the chain check seen failing on a chain that ends on a synchronizer's first stage), and `signoff run --early` on the placed database |
+| `make ci` | the test command: sign-off checks of the function (lock, design, bench, coverage, mutants), the four-lane configuration's design and bench checks (held to 4 lanes and 3,000 symbols per 1,000 cycles), the model self-test, the four-state reset simulation, the formal check of the `oldest` gate with its two faults, the flow through global placement with its checks (the column check seen failing on a register taken out of its column, the chain check seen failing on a chain that ends on a synchronizer's first stage, and the stitch's chain-end guard seen failing with the old name pattern), and `signoff run --early` on the placed database |
 | `make place` | synthesis, floorplan, scan flops, power grid, slice placement, global placement, scan chains, detailed placement and repair, in `build/sassuolo_sd` |
-| `make cts global-route route eco finish views` | clock tree, global routing and repair, detailed routing, ECO, fill and the hand-off views |
+| `make VARIANT=4lane ...` | any target for the four-lane derivative: `design_4lane.json`, `build/sassuolo_sd_4lane`, `signoff/sassuolo_sd_4lane.toml`, `views/4lane` |
+| `make cts global-route route eco finish views` | clock tree, global routing and repair, detailed routing (under a memory cap of `ROUTE_MEMORY_CAP_GB`, 44 by default, which stops the router with a message), ECO, fill and the hand-off views |
 | `make signoff THREADS=14` | everything above from a clean checkout, then the whole `signoff run` beside the scan shift simulation of the final database, the four-state simulation, `scripts/check_floorplan.tcl` on the final database (outline, utilization, SLVT share, slice columns, chains) and the clock gating report; `THREADS` sets the threads of the clock tree and routing stages, whose results repeat exactly at a fixed count (runs 17 to 23 used 14); `SIGNOFF_ARGS=--release` adds sign-off's release bars, and `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` in a run of its own |
 | `make image`, `make clock-report`, `make clock-gating-report`, `make power-sources` | the layout picture, the clock trees' skew and insertion delay at both corners, the share of flops behind a clock gate, and the bump feed points for the drop analysis |
+| `make long-paths`, `make long-paths-placed` | the long paths between units by name, at global placement and after placement (`doc/floorplan.rst`) |
 | `make views`, `make handoff-views`, `make slice-place` | the hand-off views, their copy into `views/`, and the slice placement on its own (see `doc/integration.rst`) |
 | `make formal-oldest`, `make formal-oldest-faults` | the proof that the `oldest` gate mutant equals the design, and the proof seen failing on its two faults |
 | `tb/run_bench.sh` | the testbench's ten runs, outside the sign-off tool |

@@ -52,10 +52,12 @@ The sign-off pending list is empty.
 
 ## Targets and results
 
-Figures come from run 24, the release run of commit `8ece327`
-(`runs/14_release_1_1.rst`), whose databases equal run 23's. The sign-off
-figures are in `runs/signoff.csv`, written by `signoff run --record` from
-run 23 and matched by run 24's `record` check.
+Figures in the first two tables come from run 24, the release run of
+commit `8ece327` (`runs/14_release_1_1.rst`), whose databases equal run
+23's. Release 1.1's sign-off figures are in `runs/signoff.csv` at that
+commit, written by `signoff run --record` from run 23 and matched by run
+24's `record` check. On main that file now holds run 25's three-lane
+figures and run 26's four-lane figures, each written by a `--record` run.
 
 | target (specification) | measured | source |
 |---|---|---|

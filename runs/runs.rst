@@ -108,4 +108,5 @@ to the placed database, and ended with ``7 passed, 0 failed``.
 At commit ``91841d2``, with the four-lane design and bench checks and the
 chain-end guard's failing case added, ``make ci`` on a fresh clone with an
 empty HOME took 11.3 minutes beside two sign-off runs and ended with ``8
-passed, 0 failed``.
+passed, 0 failed``. At commit ``5dec380`` it took 8.7 minutes on a quiet machine
+with the same result.

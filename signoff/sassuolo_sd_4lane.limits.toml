@@ -96,3 +96,9 @@ min = 3000
 figure = "symbols_per_kcycle_per_lane"
 value = "bench_symbols_per_kcycle / bench_lanes"
 min = 750
+
+# outline fixed before the first placement: die 197.478 x 164.970 um
+[[goal]]
+figure = "die_area_um2"
+min = 32570
+max = 32578

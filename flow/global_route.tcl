@@ -69,7 +69,13 @@ set snapshot [master_snapshot]
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -repair_tns 100 -max_utilization [expr {100 * $max_utilization}]
+
+# repair setup with a margin for the release's target
+# Routing gave back about 10 ps of setup at SS in runs 25 and 26 (+0.2 and
+# +0.1 ps at global route, +11.1 and +9.8 ps routed), and the release wants
+# +10 ps before any ECO, so the repair here aims 10 ps above zero.
+set setup_margin 10
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization [expr {100 * $max_utilization}]
 set hold_margin 10
 unset_dont_use [get_lib_cells */HB*x*_ASAP7_75t_L]
 repair_timing -hold -hold_margin $hold_margin -max_utilization [expr {100 * $max_utilization}]
@@ -89,7 +95,7 @@ report_corners "global route legalized"
 # threshold swaps and sizing within a footprint are allowed here, so just
 # the few cells that grow wider move in the second legalization.
 set snapshot [master_snapshot]
-repair_timing -setup -repair_tns 100 -sequence "vt_swap,sizeup_match"
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence "vt_swap,sizeup_match"
 global_route -start_incremental
 legalize_changed $snapshot
 global_route -end_incremental -congestion_report_file $out_dir/5_1_congestion_mend.rpt
@@ -104,6 +110,15 @@ report_corners "global route repaired"
 # its input's worst loss.
 set routed_hold_margin {SI 15 D 18 macro 18}
 
+# Two kinds of scan input lost more (runs 25 and 26, every endpoint under
+# 20 ps at FF timed at global route and routed). A chain head, launched by
+# a scan_in port, lost up to 13.8 ps on the port's long wire, and a link
+# into a split clock leaf from a register outside it up to 14.9 ps, where
+# the split buffer's feed wire grew 9.6 ps in routing. Every other scan
+# input lost 7.1 ps at most. Both kinds keep 22 ps, 7 ps over their worst
+# loss, since only five such endpoints came under 20 ps in the two runs.
+set scan_class_margin {port 22 split 22}
+
 # delay the inputs whose launch clock leaves the capture clock's leaf
 # Routing took 10.1 ps of hold at FF in run 17, where the capture and
 # launch clocks part above the leaf and the derates act on the routed
@@ -114,8 +129,17 @@ set routed_hold_margin {SI 15 D 18 macro 18}
 # it is added only where the input has 100 ps of setup slack or more, three
 # times the cell's delay at SS. Each round adds one delay cell an input,
 # beside its cell.
-proc delay_register_holds {margins} {
-  set margin [tcl::mathfunc::max {*}[dict values $margins]]
+proc clock_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return "" }
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} { return [[$pin getInst] getName] }
+  }
+  return ""
+}
+
+proc delay_register_holds {margins class_margins} {
+  set margin [tcl::mathfunc::max {*}[dict values $margins] {*}[dict values $class_margins]]
   set cell HB1xp67_ASAP7_75t_L
   set master [[ord::get_db] findMaster $cell]
   set added 0
@@ -131,19 +155,26 @@ proc delay_register_holds {margins} {
       if {[$pin is_top_level_port]} continue
       set cell_inst [sta::sta_to_db_inst [$pin instance]]
       set input [expr {[[$cell_inst getMaster] isBlock] ? "macro" : [get_property $pin lib_pin_name]}]
-      if {![dict exists $margins $input] || $slack >= [dict get $margins $input]} continue
+      if {![dict exists $margins $input]} continue
+      set input_margin [dict get $margins $input]
       if {$input ne "macro"} {
-        # a link within one leaf keeps the margin of the repair
-        if {![$start is_top_level_port]} {
+        set capture [$cell_inst findITerm CLK]
+        if {[$start is_top_level_port]} {
+          if {$input eq "SI"} { set input_margin [dict get $class_margins port] }
+        } else {
+          # a link within one leaf keeps the margin of the repair
           set launch [[sta::sta_to_db_inst [$start instance]] findITerm CLK]
-          set capture [$cell_inst findITerm CLK]
           if {$launch ne "NULL" && [$launch getNet] eq [$capture getNet]} continue
+          if {$input eq "SI" && [string match clock_split* [clock_driver $capture]]} {
+            set input_margin [dict get $class_margins split]
+          }
         }
       }
+      if {$slack >= $input_margin} continue
       set setup [get_property $pin slack_max]
       if {$setup < 100} {
         puts [format "route: %s keeps its hold slack under %.0f ps, with %.1f ps of setup slack" \
-          [get_full_name $pin] [dict get $margins $input] $setup]
+          [get_full_name $pin] $input_margin $setup]
         continue
       }
       lappend pins $pin
@@ -179,7 +210,7 @@ proc delay_register_holds {margins} {
   }
   return $added
 }
-puts "route: [delay_register_holds $routed_hold_margin] delay cells before register and macro inputs"
+puts "route: [delay_register_holds $routed_hold_margin $scan_class_margin] delay cells before register and macro inputs"
 report_corners "global route delayed"
 save_stage 5_1_grt.odb
 

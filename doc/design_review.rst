@@ -360,3 +360,37 @@ D5   The define changes the RTL file, so every    minor     The three-lane block
      again.                                                 databases and views, and signed off again
                                                             where they differ.
 ===  ===========================================  ========  ===============================================  ==============================
+
+Found at the four-lane closure
+------------------------------
+
+Three findings came from closing the four-lane derivative and preparing
+release 1.2.
+
+===  ===========================================  ========  ===============================================  ==============================
+id   failing case                                 severity  fix                                              covered by
+===  ===========================================  ========  ===============================================  ==============================
+E1   At four lanes, lane 0's ``buffer_release``   moderate  None in the design, which is correct. The        open: no bench run holds
+     stuck at 1 survives every bench run. Lane              locked testbench would need a check that, in     ``in_ready`` to a window
+     0 takes only the even I windows, so its                ``workload`` at four lanes, every beat refused   count, and the case data
+     16 slots span 32 window numbers, and the               after the first one opens a window at least 27   cannot add one
+     out-of-order bound lets window n+32 open               numbers above the oldest window still missing
+     only after window n's beat 0 has left.                 a beat. A trial of that check in a scratch
+     The slot count never binds, so the mutant              copy of the bench failed on the mutant (beat
+     changes no output beat. Its free count                 237 refused with window 0 the oldest) and
+     wraps and refuses single beats, which no               passed on the design.
+     bench check sees.
+E2   Hold at FF before the ECO: +1.9 ps at four   serious   Global route keeps 22 ps of hold before a chain  global route on runs 25 and
+     lanes on a scan link into a split clock                head launched by a ``scan_in`` port and before   26's clock-tree databases
+     leaf from a register outside it (14.9 ps               a scan link into a split clock leaf from a       (delay cells at all three
+     lost in routing, 9.6 ps of it on the split             register outside it, against 15 ps for other     short endpoints), run 27
+     buffer's feed wire), and +5.6 ps at three              scan inputs, whose loss stayed under 7.1 ps.
+     lanes on a chain head from ``scan_in[3]``
+     (13.8 ps lost).
+E3   ``signoff lock`` in a checkout of release    moderate  The README says, with each release's rebuild     ``signoff lock`` and
+     1.0 (``0168a42``) or 1.1 (``8ece327``)                 steps, that its checkout fails the lock beside   ``signoff run --only lock`` in
+     beside the current lock ends ``LOCK                    the current lock and why, and what its sign-off  checkouts of both commits,
+     FAIL``, since the four-lane limits joined              gives with and without the lock beside it.       beside the lock and away
+     the lock after both releases. The README                                                                from it
+     said release 1.0 still passed.
+===  ===========================================  ========  ===============================================  ==============================

@@ -1,7 +1,7 @@
 # Back end: clock tree, routing, ECO, fill and hand-off views
 
 .PHONY: cts global-route route eco finish views clock-report clock-gating-report power-sources signoff image
-.PHONY: long-paths long-paths-placed
+.PHONY: long-paths long-paths-placed hold-loss
 .PHONY: view-gds view-lef view-netlist view-liberty view-spef view-sdc handoff-views slice-place
 
 VIEWS := $(addprefix $(OUT)/views/$(DESIGN),.gds .lef _SS.lib _FF.lib _func.sdc _shift.sdc)
@@ -92,6 +92,17 @@ long-paths-placed: $(OUT)/reports/long_paths_3_place.txt
 
 $(OUT)/reports/long_paths_%.txt: $(call stamps,scripts/long_paths.tcl $(SETTINGS) constraints/func.sdc) $(OUT)/%.odb
 	LONG_PATHS_INPUT=$(OUT)/$*.odb $(OPENROAD) -log $(OUT)/logs/long_paths_$*.log scripts/long_paths.tcl
+
+# Hold lost in routing by kind of endpoint
+# Times the global route again and the routed database, each with its own
+# parasitics, and compares the endpoints under 20 ps at FF.
+hold-loss: $(OUT)/reports/hold_loss.txt
+
+$(OUT)/reports/hold_loss.txt: $(call stamps,scripts/hold_loss.tcl scripts/hold_classes.tcl $(SETTINGS) constraints/func.sdc) scripts/hold_loss.py $(OUT)/5_1_grt.odb $(OUT)/5_3_eco_input.spef
+	HOLD_LOSS_STAGE=grt $(OPENROAD) -log $(OUT)/logs/hold_loss_grt.log scripts/hold_loss.tcl
+	HOLD_LOSS_STAGE=route $(OPENROAD) -log $(OUT)/logs/hold_loss_route.log scripts/hold_loss.tcl
+	python3 scripts/hold_loss.py $(OUT)/reports > $@
+	@cat $@
 
 # Layout picture of the final database
 image: $(OUT)/6_final.odb

@@ -4,36 +4,36 @@ sassuolo_sd,bench_lanes,3
 sassuolo_sd,bench_steady_end_ns,19042.5
 sassuolo_sd,bench_steady_start_ns,15202.5
 sassuolo_sd,bench_symbols_per_kcycle,2250
-sassuolo_sd,cell_area_um2,11732
+sassuolo_sd,cell_area_um2,11733.6
 sassuolo_sd,core_area_um2,24875.4
 sassuolo_sd,die_area_um2,25738
 sassuolo_sd,excepted_endpoints,2124
 sassuolo_sd,exceptions,14
-sassuolo_sd,hold_slack_ns,0.0055
+sassuolo_sd,hold_slack_ns,0.008712
 sassuolo_sd,max_delays_ns,11.25
 sassuolo_sd,period_ns,1.25
-sassuolo_sd,power_mw,55.1722
-sassuolo_sd,setup_slack_ns,0.011065
+sassuolo_sd,power_mw,55.1768
+sassuolo_sd,setup_slack_ns,0.023631
 sassuolo_sd,symbols_per_kcycle_per_lane,750
 sassuolo_sd,synth_cells,65807
 sassuolo_sd,timed_endpoints,63784
-sassuolo_sd,wire_length_um,544179
+sassuolo_sd,wire_length_um,544076
 sassuolo_sd_4lane,bench_cycles,15181
 sassuolo_sd_4lane,bench_lanes,4
 sassuolo_sd_4lane,bench_steady_end_ns,17758.8
 sassuolo_sd_4lane,bench_steady_start_ns,15198.8
 sassuolo_sd_4lane,bench_symbols_per_kcycle,3000
-sassuolo_sd_4lane,cell_area_um2,15305.9
+sassuolo_sd_4lane,cell_area_um2,15309.5
 sassuolo_sd_4lane,core_area_um2,31606.6
 sassuolo_sd_4lane,die_area_um2,32577.9
 sassuolo_sd_4lane,excepted_endpoints,2124
 sassuolo_sd_4lane,exceptions,14
-sassuolo_sd_4lane,hold_slack_ns,0.005434
+sassuolo_sd_4lane,hold_slack_ns,0.00886
 sassuolo_sd_4lane,max_delays_ns,11.25
 sassuolo_sd_4lane,period_ns,1.25
-sassuolo_sd_4lane,power_mw,70.6205
-sassuolo_sd_4lane,setup_slack_ns,0.009837
+sassuolo_sd_4lane,power_mw,70.627
+sassuolo_sd_4lane,setup_slack_ns,0.018352
 sassuolo_sd_4lane,symbols_per_kcycle_per_lane,750
 sassuolo_sd_4lane,synth_cells,85408
 sassuolo_sd_4lane,timed_endpoints,82928
-sassuolo_sd_4lane,wire_length_um,718811
+sassuolo_sd_4lane,wire_length_um,718829

@@ -309,7 +309,16 @@ To rebuild release 1.1, check out `8ece327` into a fresh clone,
 point `build/` at an empty folder with about 5 GB free, and run `make
 signoff THREADS=14 SIGNOFF_ARGS=--release`. Run 24 took 76.6 minutes to the views and 18.3
 minutes of sign-off on 15 cores; `git checkout release-1.1` names the
-commit where the tag is kept.
+commit where the tag is kept. The four-lane limits
+(`signoff/sassuolo_sd_4lane.limits.toml`) joined the lock after this
+release, so its checkout no longer passes the current lock. Beside the
+lock, `signoff lock` there ends `LOCK FAIL` (1 of 4 locked files missing),
+and `signoff run` fails its `lock` check (`SIGNOFF FAIL sassuolo_sd (not
+signed off): 0 passed; failed: lock` with `--only lock`), so a rebuild's
+sign-off fails on `lock` whatever its other checks give. Without the lock
+beside the checkout, `lock` is not applicable (`LOCK N/A`) and the rest
+of the sign-off judges the rebuild. Neither case was followed by a whole
+rebuild and sign-off (`runs/16_release_1_2.rst`).
 
 ### Release 1.0
 
@@ -324,9 +333,12 @@ to GDS, whose every stage repeats exactly at 14 threads (run 18 equals run
 `0168a42` into a fresh clone, point `build/` at an empty folder with about
 5 GB free, and run `make signoff THREADS=14 SIGNOFF_ARGS=--release`. On
 15 cores this took 178 minutes to the views and 35 minutes of sign-off,
-with a detailed-route peak of 31 GB. Its checkout still passes `signoff
-lock` against the current lock. Its figures are kept in the first column
-above and in `runs/11_release.rst`.
+with a detailed-route peak of 31 GB. Its checkout no longer passes the
+current lock: beside it, `signoff lock` ends `LOCK FAIL`, since the
+four-lane limits joined the lock after the release, and a rebuild's
+sign-off fails on `lock`. Without the lock beside it, `lock` is not
+applicable and the other checks judge the rebuild, as for release 1.1.
+Its figures are kept in `runs/11_release.rst`.
 
 ## Using the repository
 

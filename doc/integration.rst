@@ -16,9 +16,9 @@ the orientation R0. The pins lie on the block's M4 and M5 tracks (48 nm
 pitch, 12 nm offset), and the die is not a whole number of pitches wide or
 high, so a mirrored instance would put its pins off the top's tracks. For
 flat timing you read the netlist once and the SPEF once for each instance
-(``read_spef -path``). The views are those of release 1.1. They come from
-run 23, which passed sign-off, and the release run built them again from
-an empty build folder (see the README for its figures). The README lists
+(``read_spef -path``). The views are those of release 1.2, built by its
+release run (run 27) from an empty build folder (see the README for its
+figures). The README lists
 what stays open.
 
 The four-lane derivative
@@ -34,8 +34,8 @@ are the ones that its own sign-off run judged, and they are kept apart in
 are the same block. If your netlist instantiates the RTL rather than the
 views, set the define in your own design description as
 ``design_4lane.json`` does. The derivative has its own outline (die
-197.478 x 164.970 um) and bump pitch (see Power below), and the README
-says which of its checks are closed.
+197.478 x 164.970 um) and bump pitch, and its section at the end of these
+notes gives what differs for the top.
 
 Views
 -----
@@ -339,39 +339,34 @@ Figures
 -------
 
 The views in ``views/`` and these figures come from the final database of
-run 23, release 1.1's layout, and from its ``signoff run``.
+run 27, release 1.2's build of the three-lane block, and from its
+``signoff run``. The timing models give the clock tree paths and the
+clock pins' capacitance at each corner.
 
 ======================================  ===========================================  =======================
 figure                                  value                                        source
 ======================================  ===========================================  =======================
-``clk`` mean insertion delay            351.3 ps at SS, 206.7 ps at FF               run 23, clock report
-``clk`` register arrivals               329.7 to 409.8 ps at SS, 194.2 to 246.4 ps   run 23, clock report
+``clk`` mean insertion delay            355.5 ps at SS, 209.1 ps at FF               run 27, clock report
+``clk`` register arrivals               335.3 to 413.1 ps at SS, 197.5 to 248.0 ps   run 27, clock report
                                         at FF
-``clk`` skew                            80.1 ps at SS, 52.2 ps at FF                 run 23, clock report
-``clk`` loop register skew              23.7 ps at SS, 15.6 ps at FF                 run 23, clock report
-``clk`` port registers from the mean    20.2 ps at SS, 13.7 ps at FF                 run 23, clock report
-``ctl_clk`` mean insertion delay        159.4 ps at SS, 91.6 ps at FF                run 23, clock report
-``ctl_clk`` skew                        12.7 ps at SS, 8.4 ps at FF                  run 23, clock report
-``clk`` clock tree path, rising         278.2 to 372.2 ps at SS, 174.0 to 233.6 ps   run 23, timing models
-                                        at FF
-``ctl_clk`` clock tree path, rising     117.9 to 138.3 ps at SS, 71.8 to 84.1 ps     run 23, timing models
-                                        at FF
-``clk`` pin capacitance                 13.1 fF at SS, 13.6 fF at FF                 run 23, timing models
-setup slack                             +18.0 ps at SS, +347.6 ps at FF              run 23, sign-off
-hold slack                              +12.2 ps at SS, +7.9 ps at TT, +6.1 ps at    run 23, sign-off
-                                        FF
-power on the workload (estimate)        55.2 mW at TT, 40.3 mW of it in the macros   run 23, sign-off
-static drop (estimate)                  VDD 1.51% (10.6 mV), VSS 1.60% (11.2 mV)     run 23, sign-off
+``clk`` skew                            77.8 ps at SS, 50.5 ps at FF                 run 27, clock report
+``clk`` loop register skew              22.6 ps at SS, 14.1 ps at FF                 run 27, clock report
+``clk`` port registers from the mean    17.3 ps at SS, 11.3 ps at FF                 run 27, clock report
+``ctl_clk`` mean insertion delay        159.9 ps at SS, 91.9 ps at FF                run 27, clock report
+``ctl_clk`` skew                        12.9 ps at SS, 8.6 ps at FF                  run 27, clock report
+setup slack                             +23.6 ps at SS, +352.3 ps at FF              run 27, sign-off
+hold slack at FF                        +8.7 ps in both modes                        run 27, sign-off
+power on the workload (estimate)        55.2 mW at TT                                run 27, sign-off
 ======================================  ===========================================  =======================
 
-Hold inside the block passes by 6.1 ps at FF, with no ECO. Sign-off's
+Hold inside the block passes by 8.7 ps at FF, with no ECO. Sign-off's
 help on closing (section asap7, at 20,000 cells and more) reports that a
 top which times a block flat read hold inside it 4 to 6 ps worse than the
 block alone, so if you time the two instances flat, expect hold to pass
-inside them at FF by as little as a picosecond or two. The README lists
-this as open. The block's ECO stage cannot add delay cells without the
-router reworking the whole die (``runs/14_release_1_1.rst``), so a miss
-there needs the flow again from global route, with a wider margin.
+inside them at FF by about 3 ps. The block's ECO stage cannot add delay
+cells without the router reworking the whole die
+(``runs/14_release_1_1.rst``), so a miss there needs the flow again from
+global route, with a wider margin.
 
 Paths into and out of the macros are timed on their typical views with a
 10% derate, so their slack is an estimate as well. The clock report
@@ -380,3 +375,73 @@ Paths into and out of the macros are timed on their typical views with a
 arrival midway between its early and late paths. The timing models
 measure from an ideal edge at the pin, so their clock tree paths are
 shorter.
+
+Four-lane derivative
+--------------------
+
+The four-lane block is placed, clocked, reset, tested and timed as the
+three-lane block is, and this section gives only what differs. Its views
+are in ``views/4lane`` and come from release 1.2's release run (run 27),
+which built them with ``make VARIANT=4lane views``.
+
+Abstract and pins
+~~~~~~~~~~~~~~~~~
+
+==============  =================================================================
+item            abstract
+==============  =================================================================
+size            197.478 x 164.970 um, the frozen outline, origin at the lower left
+signal pins     222, the same ports on the same edges and layers as the
+                three-lane block (50 west and 66 east on M4, 87 north and 19
+                south on M5), spread along the longer edges
+clock pins      ``clk`` and ``ctl_clk`` marked ``USE CLOCK``
+supply pins     ``VDD`` and ``VSS`` on 30 M9 straps each, 1.6 um wide, from
+                y = 1.341 to 163.629 um
+obstructions    M1 to M7 over the whole block, M8 over its grid straps
+==============  =================================================================
+
+The port budgets, the drivers and loads that they assume, and the scan
+ports are those of the three-lane block. The chains are nine, eight of
+2,436 or 2,437 flops on ``clk`` and one of 310 on ``ctl_clk``, so a shift
+takes 2,437 cycles.
+
+Power
+~~~~~
+
+The block draws 70.6 mW on the workload at TT (an estimate, from the
+macros' typical views). Its
+current is about a third above the three-lane block's on a core only a
+quarter larger, so the 50 um bump array would drop 2.03% on VDD
+(estimate). The block is therefore fed from 16 um pads at a 45 um pitch,
+with the VDD bumps on the lattice through the core centre, which is
+also the die centre, and the VSS bumps 22.5 um off in both directions (``signoff/power_sources_4lane.toml``). Sign-off measured
+1.32% on VDD and 1.38% on VSS there (run 27). The estimate at the floorplan gave 1.33% and 1.39% on that
+lattice and up to 1.8% with the array moved off it by a quarter pitch, so
+your bump plan must put the VDD bumps on this lattice, or add bumps, to
+keep the block's share under 2%.
+
+Clocks and hold
+~~~~~~~~~~~~~~~
+
+The clock pins, the resets and the synchronizers are those of the
+three-lane block. The trees are deeper, and the clock report of run 27
+gives:
+
+======================================  ===========================================
+figure                                  value
+======================================  ===========================================
+``clk`` mean insertion delay            390.5 ps at SS, 229.0 ps at FF
+``clk`` register arrivals               365.5 to 453.3 ps at SS, 214.8 to 270.0 ps
+                                        at FF
+``clk`` loop register skew              26.7 ps at SS, 19.9 ps at FF
+``clk`` port registers from the mean    38.4 ps at SS, 29.9 ps at FF
+``ctl_clk`` mean insertion delay        152.9 ps at SS, 87.9 ps at FF
+======================================  ===========================================
+
+Your tree must therefore reach the four-lane block about 35 ps later than
+the three-lane block at SS to keep the port budgets. Hold inside the
+block passes by 8.9 ps at FF with no ECO, so a top that times it flat and
+reads hold 4 to 6 ps worse inside (sign-off's help on closing, section
+asap7, at 20,000 cells and more) keeps about 3 ps.
+
+

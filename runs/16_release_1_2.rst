@@ -124,3 +124,106 @@ failed: lock``. A whole sign-off of a rebuild there therefore fails on
 compared``, and the ``lock`` check is not applicable, so a rebuild's
 sign-off is judged on its other checks alone. Neither release was rebuilt
 or signed off again here.
+
+Run 27: release 1.2
+-------------------
+
+A fresh clone of commit ``269ec74`` (the hold fix) with empty build folders
+ran ``make THREADS=14 views clock-report long-paths-placed`` for the
+three-lane block, and for the four-lane block the same through global
+route, then its detailed route once the three-lane route had ended, so
+that the two routes (30 and 38 GB) never ran side by side. Global route
+repeated the trials above exactly in both blocks. ``make signoff
+THREADS=14 SIGNOFF_ARGS=--record`` then ran for each block. Both passed
+every check but ``rebuilt``, which compares the hand-off copies in
+``views/`` with the views just built, and both were renewed from this
+build in commit ``c094bf2`` together with ``runs/signoff.csv`` and the two
+pictures. The clone moved to ``c094bf2``, where ``make -n`` listed only
+the clock reports, and ``make signoff THREADS=14 SIGNOFF_ARGS=--release``
+ran for each block, side by side, beside a CI run, and ended::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  faults       5 of 5 items passed, 163 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS sassuolo_sd: 31 passed; not applicable: frozen, antenna, levels
+    5 passed, 0 failed
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  faults       5 of 5 items passed, 243 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS sassuolo_sd_4lane: 31 passed; not applicable: frozen, antenna, levels
+    5 passed, 0 failed
+
+The four-lane ``faults`` check planted the three layout faults (a cut
+scan chain, an ungrouped column register, a chain ending on a
+synchronizer's first stage) in its own build and saw each caught. The
+mutant check caught 20 of 20 control mutants at three lanes and 19 of 20
+at four lanes, the survivor being the one above. Sign-off read a static
+drop of 1.51% and 1.60% (three lanes, 50 um) and 1.32% and 1.38% (four
+lanes, 45 um), hold at FF of +8.7 and +8.9 ps, and setup at SS of +23.6
+and +18.4 ps. The release sign-offs took 19.2 and 26.8 minutes. The
+commit is tagged ``release-1.2`` in the clone.
+
+The flow's own timer on the extracted routed databases read::
+
+    three lanes
+    eco: routed SS setup WNS 23.6 ps TNS 0.0 ps, hold WNS 21.8 ps
+    eco: routed FF setup WNS 352.3 ps TNS 0.0 ps, hold WNS 8.7 ps
+    eco: nothing to repair
+    four lanes
+    eco: routed SS setup WNS 18.4 ps TNS 0.0 ps, hold WNS 30.0 ps
+    eco: routed FF setup WNS 300.2 ps TNS 0.0 ps, hold WNS 8.9 ps
+    eco: nothing to repair
+
+so the ECO stage changed nothing in either block, and the routed setup
+gained 13.4 and 8.4 ps over global route.
+
+======================================  ==============  ==============  ==============  ==============
+figure                                  run 25 (3)      run 27 (3)      run 26 (4)      run 27 (4)
+======================================  ==============  ==============  ==============  ==============
+hold cells: tree, global route, delay   821, 40, 1,303  821, 41, 1,307  1,159, 71,      1,159, 70,
+                                                                        1,815           1,825
+cells placed and routed                 72,191          72,207          94,174          94,213
+setup at SS, global route and routed    +0.2, +11.1     +10.2, +23.6    +0.1, +9.8      +10.0, +18.4
+hold at FF before the ECO (ps)          +5.6            +8.7            +1.9            +8.9
+ECO stage                               nothing         nothing         1 swap          nothing
+loop-register skew at SS (ps)           21.6            22.6            28.0            26.7
+SLVT share                              0.7%            1.0%            0.8%            0.9%
+router time (min), peak (GB)            53.8, 30.6      46.1, 30.5      60.8, 37.9      61.4, 37.9
+======================================  ==============  ==============  ==============  ==============
+
+The placed databases, and so the long paths after placement, are those of
+runs 25 and 26, since nothing before global route changed. ``make
+long-paths-placed`` on the four-lane build gave the four named paths of
+the floorplan notes:
+
+===================================  ==========  ================================================
+path                                 slack (ps)  ends
+===================================  ==========  ================================================
+a distributor to lane 3 register     465.3       ``u_dist.stage_phase[1]`` to ``g_lane[3].data[13]``
+a write bus to lane 3                811.6       ``g_lane[3].pos[2]`` to lane 3's window buffer
+b delivered report                   885.8       ``u_pack.delivered_number[1]`` to the outstanding
+                                                 table
+c lane 0 beat register               33.7        lane 0's survivor memory to ``beat_data[10]``
+c lane 0 beat to packer              334.2       ``beat_valid`` to ``u_pack.out_data[40]``
+d taps to lane 0, to lane 3          895.8,      ``u_profile.tap_data[169]`` to the lanes'
+                                     824.6       ``u_next``
+===================================  ==========  ================================================
+
+At three lanes the same groups kept 66.9 ps or more (lane 0's beat
+register), and 179.2 ps on the tap valid to lane 2.
+
+Stage times
+~~~~~~~~~~~
+
+Times are read from the stage logs' modification times and the run's
+own time stamps. The four-lane route waited from 09:07 to 09:45 for the
+three-lane route.
+
+==================================  ============  ============
+stage                               three lanes   four lanes
+==================================  ============  ============
+synthesis to global route           18.4 min      29.0 min
+detailed routing                    48.0 min      64.0 min
+extraction to the views             8.3 min       9.9 min
+``--record`` sign-off, own checks   16.1 min      23.0 min
+==================================  ============  ============

@@ -36,6 +36,8 @@ run  stage reached               WNS (ps)  TNS (ps)  hold SS (ps)  hold FF (ps) 
 24   release, sign-off pass      18.0      0         12.2          6.1           0         0        3      11,702      ``14_release_1_1.rst``
 25   rebuild, sign-off pass      11.1      0         13.9          5.5           0         0        3      11,732      ``15_four_lane.rst``
 26   first pass, sign-off pass   9.8       0         28.7          5.4           0         0        4      15,306      ``15_four_lane.rst``
+27   release 1.2, three lanes    23.6      0         21.8          8.7           0         0        3      11,734      ``16_release_1_2.rst``
+27   release 1.2, four lanes     18.4      0         30.0          8.9           0         0        4      15,309      ``16_release_1_2.rst``
 ===  ==========================  ========  ========  ============  ============  ========  =======  =====  ==========  =========================
 
 Runs 3 and 4 differ in the power grid only. Run 4's slack is the global
@@ -109,4 +111,6 @@ At commit ``91841d2``, with the four-lane design and bench checks and the
 chain-end guard's failing case added, ``make ci`` on a fresh clone with an
 empty HOME took 11.3 minutes beside two sign-off runs and ended with ``8
 passed, 0 failed``. At commit ``5dec380`` it took 8.7 minutes on a quiet machine
-with the same result.
+with the same result. At release 1.2's commit ``c094bf2``,
+``.ci/run`` on a fresh clone with an empty HOME took 9.2 minutes beside
+the two release sign-offs and ended ``8 passed, 0 failed``.

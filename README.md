@@ -12,45 +12,38 @@ below).
 
 ![Routed three-lane design, cells coloured by lane and unit](doc/images/routed.png)
 
-The picture (`make image`) shows run 25's routed three-lane design, the
-rebuild of main, with every standard cell coloured by its lane and unit
+The picture (`make image`) shows run 27's routed three-lane design, the
+release 1.2 build, with every standard cell coloured by its lane and unit
 and the routing left out. The window buffers and the profile table stand
 at the top, the survivor memories at the bottom, and each lane's loop
 registers sit in 17 columns of short strips between them. Gates that
 synthesis left without a hierarchical name take the unit of the cells
 that they connect to, so their colours are approximate.
 
-**Status: three-lane block signed off, release 1.1; four-lane derivative
-through its first pass and signed off without the release bars.** Release 1.1 is commit `8ece327` (local tag
-`release-1.1`). Run 24 built it from a fresh clone with an empty build
-folder: the flow (`make THREADS=14 views clock-report`, at commit
-`af62ce8`, whose flow sources `8ece327` keeps) repeated run 23's
-databases and views byte for byte, and after the clone moved to
-`8ece327`, which adds only documents, views and the sign-off record, `make
-signoff THREADS=14 SIGNOFF_ARGS=--release` rebuilt nothing but the clock
-report and ended `SIGNOFF PASS sassuolo_sd: 31 passed; not applicable:
-frozen, antenna, levels`, with `faults` 5 of 5 and `record` 21 of 21. The
-project's own checks passed beside it (`5 passed, 0 failed`): the scan
-shift simulation of all nine chains, the four-state reset simulation, the
-final-database check (outline, utilization, SLVT share, slice columns,
-chains) and the clock gating share. Release 1.0 (commit `0168a42`) stays
-as its notes below say.
-
-Since release 1.1, main selects the lane count by a define and carries
-the flow fixes of the chain-order review (C2 to C5 in
-`doc/design_review.rst`), which change the three-lane layout from the
-clock tree on. Run 25 rebuilt the three-lane block from main (flow
-sources of commit `1cb59dc`) in an empty build folder. Its netlist and
-every database up to placement equal run 23's byte for byte, and its
-abstract is unchanged. Its routed database, GDS and Liberty views differ,
-so `make THREADS=14 signoff SIGNOFF_ARGS=--record` signed it off again:
-`SIGNOFF PASS sassuolo_sd: 30 passed; not applicable: frozen, antenna,
-levels, record`, with the own checks `5 passed, 0 failed`, and renewed
-`runs/signoff.csv` and the views in `views/` (commit `e4a56f0`). Its
-figures are in the second table below and in `runs/15_four_lane.rst`.
-The sign-off pending list is empty.
+**Status: release 1.2, both blocks.** Release 1.2 holds the three-lane
+block and the four-lane derivative, built by one flow. Run 27
+(`runs/16_release_1_2.rst`) built both from a fresh clone of commit
+`269ec74` with empty build folders at 14 threads, each detailed route
+alone under the memory cap, and recorded their figures with `--record`
+sign-off runs. The clone then moved to the release commit `c094bf2`,
+which changes no flow source (views, pictures, the sign-off record and
+documents), so make rebuilt nothing there but the clock reports, and
+`make signoff THREADS=14 SIGNOFF_ARGS=--release` ended `SIGNOFF PASS
+sassuolo_sd: 31 passed` and `SIGNOFF PASS sassuolo_sd_4lane: 31 passed`
+(not applicable: frozen, antenna, levels), each with `faults` 5 of 5,
+`record` 21 of 21 and `lock` passed, and the project's own checks `5
+passed, 0 failed` beside each. The sign-off pending list is empty. These
+README figures are from run 27 and describe commit `c094bf2`, whose
+documents the next commits complete. The flow now meets hold at FF with margin before any
+ECO in both blocks (+8.7 ps and +8.9 ps), and setup at SS by +23.6 ps and
++18.4 ps. Release 1.1 (`8ece327`) and release 1.0 (`0168a42`) stay as their
+notes say, except that their checkouts now fail the current lock.
 
 ## Targets and results
+
+The two tables below keep release 1.1's figures against the
+specification and run 25's rebuild of main. Release 1.2's figures for
+both blocks, from run 27, are in the release 1.2 notes.
 
 Figures in the first two tables come from run 24, the release run of
 commit `8ece327` (`runs/14_release_1_1.rst`), whose databases equal run
@@ -123,8 +116,8 @@ three-lane netlist unchanged by it), clock gating throughout by a stated
 rule, the self-checking testbench with the unclipped LLR case, coverage
 and mutants in CI, the constraints of both modes, the whole flow from
 synthesis to a routed GDS without a router violation, signed off with
-sign-off's release bars at the release run of release 1.1 with the
-project's own checks passing, and the project's own fault cases named in
+sign-off's release bars at the release runs of release 1.1 and of release
+1.2 (both blocks) with the project's own checks passing, and the project's own fault cases named in
 sign-off's `faults` check. The hand-off views (GDS, abstract LEF, Liberty
 at SS and FF, netlist, SPEF, SDC) build with `make views` and are
 described in `doc/integration.rst`.
@@ -144,21 +137,20 @@ on a one-edge reset and on a dropped reset branch. Both run in CI.
 
 Open:
 
-- The flow adds 2,164 hold cells in main (run 25), 164 more than the
-  2,000 aimed at for release 1.1, whose 2,066 already missed it by 66.
-  Run 22, with delay cells under 15 ps at global route for every input,
-  needed 1,583 but routed at +4.3 ps at FF; the data and macro inputs lose
-  up to 12.6 ps of hold in routing, where their capture clock's gated
-  branch gains wire delay, and run 23's margin of 18 ps for them took 483
-  cells more (`runs/14_release_1_1.rst`). The buffered scan links of run
-  25 came with 98 more. Tightening the gated branches of the slots against
-  their launch branches, or a margin by endpoint rather than by kind of
-  input, has not been tried.
-- Hold at FF passes by 6.1 ps in release 1.1, 5.5 ps in main and 5.4 ps
-  in the four-lane derivative. Sign-off's help on closing (section asap7,
-  at 20,000 cells and more) reports that a top which times a block flat
-  read hold inside it 4 to 6 ps worse than the block alone, so such a top
-  may read as little as a picosecond or two at FF.
+- The flow adds 2,169 hold cells to the three-lane block in release 1.2
+  (run 27), 169 more than the 2,000 aimed at for release 1.1, and 3,054
+  to the four-lane block. Run 22, with delay cells under 15 ps for every
+  input, needed 1,583 but routed at +4.3 ps at FF (`runs/14_release_1_1.rst`).
+  `make hold-loss` now shows that most inputs lose under 11 ps in routing,
+  so a margin by endpoint for data inputs, in place of 18 ps for all of
+  them, may save cells. It has not been tried. Tightening the gated
+  branches of the slots against their launch branches has not been tried
+  either.
+- Hold at FF passes by 8.7 ps in the three-lane block and 8.9 ps in the
+  four-lane block. Sign-off's help on closing (section asap7, at 20,000
+  cells and more) reports that a top which times a block flat read hold
+  inside it 4 to 6 ps worse than the block alone, so such a top may read
+  about 3 ps at FF.
 - The ECO stage cannot add cells locally. On run 22's routed database one
   delay cell made the detailed router work over the whole die (13.7
   minutes and 32 GB for its first iteration, 1,462 spacing violations on
@@ -176,8 +168,14 @@ Open:
   handshake that the core reset clears, because the core then serves the
   command again and its read word has no reset. The design keeps that side
   on the control reset, as design review finding R9 asks.
-- The four-lane derivative has been through one pass only; its open
-  items are listed in its own section below.
+- At four lanes one drawn control mutant survives: lane 0's
+  `buffer_release` stuck at 1 (`rtl/search_loop.v`, stage 7). It changes
+  no output beat, only single cycles of `in_ready`, which the locked
+  testbench does not check, so no case data can kill it (finding E1 in
+  `doc/design_review.rst`, `runs/16_release_1_2.rst`). A check in the
+  `workload` run at four lanes that every refused beat opens a window at
+  least 27 numbers above the oldest undelivered one would kill it, and
+  needs a change to the locked testbench and a stated rule for `in_ready`.
 
 ## Four-lane derivative
 
@@ -194,17 +192,14 @@ and top module keep the name `sassuolo_sd`, and the hand-off views are in
 
 ![Routed four-lane design, cells coloured by lane and unit](doc/images/routed_4lane.png)
 
-**Status: first pass, signed off without the release bars.** Run 26
-(`runs/15_four_lane.rst`) took it from synthesis to a routed GDS and whole
-sign-off runs in both modes, with the flow sources of commit `1cb59dc`.
-The first run failed only `record`, for want of recorded figures, and the
-`--record` run that followed (`make VARIANT=4lane THREADS=14 signoff
-SIGNOFF_ARGS=--record`) ended `SIGNOFF PASS sassuolo_sd_4lane: 30 passed`,
-with the project's own checks `5 passed, 0 failed`.
-The outline is fixed at die 197.478 x 164.970 um (32,578 um2) and core
-194.778 x 162.270 um (31,606 um2), derived from the four-lane netlist with
-scan and its nine macros by the three-lane rule. Its closure and release
-1.2 are the next work.
+**Status: released in release 1.2 (run 27).** Run 26
+(`runs/15_four_lane.rst`) was its first pass, with the flow sources of
+commit `1cb59dc`. Run 27 built it again with the hold fix and signed it
+off with the release bars (`runs/16_release_1_2.rst`; its figures are in
+the release 1.2 notes). The outline is fixed at die 197.478 x 164.970 um
+(32,578 um2), which the locked limits now hold as a goal, and core
+194.778 x 162.270 um (31,606 um2). The picture is run 27's layout, and
+the table below is run 26's.
 
 | figure | three-lane release 1.1 (run 24) | four-lane first pass (run 26) |
 |---|---|---|
@@ -240,29 +235,62 @@ sign-off run in both modes that passed, with its figures recorded.
 
 Open for the derivative:
 
-- The locked limits hold no goal on its die area yet, so `goals` does not
-  hold the outline; `scripts/check_floorplan.tcl` holds it at 197.478 x
-  164.970 um.
-- The three layout fault cases run only at a release and have not been
-  planted in the four-lane build.
-- The mutant check passed at 19 of 20 control mutants caught. One
-  survivor, lane 0's `buffer_release` stuck at 1 (`rtl/search_loop.v`
-  line 546), is not killed by the testbench in the four-lane
-  configuration, although the three-lane runs catch every control mutant
-  drawn. The testbench is locked, so the test that would kill it stays
-  open.
-- Hold at FF is +5.4 ps, after one threshold swap of the ECO stage (+1.9
-  ps before it), with 3,045 hold cells.
+- The surviving control mutant at four lanes (see Closed and open above).
 - Lane 0's beat registers keep the least slack of the named long paths
-  (33.7 ps after placement), since the placer draws them towards the
-  packer.
+  (33.7 ps after placement in runs 26 and 27), since the placer draws them
+  towards the packer.
 - Its power and drop rest on the macros' typical-only views, and the
   drop on the bump plan that the integration notes state (45 um, VDD on
   the core centre; the estimate reaches 1.8% with the array off that
   lattice).
-- Release 1.2, with its release bars, is the next work.
 
 ## Release notes
+
+### Release 1.2
+
+Release 1.2 is commit `c094bf2` (local tag `release-1.2`). It holds both
+blocks: `sassuolo_sd` with three lanes and the four-lane derivative
+(`make VARIANT=4lane`, four lanes, nine macros, 3,000 real symbols per
+1,000 cycles, 1.2 GBaud). Changes since release 1.1:
+
+- the define `SASSUOLO_SD_LANES` (default 3) selects the lane count, and
+  `design_4lane.json` sets it to 4; the three-lane netlist is unchanged by it;
+- the chain-order fixes C2 to C5 of the design review: long scan links
+  buffered at the chain order through the resizer, one chain-end guard
+  for the stitch and the order, buffers removed in name order, and port
+  endpoints skipped by the delay-cell step and the hold table;
+- the hold fix (E2): global route keeps 22 ps of hold at FF before a
+  chain head launched by a `scan_in` port and before a scan link into a
+  split clock leaf from outside it, the two kinds of endpoint that lost
+  13.8 and 14.9 ps in routing, and repairs setup to 10 ps above zero;
+- `make hold-loss`, the hold lost in routing by kind of endpoint;
+- no case data was added: the four-lane control mutant that survives
+  cannot be reached by stimulus (E1, below).
+
+| figure (run 27 unless said) | release 1.1 (run 24) | three lanes | run 26 (four lanes) | four lanes |
+|---|---|---|---|---|
+| sign-off with the release bars | PASS, faults 5 of 5 | `SIGNOFF PASS sassuolo_sd: 31 passed`, faults 5 of 5, record 21 of 21, lock passed, nothing pending | not run | `SIGNOFF PASS sassuolo_sd_4lane: 31 passed`, faults 5 of 5 (the three layout faults planted at four lanes), record 21 of 21, lock passed, nothing pending |
+| synthesized / placed and routed / hold cells | 65,807 / 71,769 / 2,066 | 65,807 / 72,207 / 2,169 (821 tree, 41 global route, 1,307 delay cells) | 85,408 / 94,174 / 3,045 | 85,408 / 94,213 / 3,054 (1,159 tree, 70 global route, 1,825 delay cells) |
+| setup at SS in `func`: after placement, at global route, routed | +18.0 ps routed | -, +10.2 ps, +23.6 ps | -0.0, +0.1, +9.8 ps | -0.0, +10.0, +18.4 ps |
+| hold at FF before the ECO stage, after it | +6.2 ps, nothing to repair | +8.7 ps, nothing to repair | +1.9 ps, +5.4 ps after 1 swap | +8.9 ps, nothing to repair |
+| hold at FF, sign-off, both modes | +6.1 ps | +8.7 ps | +5.4 ps | +8.9 ps |
+| router violations, global-route overflow | 0 / 0 | 0 / 0 | 0 / 0 | 0 / 0 |
+| power on the workload at TT (estimate) | 55.17 mW | 55.18 mW | 70.6 mW | 70.6 mW |
+| static drop VDD, VSS; bump pitch | 1.51%, 1.60%; 50 um | 1.51%, 1.60%; 50 um | 1.32%, 1.38%; 45 um | 1.32%, 1.38%; 45 um, VDD on the core centre |
+| clock: loop-register skew at SS, port registers from the mean at SS | 23.7 ps, 20.2 ps | 22.6 ps, 17.3 ps | 28.0 ps, 38.6 ps | 26.7 ps, 38.4 ps |
+| SLVT share; loop registers in columns | 0.6%; 4,347 of 4,347 | 1.0%; 4,347 of 4,347 | 0.8%; 5,796 of 5,796 | 0.9%; 5,796 of 5,796 |
+| die, `goals` | 175.554 x 146.610 um | 175.554 x 146.610 um, 6 of 6 | 197.478 x 164.970 um | 197.478 x 164.970 um, 6 of 6 |
+| standard-cell area, wire length | 11,702 um2, 543,337 um | 11,734 um2, 544,080 um | 15,306 um2, 718,810 um | 15,309 um2, 718,830 um |
+| mutants: all, control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 (the survivor of E1) |
+| detailed route: time, peak | 48.7 min, 30 GB | 46.1 min, 30.5 GB | 63.5 min, 37.9 GB | 61.4 min, 37.9 GB |
+| flow to the views; sign-off with own checks | 76.6 min; 18.3 min | 75 min (08:37 to 09:52); 19.2 min (13:23 to 13:42, beside the four-lane sign-off and a CI run) | about 100 min | 141 min (08:37 to 10:58, its route waited 38 min for the three-lane route); 26.8 min (13:24 to 13:51, beside the three-lane sign-off and a CI run) |
+
+Both blocks rebuild from a fresh clone of `c094bf2` with `build/` an empty
+folder (about 10 GB free for both): `make signoff THREADS=14
+SIGNOFF_ARGS=--release` for the three-lane block and `make VARIANT=4lane
+signoff THREADS=14 SIGNOFF_ARGS=--release` for the derivative. Run the two
+detailed routes one after the other (30 and 38 GB). `git checkout
+release-1.2` names the commit where the tag is kept.
 
 ### Release 1.1
 
@@ -351,6 +379,7 @@ Its figures are kept in `runs/11_release.rst`.
 | `make signoff THREADS=14` | everything above from a clean checkout, then the whole `signoff run` beside the scan shift simulation of the final database, the four-state simulation, `scripts/check_floorplan.tcl` on the final database (outline, utilization, SLVT share, slice columns, chains) and the clock gating report; `THREADS` sets the threads of the clock tree and routing stages, whose results repeat exactly at a fixed count (runs 17 to 23 used 14); `SIGNOFF_ARGS=--release` adds sign-off's release bars, and `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` in a run of its own |
 | `make image`, `make clock-report`, `make clock-gating-report`, `make power-sources` | the layout picture, the clock trees' skew and insertion delay at both corners, the share of flops behind a clock gate, and the bump feed points for the drop analysis |
 | `make long-paths`, `make long-paths-placed` | the long paths between units by name, at global placement and after placement (`doc/floorplan.rst`) |
+| `make hold-loss` | the hold lost at FF from global route to the routed database, by input and by launch (port, into a split clock leaf, other), from the endpoints under 20 ps |
 | `make views`, `make handoff-views`, `make slice-place` | the hand-off views, their copy into `views/`, and the slice placement on its own (see `doc/integration.rst`) |
 | `make formal-oldest`, `make formal-oldest-faults` | the proof that the `oldest` gate mutant equals the design, and the proof seen failing on its two faults |
 | `tb/run_bench.sh` | the testbench's ten runs, outside the sign-off tool |

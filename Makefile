@@ -140,3 +140,17 @@ ci:
 
 # Back end
 include flow/backend.mk
+
+# Output-stall ECO on the release 1.2 layout
+include eco/out_stall/eco.mk
+
+# Sign off every level
+# make signoff signs off the released block of its lane count with its
+# ECO, and without VARIANT the four-lane pair as well.
+signoff: out-stall-signoff
+ifeq ($(VARIANT),)
+.PHONY: signoff-4lane
+signoff: signoff-4lane
+signoff-4lane:
+	$(MAKE) VARIANT=4lane signoff
+endif

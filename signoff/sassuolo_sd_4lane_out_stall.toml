@@ -1,0 +1,151 @@
+# Sassuolo-SD output-stall ECO sign-off configuration
+#
+# Release 1.2's four-lane block with the output-stall event added by a
+# functional ECO on its routed database (eco/out_stall). The limits are
+# the block's own; the RTL, bench and case data are the patched copy that
+# make writes under the build folder.
+
+include = ["signoff/sassuolo_sd_4lane.limits.toml", "signoff/power_sources_4lane.toml"]
+name = "sassuolo_sd_4lane_out_stall"
+design = "build/out_stall/src/design_4lane.json"
+patience = 4
+
+# Stage folders: the ECO's, and the released block's, whose final database
+# the ECO starts from
+[vars]
+stages = "build/sassuolo_sd_4lane_out_stall"
+released = "build/sassuolo_sd_4lane"
+
+[files]
+synth = "$stages/1_synth.v"
+odb = "$stages/6_final.odb"
+gds = "$stages/6_final.gds"
+
+# Register files and profile table
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.v"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Scan added in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in, chains stitched after placement and ordered again after the clock tree, and the ECO's flops linked into chains of their own clock; functional mode holds scan_en low"
+
+# Scan ports in the functional mode, at the budgets of their clock's
+# functional ports, since the specification gives them none there
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.625]
+
+# Functional ports in the shift mode, at the scan budget
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_cdc.u_core_reset.first_stage_reg"]
+reason = "asynchronous core reset, asserted at once and released through a two-stage synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ctl_rst_n"]
+to = ["u_cdc.u_control_reset.first_stage_reg", "u_cdc.u_profile_reset.first_stage_reg"]
+reason = "asynchronous control reset, released through a two-stage synchronizer on each clock that it resets"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.stretch_level_reg", "u_profile.command_ack_reg", "u_regs.profile_req_reg", "u_regs.run_reg", "u_cdc.u_core_reset.second_stage_reg"]
+reason = "single-bit levels (run, radius empty, core reset status, the profile request and acknowledge) through two-stage synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.stall_level_reg"]
+to = ["u_cdc.u_out_stall.first_stage_reg"]
+reason = "output-stall level, held for 16 core cycles from each stalled edge at or past the 64th, through a two-stage synchronizer of its own into the control side's sticky flag"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_profile.command_read_data[*]_reg"]
+to = ["u_regs.g_staging[*].staging[*]_reg"]
+reason = "profile read word, held by the core until the control side has taken the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.g_staging[*].staging[*]_reg", "u_regs.profile_index[*]_reg", "u_regs.profile_write_reg"]
+reason = "profile command (index, write flag and word), held by the control side from the request until the synchronized acknowledge returns"
+
+# What the ECO keeps of the released layout
+# The start is release 1.2's final database, rebuilt by make from the
+# released scripts. Fill is removed at the start of the ECO and placed
+# again at its end; the cells that the ECO removes, adds or clocks are
+# listed in eco/out_stall/frozen_3lane.toml's comments and below.
+[frozen]
+start = "$released/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = []
+reason = "functional ECO: fill removed and placed again; the ECO's new cells and their clock sinks, and the gates of the changed cones that it removes"
+
+# ECO goals that sign-off computes
+[[goal]]
+figure = "nets_rerouted"
+max = 1000
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# Hand-off copies of the ECO's abstract and timing models
+[[rebuilt]]
+committed = "views/4lane_out_stall/sassuolo_sd.lef"
+built = "$stages/views/sassuolo_sd.lef"
+
+[[rebuilt]]
+committed = "views/4lane_out_stall/sassuolo_sd_SS.lib"
+built = "$stages/views/sassuolo_sd_SS.lib"
+
+[[rebuilt]]
+committed = "views/4lane_out_stall/sassuolo_sd_FF.lib"
+built = "$stages/views/sassuolo_sd_FF.lib"
+
+# ECO fault cases
+[[fault]]
+patch = "eco/out_stall/faults/threshold_63.patch"
+fails = "bench"

@@ -913,10 +913,24 @@ if {[info exists ::env(ECO_GLOBAL_ONLY)] && $::env(ECO_GLOBAL_ONLY)} {
   exit
 }
 
+# route only the changed nets in detail
+# Every other net keeps its wires and loses its guides, so that the router
+# takes it as it stands instead of routing the whole block again.
+proc clear_routed_guides {} {
+  set cleared 0
+  foreach net [[block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    $net clearGuides
+    incr cleared
+  }
+  return $cleared
+}
+puts "eco: guides cleared on [clear_routed_guides] nets that keep their wires"
+
 # route in detail
-# A pin without access stops the router with DRT-1231. The wires of the
-# nets that cross the cell holding it then come off too, and the router
-# runs again.
+# A pin without access stops the router with DRT-1231. A new cell that
+# holds such a pin moves to the next clear free site inside a new
+# incremental global route, and the router runs again.
 set route_start [clock seconds]
 for {set attempt 1} {$attempt <= 3} {incr attempt} {
   set failed [catch {detailed_route -output_drc $out_dir/eco_route_drc.rpt -verbose 1} message]
@@ -924,28 +938,12 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
   puts "eco: router stopped: $message"
   if {![regexp {DRT-1231} $message] || ![regexp {([^\s/]+)/(\w+)} $message - owner pin]} { error "eco: $message" }
   set inst [$block findInst $owner]
-  if {$inst eq "NULL"} { error "eco: router stopped on $owner, which is no cell" }
-  set box [$inst getBBox]
-  set blocking {}
-  foreach layer {M1 M2} {
-    for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
-      for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
-        if {![dict exists $shapes "$layer,$bx,$by"]} continue
-        foreach shape [dict get $shapes "$layer,$bx,$by"] {
-          lassign $shape sx0 sy0 sx1 sy1 net
-          if {$sx0 < [$box xMax] && $sx1 > [$box xMin] && $sy0 < [$box yMax] && $sy1 > [$box yMin]} {
-            dict set blocking [$net getName] $net
-          }
-        }
-      }
-    }
-  }
-  dict for {net_name net} $blocking {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    dict set rerouted $net_name 1
-  }
-  puts "eco: wires of [dict size $blocking] nets over $owner taken off"
+  if {$inst eq "NULL" || ![dict exists $new_cells [$inst getName]]} { error "eco: router stopped on $owner, which is no new cell" }
+  global_route -start_incremental
+  place_new $inst {*}[centre $inst]
+  global_route -end_incremental
+  clear_routed_guides
+  puts "eco: $owner moved to [$inst getLocation]"
 }
 if {$failed} { error "eco: the router stopped three times" }
 set violations [drt::detailed_route_num_drvs]

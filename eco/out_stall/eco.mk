@@ -1,6 +1,10 @@
 # Output-stall ECO on the release 1.2 layout
 
-.PHONY: out-stall out-stall-sources out-stall-synth out-stall-patch out-stall-bench out-stall-views out-stall-handoff out-stall-signoff
+.PHONY: out-stall out-stall-sources out-stall-synth out-stall-patch out-stall-bench out-stall-views out-stall-handoff out-stall-image out-stall-signoff
+
+# The views are made by a second make in the ECO's folder, which takes
+# the released rules and none of these.
+ifndef ECO_VIEWS
 
 ECO_SRC := build/out_stall/src
 ECO_OUT := build/$(DESIGN)$(SUFFIX)_out_stall
@@ -52,12 +56,17 @@ $(ECO_OUT)/6_final.odb: $(call eco_stamps,eco/out_stall/eco_stage.tcl $(SETTINGS
 
 # Views of the ECO, by the released rules in the ECO's folder
 out-stall-views: $(ECO_OUT)/6_final.odb
-	$(MAKE) OUT=$(ECO_OUT) -o $(ECO_OUT)/6_final.odb views
+	$(MAKE) OUT=$(ECO_OUT) ECO_VIEWS=1 -o $(ECO_OUT)/6_final.odb views
 
 # Hand-off copies of the ECO's abstract and timing models
 out-stall-handoff: out-stall-views
 	mkdir -p views/$(if $(VARIANT),$(VARIANT)_)out_stall
 	cp $(addprefix $(ECO_OUT)/views/$(DESIGN),.lef _SS.lib _FF.lib) views/$(if $(VARIANT),$(VARIANT)_)out_stall/
+
+# Picture of the ECO'd layout with the new cells marked
+out-stall-image: $(ECO_OUT)/6_final.odb
+	klayout -zz -rd layout=$(ECO_OUT)/6_final.def -rd report=$(ECO_OUT)/eco_report.txt \
+	  -rd image=$(ECO_OUT)/6_final_eco.png -r eco/out_stall/eco_image.py
 
 # Patched bench on the patched RTL
 out-stall-bench:
@@ -67,3 +76,5 @@ out-stall-bench:
 out-stall-signoff: out-stall-views
 	OUT=$(ECO_OUT) SIGNOFF_CONFIG=$(ECO_CONFIG) VARIANT=$(if $(VARIANT),$(VARIANT)_)out_stall \
 	  DESIGN_JSON=$(ECO_SRC)/$(DESIGN_JSON) scripts/signoff.sh
+
+endif

@@ -558,7 +558,8 @@ proc blocked_pins {master x y orient strict} {
   set width [$master getWidth]
   set height [$master getHeight]
   set rail [database_units 0.03]
-  if {[shapes_touch M1 $x [expr {$y + $rail}] [expr {$x + $width}] [expr {$y + $height - $rail}]]} {
+  set side [database_units 0.036]
+  if {[shapes_touch M1 [expr {$x - $side}] [expr {$y + $rail}] [expr {$x + $width + $side}] [expr {$y + $height - $rail}]]} {
     return -1
   }
   set side [database_units 0.018]
@@ -573,9 +574,10 @@ proc blocked_pins {master x y orient strict} {
 }
 
 # place a new cell on the nearest clear free site
-# The nearest site with every M2 track over the pins free is taken within
-# 10 um, else the nearest with a free track over each pin within 20 um,
-# else the one within 20 um with the fewest pins that lack one.
+# A new cell keeps a free site on each side, away from its neighbours'
+# vias. The nearest site within 20 um with every M2 track over the pins
+# free is taken, else the nearest with a free track over each pin, else
+# the one with the fewest pins that lack one.
 proc place_new {inst x y} {
   global rows
   set master [$inst getMaster]
@@ -589,12 +591,12 @@ proc place_new {inst x y} {
     set cursor $rx0
     foreach span [concat [lsort -integer -index 0 $spans] [list [list $rx1 $rx1]]] {
       lassign $span s0 s1
-      if {$s0 - $cursor >= $width} {
-        set best [expr {min(max($x - $width / 2, $cursor), $s0 - $width)}]
+      if {$s0 - $cursor >= $width + 2 * $site} {
+        set best [expr {min(max($x - $width / 2, $cursor + $site), $s0 - $width - $site)}]
         for {set step 0} {$step < 12} {incr step} {
           foreach offset [list [expr {$step * $site}] [expr {-$step * $site}]] {
             set sx [expr {$rx0 + (($best + $offset - $rx0 + $site - 1) / $site) * $site}]
-            if {$sx < $cursor || $sx + $width > $s0} continue
+            if {$sx < $cursor + $site || $sx + $width > $s0 - $site} continue
             set distance [expr {abs($sx + $width / 2 - $x) + abs($row_y + $height / 2 - $y)}]
             if {$distance > $radius} continue
             lappend candidates [list $distance $sx $row_y $orient]
@@ -608,7 +610,6 @@ proc place_new {inst x y} {
   set choice ""
   foreach candidate $candidates {
     lassign $candidate distance sx sy orient
-    if {$distance > [database_units 10]} break
     if {[blocked_pins $master $sx $sy $orient 1] == 0} {
       set choice $candidate
       incr ::site_kind(strict)
@@ -845,9 +846,10 @@ dict for {net_name net} $new_nets {
 check_placement
 
 # repair hold at the inputs that the ECO changed
-# Each such input whose hold slack is under 15 ps takes delay cells beside
-# it while its setup slack stays above 100 ps.
-set hold_margin 15.0
+# Each such input whose hold slack is under 10 ps takes delay cells beside
+# it while its setup slack stays above 100 ps. New wires count as nothing
+# here, so the routed slack comes out higher.
+set hold_margin 10.0
 set delay_master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_L]
 set endpoints {}
 foreach target [dict get $patch targets] {
@@ -933,7 +935,7 @@ puts "eco: guides cleared on [clear_routed_guides] nets that keep their wires"
 # incremental global route, and the router runs again.
 set route_start [clock seconds]
 for {set attempt 1} {$attempt <= 3} {incr attempt} {
-  set failed [catch {detailed_route -output_drc $out_dir/eco_route_drc.rpt -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $out_dir/eco_route_drc.rpt -drc_report_iter_step 1 -verbose 1} message]
   if {!$failed} break
   puts "eco: router stopped: $message"
   if {![regexp {DRT-1231} $message] || ![regexp {([^\s/]+)/(\w+)} $message - owner pin]} { error "eco: $message" }

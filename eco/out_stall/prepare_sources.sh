@@ -46,7 +46,7 @@ PY
 
 # Take the new copy's content into place
 mkdir -p "$src"
-rsync -rc --delete "$new/" "$src/"
+rsync -rc --delete --exclude /.stamp "$new/" "$src/"
 rm -rf "$new"
 sum=$(cd "$src" && find . -type f ! -name .stamp | LC_ALL=C sort | xargs sha256sum | sha256sum | cut -d' ' -f1)
 if [ ! -e "$src/.stamp" ] || [ "$(cat "$src/.stamp")" != "$sum" ]; then

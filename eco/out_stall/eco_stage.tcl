@@ -916,18 +916,61 @@ if {[info exists ::env(ECO_GLOBAL_ONLY)] && $::env(ECO_GLOBAL_ONLY)} {
 }
 
 # route only the changed nets in detail
-# Every other net keeps its wires and loses its guides, so that the router
-# takes it as it stands instead of routing the whole block again.
-proc clear_routed_guides {} {
-  set cleared 0
-  foreach net [[block] getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    $net clearGuides
-    incr cleared
+# A net keeps its guides, and with them the router's leave to move it, only
+# where it passes within a micron of a cell with a changed pin. Every
+# other net keeps its wires and loses its guides, so that the router takes
+# it as it stands instead of routing the whole block again.
+set changed_cells {}
+dict for {net_name flag} $rerouted {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set reach [database_units 1.0]
+    lappend changed_cells [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
   }
-  return $cleared
 }
-puts "eco: guides cleared on [clear_routed_guides] nets that keep their wires"
+set near_bins {}
+foreach box [lsort -unique $changed_cells] {
+  lassign $box x0 y0 x1 y1
+  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} { dict lappend near_bins "$bx,$by" $box }
+  }
+}
+proc near_changed {x0 y0 x1 y1} {
+  global near_bins bin
+  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+      if {![dict exists $near_bins "$bx,$by"]} continue
+      foreach box [dict get $near_bins "$bx,$by"] {
+        lassign $box cx0 cy0 cx1 cy1
+        if {$cx0 < $x1 && $cx1 > $x0 && $cy0 < $y1 && $cy1 > $y0} { return 1 }
+      }
+    }
+  }
+  return 0
+}
+set kept_guides 0
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  set near 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    if {[near_changed [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+      set near 1
+      break
+    }
+  }
+  if {$near} {
+    incr kept_guides
+    continue
+  }
+  $net clearGuides
+  incr cleared
+}
+puts "eco: guides cleared on $cleared nets that keep their wires, kept on $kept_guides beside changed pins"
 
 # lift the clock nets' non-default rules while routing
 # Read back from the database, the released clock wires break their own
@@ -948,22 +991,57 @@ puts "eco: non-default rules lifted from [dict size $rules] nets"
 # route in detail
 # A pin without access stops the router with DRT-1231. A new cell that
 # holds such a pin moves to the next clear free site inside a new
-# incremental global route, and the router runs again.
+# incremental global route. For a released cell, the wires of the nets
+# that cross it come off, and the router runs again.
 set route_start [clock seconds]
-for {set attempt 1} {$attempt <= 3} {incr attempt} {
+set log_file $out_dir/logs/6_eco.log
+for {set attempt 1} {$attempt <= 4} {incr attempt} {
   set failed [catch {detailed_route -output_drc $out_dir/eco_route_drc.rpt -drc_report_iter_step 1 -verbose 1} message]
   if {!$failed} break
   puts "eco: router stopped: $message"
-  if {![regexp {DRT-1231} $message] || ![regexp {([^\s/]+)/(\w+)} $message - owner pin]} { error "eco: $message" }
+  set handle [open $log_file]
+  set text [read $handle]
+  close $handle
+  set pins [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $text]
+  if {![regexp {DRT-1231} $message] || ![llength $pins]} { error "eco: $message" }
+  set owner [lindex $pins end-1]
   set inst [$block findInst $owner]
-  if {$inst eq "NULL" || ![dict exists $new_cells [$inst getName]]} { error "eco: router stopped on $owner, which is no new cell" }
-  global_route -start_incremental
-  place_new $inst {*}[centre $inst]
-  global_route -end_incremental
-  clear_routed_guides
-  puts "eco: $owner moved to [$inst getLocation]"
+  if {$inst eq "NULL"} { error "eco: router stopped on $owner, which is no cell" }
+  if {[dict exists $new_cells [$inst getName]]} {
+    global_route -start_incremental
+    place_new $inst {*}[centre $inst]
+    global_route -end_incremental
+    puts "eco: $owner moved to [$inst getLocation]"
+    continue
+  }
+  set box [$inst getBBox]
+  set reach [database_units 0.2]
+  set x0 [expr {[$box xMin] - $reach}]
+  set y0 [expr {[$box yMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y1 [expr {[$box yMax] + $reach}]
+  set blocking {}
+  foreach layer {M1 M2} {
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+      for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+        if {![dict exists $shapes "$layer,$bx,$by"]} continue
+        foreach shape [dict get $shapes "$layer,$bx,$by"] {
+          lassign $shape sx0 sy0 sx1 sy1 net
+          if {$sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0 && [llength [$net getGuides]]} {
+            dict set blocking [$net getName] $net
+          }
+        }
+      }
+    }
+  }
+  dict for {net_name net} $blocking {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    dict set rerouted $net_name 1
+  }
+  puts "eco: wires of [dict size $blocking] nets over $owner taken off"
 }
-if {$failed} { error "eco: the router stopped three times" }
+if {$failed} { error "eco: the router stopped four times" }
 set violations [drt::detailed_route_num_drvs]
 puts [format "eco: %d router violations, detailed route %.1f min" $violations \
   [expr {([clock seconds] - $route_start) / 60.0}]]

@@ -187,6 +187,7 @@ puts "eco: [dict size $new_cells] cells and [dict size $new_nets] nets created"
 
 # sort the inputs of the new registers and the changed ones
 set changed_nets {}
+set touched {}
 set clock_pins {}
 set scan_enable_pins {}
 set old_inputs {}
@@ -198,6 +199,7 @@ foreach target [dict get $patch targets] {
     set inst [dict get $new_cells $name]
   } else {
     set inst [find_inst $name]
+    dict set touched [$inst getName] $inst
     set iterm [$inst findITerm $pin]
     lappend old_inputs [$iterm getNet]
     $iterm disconnect
@@ -788,6 +790,7 @@ foreach register [dict get $patch registers] {
   }
   $scan_input disconnect
   $scan_input connect $output
+  dict set touched [$best getName] $best
   lappend changed_nets $link [[$best findITerm SE] getNet]
   set chain [dict get $chain_of [$best getName]]
   dict incr chain_length $chain
@@ -878,6 +881,7 @@ foreach endpoint [lsort -unique $endpoints] {
     incr delay_cells
     incr added
     $iterm disconnect
+    dict set touched [$inst getName] $inst
     [$delay findITerm A] connect $net
     [$delay findITerm Y] connect $delayed
     $iterm connect $delayed
@@ -917,19 +921,16 @@ if {[info exists ::env(ECO_GLOBAL_ONLY)] && $::env(ECO_GLOBAL_ONLY)} {
 
 # route only the changed nets in detail
 # A net keeps its guides, and with them the router's leave to move it, only
-# where it passes within a micron of a cell with a changed pin. Every
+# where it passes within a micron of a new cell or of a released cell with
+# a pin that the ECO moved to another net. Every
 # other net keeps its wires and loses its guides, so that the router takes
 # it as it stands instead of routing the whole block again.
 set changed_cells {}
-dict for {net_name flag} $rerouted {
-  set net [$block findNet $net_name]
-  if {$net eq "NULL"} continue
-  foreach iterm [$net getITerms] {
-    set box [[$iterm getInst] getBBox]
-    set reach [database_units 1.0]
-    lappend changed_cells [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-  }
+foreach inst [concat [dict values $new_cells] [dict values $touched]] {
+  set box [$inst getBBox]
+  set reach [database_units 1.0]
+  lappend changed_cells [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
 }
 set near_bins {}
 foreach box [lsort -unique $changed_cells] {

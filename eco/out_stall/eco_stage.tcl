@@ -920,58 +920,45 @@ if {[info exists ::env(ECO_GLOBAL_ONLY)] && $::env(ECO_GLOBAL_ONLY)} {
 }
 
 # route only the changed nets in detail
-# A net keeps its guides, and with them the router's leave to move it, only
-# where it passes within a micron of a new cell or of a released cell with
-# a pin that the ECO moved to another net. Every
-# other net keeps its wires and loses its guides, so that the router takes
-# it as it stands instead of routing the whole block again.
-set changed_cells {}
-foreach inst [concat [dict values $new_cells] [dict values $touched]] {
+# Every net keeps its wires and loses its guides, so that the router takes
+# it as it stands instead of routing the whole block again, but for the
+# nets with an M1 or M2 shape over a released cell whose pin the ECO moved
+# to another net. Those keep their guides, so that the router can take
+# them off that cell's pins.
+proc nets_over {inst} {
+  global shapes bin
   set box [$inst getBBox]
-  set reach [database_units 1.0]
-  lappend changed_cells [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-}
-set near_bins {}
-foreach box [lsort -unique $changed_cells] {
-  lassign $box x0 y0 x1 y1
-  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
-    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} { dict lappend near_bins "$bx,$by" $box }
-  }
-}
-proc near_changed {x0 y0 x1 y1} {
-  global near_bins bin
-  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
-    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
-      if {![dict exists $near_bins "$bx,$by"]} continue
-      foreach box [dict get $near_bins "$bx,$by"] {
-        lassign $box cx0 cy0 cx1 cy1
-        if {$cx0 < $x1 && $cx1 > $x0 && $cy0 < $y1 && $cy1 > $y0} { return 1 }
+  set reach [database_units 0.2]
+  set x0 [expr {[$box xMin] - $reach}]
+  set y0 [expr {[$box yMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y1 [expr {[$box yMax] + $reach}]
+  set found {}
+  foreach layer {M1 M2} {
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+      for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+        if {![dict exists $shapes "$layer,$bx,$by"]} continue
+        foreach shape [dict get $shapes "$layer,$bx,$by"] {
+          lassign $shape sx0 sy0 sx1 sy1 net
+          if {$sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0} { dict set found [$net getName] $net }
+        }
       }
     }
   }
-  return 0
+  return $found
 }
-set kept_guides 0
+set guided {}
+dict for {name inst} $touched {
+  if {[dict exists $new_cells $name]} continue
+  set guided [dict merge $guided [nets_over $inst]]
+}
 set cleared 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  set near 0
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    if {[near_changed [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
-      set near 1
-      break
-    }
-  }
-  if {$near} {
-    incr kept_guides
-    continue
-  }
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $guided [$net getName]]} continue
   $net clearGuides
   incr cleared
 }
-puts "eco: guides cleared on $cleared nets that keep their wires, kept on $kept_guides beside changed pins"
+puts "eco: guides cleared on $cleared nets that keep their wires, kept on [dict size $guided] over moved pins"
 
 # lift the clock nets' non-default rules while routing
 # Read back from the database, the released clock wires break their own
@@ -1015,25 +1002,9 @@ for {set attempt 1} {$attempt <= 4} {incr attempt} {
     puts "eco: $owner moved to [$inst getLocation]"
     continue
   }
-  set box [$inst getBBox]
-  set reach [database_units 0.2]
-  set x0 [expr {[$box xMin] - $reach}]
-  set y0 [expr {[$box yMin] - $reach}]
-  set x1 [expr {[$box xMax] + $reach}]
-  set y1 [expr {[$box yMax] + $reach}]
   set blocking {}
-  foreach layer {M1 M2} {
-    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
-      for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
-        if {![dict exists $shapes "$layer,$bx,$by"]} continue
-        foreach shape [dict get $shapes "$layer,$bx,$by"] {
-          lassign $shape sx0 sy0 sx1 sy1 net
-          if {$sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0 && [llength [$net getGuides]]} {
-            dict set blocking [$net getName] $net
-          }
-        }
-      }
-    }
+  dict for {net_name net} [nets_over $inst] {
+    if {[llength [$net getGuides]]} { dict set blocking $net_name $net }
   }
   dict for {net_name net} $blocking {
     set wire [$net getWire]

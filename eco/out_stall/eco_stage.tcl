@@ -923,8 +923,7 @@ if {[info exists ::env(ECO_GLOBAL_ONLY)] && $::env(ECO_GLOBAL_ONLY)} {
 # Every net keeps its wires and loses its guides, so that the router takes
 # it as it stands instead of routing the whole block again, but for the
 # nets with an M1 or M2 shape over a released cell whose pin the ECO moved
-# to another net. Those keep their guides, so that the router can take
-# them off that cell's pins.
+# to another net. Those keep their guides and are routed again.
 proc nets_over {inst} {
   global shapes bin
   set box [$inst getBBox]
@@ -959,6 +958,16 @@ foreach net [$block getNets] {
   incr cleared
 }
 puts "eco: guides cleared on $cleared nets that keep their wires, kept on [dict size $guided] over moved pins"
+
+# take the wires off the nets over the moved pins
+# Left in place, they kept a moved scan input without access (DRT-1231 in
+# the router's second pass, in two trials), so they are routed again too.
+dict for {net_name net} $guided {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  dict set rerouted $net_name 1
+}
+puts "eco: [dict size $rerouted] nets to route again with those over the moved pins"
 
 # lift the clock nets' non-default rules while routing
 # Read back from the database, the released clock wires break their own

@@ -387,10 +387,65 @@ E2   Hold at FF before the ECO: +1.9 ps at four   serious   Global route keeps 2
      buffer's feed wire), and +5.6 ps at three              scan inputs, whose loss stayed under 7.1 ps.
      lanes on a chain head from ``scan_in[3]``
      (13.8 ps lost).
-E3   ``signoff lock`` in a checkout of release    moderate  The README says, with each release's rebuild     ``signoff lock`` and
-     1.0 (``0168a42``) or 1.1 (``8ece327``)                 steps, that its checkout fails the lock beside   ``signoff run --only lock`` in
-     beside the current lock ends ``LOCK                    the current lock and why, and what its sign-off  checkouts of both commits,
-     FAIL``, since the four-lane limits joined              gives with and without the lock beside it.       beside the lock and away
-     the lock after both releases. The README                                                                from it
+E3   ``signoff lock`` in a checkout of release    moderate  The release notes say, with each release's       ``signoff lock`` and
+     1.0 (``0168a42``) or 1.1 (``8ece327``)                 rebuild steps, that its checkout fails the       ``signoff run --only lock`` in
+     beside the current lock ends ``LOCK                    lock beside the current lock and why, and what   checkouts of both commits,
+     FAIL``, since the four-lane limits joined              its sign-off gives with and without the lock     beside the lock and away
+     the lock after both releases. The README               beside it.                                       from it
      said release 1.0 still passed.
+===  ===========================================  ========  ===============================================  ==============================
+
+Review of the output-stall ECO
+------------------------------
+
+The plan for the output-stall event, a functional ECO on release 1.2's
+routed databases of both blocks, was read after release 1.2 against the
+requirements. S4 and S6 are covered by the bench on the patched RTL (run
+28). The ECO has not routed clean yet, so the layout findings S1, S2, S3
+and S5 still wait for the release 1.3 run, and S7 and S8 came from the
+ECO's trials in run 28.
+
+===  ===========================================  ========  ===============================================  ==============================
+id   failing case                                 severity  fix                                              covered by
+===  ===========================================  ========  ===============================================  ==============================
+S1   The start database is filled, so with every  serious   The ECO removes the fillers first and fills      the ECOs' ``frozen`` placement
+     start cell locked no new cell finds a free             again at its end. Each new cell gets its site    figures (cells moved 0) and
+     site, and the plan linked scan and clock to            and is placed before its chain link and its      their scan shift simulation.
+     new cells before they had places.                      clock gate are made.                             To be confirmed by the release
+                                                                                                             1.3 run.
+S2   The global router records only the edits     serious   The ECO opens with the released guides, starts   the ECOs' ``routing`` and
+     made after ``-start_incremental``, so the              the incremental session before its first edit    ``lvs`` checks and their
+     new nets get no guides and detailed routing            and makes every edit inside it, then destroys    nets-rerouted figure. To be
+     leaves them open.                                      the changed nets' wires and ends the session.    confirmed by the release 1.3
+                                                                                                             run.
+S3   A new cell on a filler site under another    serious   A site is taken only where M1 and the M2 tracks  the ECOs' router logs (no
+     net's M1 wire shorts it or finds no access             over the pins are free of other nets. Otherwise  DRT-1231 left) and ``drc``. To
+     on M2. DRT-1231 stops the router, and                  the blocking nets' wires are destroyed or the    be confirmed by the release
+     destroying the cell's own nets does not                cell moves, and those nets count as rerouted.    1.3 run.
+     clear it.
+S4   With the stretch and level on the core       moderate  The stretch and level are reset by the control   the bench's core-reset cases
+     reset, a core reset one or two edges after             reset synchronized to ``clk``, so a stall of 64  (a core reset at several
+     the count reaches 64 leaves a 1.25 to 2.5              edges always sets the flag. The interface        offsets after the 64th stalled
+     ns pulse, which ``ctl_clk`` catches in 25              description says so.                             edge). To be confirmed by the
+     to 50% of its phases.                                                                                   release 1.3 run.
+S5   ``out_ready`` already sets the packer's      moderate  The stall gate sits beside the ``out_ready``     the ECOs' ``slack`` and
+     tightest paths (the ``out_valid`` register             input buffer, and the count's gate hangs on a    ``ports`` checks, and their
+     and the ``out_data`` gate enable). The ECO             leaf without port registers. Every path through  port-register skew against
+     loads that net, the ``out_valid`` output               a net or leaf whose load changed is timed and    release 1.2. To be confirmed
+     and a leaf of port registers, so repairing             repaired.                                        by the release 1.3 run.
+     only the new paths can leave an old one
+     short.
+S6   The held event stays high for the stretch    minor     The interface description states the window.     the bench's clears inside and
+     and the synchronizer latency after a stall             The stretch starts when the count reaches 64.    outside the window, run 28.
+     ends (about 35 ns), so a clear written then
+     meets an active set.
+S7   Read back from the routed database, the      serious   The ECO stage lifts every non-default rule       run 28, trials 3 and 4: 2,861
+     released clock wires break their own                   while it routes and gives the rules back before  violations after the first
+     non-default spacing beside the rails and               it writes the database.                          pass, then 69.
+     the clock gates' pins in the router's eyes,
+     and it cannot mend wires it does not route.
+S8   A released register linked behind a new one  serious   Open. Keeping guides on the nets over the moved  run 28, trials 4 and 7, with
+     gets a scan input without access, which                pins lets the router stop the same way; taking   DRT-1231 on the scan input of
+     stops the router with DRT-1231 in its                  their wires off is the current trial.            ``g_entry[6].profile[3]``.
+     second pass.
 ===  ===========================================  ========  ===============================================  ==============================

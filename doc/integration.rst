@@ -8,6 +8,81 @@ nothing but the clocks, the resets and the control bus. What the ports
 carry and what the registers do is in the interface description, and the
 block's sizes are derived in the floorplan description.
 
+Revision to integrate
+---------------------
+
+Revision 0x02 of either block, from release 1.3, adds the output-stall
+event ``EVENTS.OUT_STALL``, which tells your firmware when the LDPC
+decoder has held the LLR port back. It is a functional ECO on release
+1.2's signed-off layouts. Release 1.3 is not signed off yet and its views
+are not in the repository, so integrate revision 0x01 from release 1.2
+until it is, and plan the firmware for revision 0x02. Software tells the
+two revisions apart by ``ID`` bits 15:8.
+
+===========  ============================  ============================
+block        revision 0x02 (release 1.3)   revision 0x01 (release 1.2)
+===========  ============================  ============================
+three lanes  ``views/out_stall/``          ``views/``
+four lanes   ``views/4lane_out_stall/``    ``views/4lane/``
+===========  ============================  ============================
+
+The hand-off copies of the abstract and the two timing models are in
+these folders. ``make out-stall`` and ``make VARIANT=4lane out-stall``
+build every view of revision 0x02 into the ``views`` folder of
+``build/sassuolo_sd_out_stall`` and ``build/sassuolo_sd_4lane_out_stall``.
+The cell, the top module and every port keep the name ``sassuolo_sd``, so
+a chip swaps one revision for the other by its views alone.
+
+Nothing changes at the ports. Every port keeps its name, width, pin, pin
+order, edge and budget, the outline is the same, and the ECO moves no cell
+of the released layout. Every output beat, ``in_ready`` and every other
+register field are the same, cycle for cycle, as in revision 0x01. The
+registers change as follows:
+
+===================  ==============================  ======================================================
+register             field                           change
+===================  ==============================  ======================================================
+``ID`` (0x0000)      15:8 revision                   0x02 (was 0x01), lane count and bits 31:16 unchanged
+``EVENTS`` (0x000C)  2 ``OUT_STALL``, W1C, reset 0   new
+===================  ==============================  ======================================================
+
+The interface description of revision 0x02, sections Registers and
+Resets, gives the rule of ``OUT_STALL``, the window after a stall in which
+a clear can be overridden, and what each reset does to the event. Make
+writes that description with the ECO's patched sources, under
+``build/out_stall/src``.
+
+Timing and power after the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO puts a gate on ``out_ready`` beside its input buffer, which
+feeds a new port register on the clock leaf of the packer's other port
+registers, and it loads the ``out_valid`` register's output. Its new
+flip-flops are linked into chains of their own clock. Read the port timing, the clock insertion delay and the
+chain lengths from revision 0x02's views, not from release 1.2's. The
+figures below are those of the ECO's sign-off run, beside release 1.2's
+from run 27, whose timing-model rows are read from the hand-off copies in
+``views/`` and ``views/4lane``.
+
+==========================================  ===================  ================  ===================  ================
+figure                                      three lanes, run 27  three lanes ECO   four lanes, run 27   four lanes ECO
+==========================================  ===================  ================  ===================  ================
+run                                         27                   (to be measured)  27                   (to be measured)
+setup slack at SS                           +23.6 ps             (to be measured)  +18.4 ps             (to be measured)
+hold slack at FF, both modes                +8.7 ps              (to be measured)  +8.9 ps              (to be measured)
+``clk`` mean insertion delay at SS          355.5 ps             (to be measured)  390.5 ps             (to be measured)
+``clk`` port registers from the mean at SS  17.3 ps              (to be measured)  38.4 ps              (to be measured)
+``out_ready`` capacitance, SS model         0.632 fF             (to be measured)  0.648 fF             (to be measured)
+``out_ready`` setup arc, SS model, rise     -43.1 ps             (to be measured)  -68.3 ps             (to be measured)
+chains 0 to 7, chain 8 (flops)              1,861 or 1,862, 310  (to be measured)  2,436 or 2,437, 310  (to be measured)
+power on the workload at TT (estimate)      55.2 mW              (to be measured)  70.6 mW              (to be measured)
+static drop VDD, VSS                        1.51%, 1.60%         (to be measured)  1.32%, 1.38%         (to be measured)
+==========================================  ===================  ================  ===================  ================
+
+The bump pitch and alignment that each block needs are those of release
+1.2, given in the Power sections below, unless the ECO's drop says
+otherwise.
+
 Two instances
 -------------
 
@@ -16,10 +91,10 @@ the orientation R0. The pins lie on the block's M4 and M5 tracks (48 nm
 pitch, 12 nm offset), and the die is not a whole number of pitches wide or
 high, so a mirrored instance would put its pins off the top's tracks. For
 flat timing you read the netlist once and the SPEF once for each instance
-(``read_spef -path``). The views are those of release 1.2, built by its
-release run (run 27) from an empty build folder (see the README for its
-figures). The README lists
-what stays open.
+(``read_spef -path``). The views in ``views/`` and ``views/4lane`` are
+those of release 1.2, built by its release run (run 27) from an empty
+build folder (see the README for its figures). The README lists what
+stays open.
 
 The four-lane derivative
 ------------------------
@@ -364,8 +439,8 @@ help on closing (section asap7, at 20,000 cells and more) reports that a
 top which times a block flat read hold inside it 4 to 6 ps worse than the
 block alone, so if you time the two instances flat, expect hold to pass
 inside them at FF by about 3 ps. The block's ECO stage cannot add delay
-cells without the router reworking the whole die
-(``runs/14_release_1_1.rst``), so a miss there needs the flow again from
+cells without the router reworking the whole die (run record Hold margin
+after routing and release 1.1), so a miss there needs the flow again from
 global route, with a wider margin.
 
 Paths into and out of the macros are timed on their typical views with a

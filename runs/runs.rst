@@ -38,6 +38,9 @@ run  stage reached               WNS (ps)  TNS (ps)  hold SS (ps)  hold FF (ps) 
 26   first pass, sign-off pass   9.8       0         28.7          5.4           0         0        4      15,306      ``15_four_lane.rst``
 27   release 1.2, three lanes    23.6      0         21.8          8.7           0         0        3      11,734      ``16_release_1_2.rst``
 27   release 1.2, four lanes     18.4      0         30.0          8.9           0         0        4      15,309      ``16_release_1_2.rst``
+28   ECO trials, route stopped                                                   0         61       3                  ``17_release_1_3.rst``
+29   release 1.3 build, blocks   23.6      0         21.8          8.7           0         0        3      11,734      ``17_release_1_3.rst``
+29   release 1.3 build, blocks   18.4      0         30.0          8.9           0         0        4      15,309      ``17_release_1_3.rst``
 ===  ==========================  ========  ========  ============  ============  ========  =======  =====  ==========  =========================
 
 Runs 3 and 4 differ in the power grid only. Run 4's slack is the global
@@ -114,3 +117,7 @@ passed, 0 failed``. At commit ``5dec380`` it took 8.7 minutes on a quiet machine
 with the same result. At release 1.2's commit ``c094bf2``,
 ``.ci/run`` on a fresh clone with an empty HOME took 9.2 minutes beside
 the two release sign-offs and ended ``8 passed, 0 failed``.
+At commit ``ff31915``, with the output-stall ECO's model self-test and its
+design and bench checks at both lane counts added, ``.ci/run`` on a fresh
+clone with an empty HOME took 11.0 minutes beside an ECO trial and ended
+``11 passed, 0 failed``.

@@ -1,0 +1,185 @@
+Output-stall ECO and release 1.3
+================================
+
+Release 1.3 adds ``EVENTS.OUT_STALL`` to both blocks of release 1.2 as a
+functional ECO on their routed databases. The RTL, model, bench, case data
+and interface changes are patches in ``eco/out_stall/``, applied by make to
+a copy under ``build/out_stall/src``. The released sources and flow
+scripts are unchanged since ``c094bf2``::
+
+    $ git diff --stat c094bf2 -- rtl model tb tests/cases constraints flow
+    (no output)
+
+The patch
+---------
+
+The patched RTL adds 16 flip-flops and two clock gates: the stall register
+and its 7-bit count in the packer, a 4-bit stretch and a level beside the
+radius stretch in the crossings unit with a ``sync_cell`` of their own, and
+the sticky flag in the register block. The released synthesis script on
+the patched RTL gives 65,745 cells at three lanes (65,807 released) and
+85,694 at four (85,408), since ABC maps the whole netlist afresh, so the
+ECO copies only the cones that changed.
+
+``eco/out_stall/cone_patch.py`` compares the patched netlist with the
+released one by register name. The new registers and clock gates, and the
+released ``u_regs.reg_rdata[2]``, ``[8]`` and ``[9]``, whose read
+multiplexer changes, are the cone ends. Each cone is copied back to a
+register, macro or port, and buffers pass their input on, because the
+layout has its own buffer trees: a copied gate takes the nearest buffered
+copy of its signal. At four lanes synthesis kept other bits of three
+merged ``u_dist`` registers than the release did (``win_side[2]`` for
+``win_side[3]``, ``wr_valid[2]`` for ``wr_valid[3]``, ``win_open[2]`` for
+``win_rail[3]``), so such pairs are matched as one register.
+
+=============================  ===========  ===========
+cone copy                      three lanes  four lanes
+=============================  ===========  ===========
+new registers and clock gates  18           18
+gates copied                   86           87
+released gates left dead       19           20
+=============================  ===========  ===========
+
+The ECO stage
+-------------
+
+``eco/out_stall/eco_stage.tcl`` is one scripted stage on the block's
+release 1.2 ``6_final.odb``, at 14 threads, in the order of the plan. It
+reads the release's parasitics and constraints, removes the fill and
+starts the incremental global route before the first edit. It creates the
+new registers as their scan twins, the copied gates and their nets,
+reconnects ``reg_rdata[2]``, ``[8]`` and ``[9]`` and removes the gates that
+no longer drive anything. Each new cell is then placed on a free site near
+the mean of the cells it connects to: the new registers also keep to the
+register of their unit (``u_pack.out_valid_reg``, ``u_cdc.stretch_level_reg``,
+``u_regs.radius_flag_reg`` and the radius synchronizer), with a free site
+on each side and no other net's M1 shape or V1 via inside, and with every
+M2 track over its pins free where such a site lies within 20 um. Only then
+are the inputs joined to the nearest buffered copy of their signals, the
+new registers linked in front of the nearest released scan register of
+their clock (so no new register ends a chain), the stall register put on
+the leaf of ``u_pack.out_valid_reg``, and each new clock gate on the
+nearest leaf that clocks no port register. Every changed input is timed
+with the release's parasitics, new wires counted as nothing, and takes
+delay cells below 10 ps of hold. The changed nets lose their wires, the
+incremental global route ends, and the detailed router runs on the
+changed nets alone. Fill, supplies, extraction and reports follow, and
+``make out-stall`` writes the views with the released rules.
+
+Run 28: trials of the ECO stage
+-------------------------------
+
+The trials ran at 14 threads on release 1.2's three-lane final database:
+trial 1 in this checkout on run 27's build, trials 2 to 8 by ``make
+out-stall`` in run 29's clone, whose released database is the same file.
+Trials 1 to 8 were each stopped by hand or by the router, and each fix went into the
+next. Every trial got to the end of the incremental global route in 2.6
+to 3.2 minutes, with the 104 cone cells and up to 56 delay cells and
+buffers placed, no start cell moved and 261 to 265 nets to route again.
+
+=====  ====================================================  ==============================  ===========================
+trial  router input                                          violations after pass 1, 2      end
+=====  ====================================================  ==============================  ===========================
+1      every net with its release guides                     989 at 30% of pass 1            stopped at the 30 GB cap
+2      guides only on the changed nets                       2,746, then 2,161 at 60%        stopped, 33 GB
+3      as 2, new cells a site apart, 36 nm M1 margin         2,861, then 1,551               stopped
+4      as 3, clock nets' non-default rules lifted            69, then 37 at 90%              DRT-1231
+5      as 4, guides kept within 1 um of every changed net    1,233                           stopped
+6      as 4, guides kept within 1 um of new or moved cells   1,299                           stopped
+7      as 4, guides kept on the 359 nets over moved pins     61, then 28 at 90%              DRT-1231, same pin
+8      as 7, with those 359 nets' wires taken off first      2,540                           stopped
+=====  ====================================================  ==============================  ===========================
+
+Clearing the guides of the nets that keep their wires took track
+assignment from 339,544 wires to 5,022, but the router still made its
+first pass over the whole die, in 13 to 14 minutes and about 30 GB, and
+the same violations came back wherever the new cells stood: 558 M1 and
+940 M2 spacing violations in both trials 2 and 3. The report of trial 3's
+second pass put them on the released clock nets, spread over the die,
+beside the rails and the clock gates' pins::
+
+    violation type: Metal Spacing
+        srcs: net:clknet_0_g_lane\[0\].u_lane.u_llr.g_final\[0\].finish_clock net:VDD
+        bbox = (24.3180, 23.7690) - (24.3540, 23.7870) on Layer M1
+    1,551 violations: 955 with a clknet_* net, most of the rest with a gated clock net
+
+Those nets carry the clock tree's non-default rule, and the router read
+their released wires back as breaking it. With the rules lifted while the
+stage routes (and given back before it writes the database), the first
+pass took 4.7 minutes and left 69 violations (trial 4). The second pass
+then stopped on the moved scan input of a released register that the ECO
+had linked behind a new one::
+
+    [ERROR DRT-1231] Pin g_lane\[2\].u_lane.u_queue.g_entry\[6\].profile\[3\]_reg/SI does not have access point
+
+Keeping guides on more nets so that the router could move them (trials 5
+and 6) brought back over 1,200 violations, since the router routes every
+net that has guides afresh. Guides on the 359 nets with shapes over the
+moved pins' cells alone (trial 7) gave 61 violations after the first pass
+and the same DRT-1231 in the second, which the stage could not handle: the
+router's message holds only the code, and the pin's name was not yet in
+the log file when the stage read it. Trial 8 took those 359 nets' wires
+off before routing, so that they were routed again with the changed
+nets, and left 2,540 violations after the first pass.
+
+The stage therefore stands at trial 8's script, which does not route
+clean. Trial 4's input (guides on the changed nets alone, clock rules
+lifted) came closest. What is left is to keep that input and mend the one
+pin: link the new register in front of another released register where
+the router stops on a moved scan input, or read the pin from the router
+by a way that does not rest on the log file.
+
+Run 29: release 1.3 build of the released blocks
+------------------------------------------------
+
+A fresh clone of commit ``76e8bed`` with an empty build folder ran ``make
+THREADS=14 views clock-report long-paths-placed`` for the three-lane block
+and ``make VARIANT=4lane THREADS=14 views clock-report`` for the four-lane
+block, with the detailed routes one at a time under the memory cap (the
+four-lane route waited for the first ECO trials). Both final databases
+are byte for byte those of run 27, and so are their hand-off views::
+
+    $ cmp build/sassuolo_sd/6_final.odb <run 27>/build/sassuolo_sd/6_final.odb              (equal)
+    $ cmp build/sassuolo_sd_4lane/6_final.odb <run 27>/build/sassuolo_sd_4lane/6_final.odb  (equal)
+    $ cmp build/sassuolo_sd_4lane/views/sassuolo_sd_SS.lib views/4lane/sassuolo_sd_SS.lib   (equal)
+
+The clone moved through the ECO commits for the trials, and ``make -n``
+there listed only the checksum stamps for the released stages. No sign-off
+ran on run 29, and release 1.3's sign-off run is still to come.
+
+Function of the patched RTL
+---------------------------
+
+``signoff run signoff/sassuolo_sd_out_stall.toml --only
+design,bench,coverage,mutants`` on the patched copy (run 28) passed every
+check: 12 bench runs, 100% of 776 lines and 286 branches, mutants 30 of
+30 (two proved equal, two set aside) and control 20 of 20. The default
+draw holds no mutant in the new logic; a draw with ``--seed 2`` held one
+(``stall_stretching`` inverted), which ``out_stall`` caught. The
+four-lane configuration's design and bench checks passed too, with 4
+lanes and 3,000 symbols per 1,000 cycles. The ECO's fault patch, the
+threshold moved to 63 edges, fails the ``out_stall`` run, and a bench
+copy caught a stretch on the core reset and a clear that wins over a set.
+
+=================  ============  ===========
+run (CPU s)        three lanes   four lanes
+=================  ============  ===========
+out_stall          0.21          0.26
+out_stall_resets   0.22          0.28
+all twelve runs    3.17          3.74
+=================  ============  ===========
+
+CI on a fresh clone of commit ``ff31915`` with an empty HOME, beside
+trial 7, took 11.0 minutes and ended ``11 passed, 0 failed``, the ECO's
+model self-test and its design and bench checks at both lane counts
+among them.
+
+Not done
+--------
+
+The ECO has not routed clean, so nothing of its layout is measured or
+signed off: timing, skew, drop, power, chain lengths, the ``frozen``
+exceptions and figures after routing, its views, its picture and its
+router log. The four-lane ECO ran only to global route (on run 27's
+database, 105 cells created, 20 gates removed, 69 delay cells and three
+buffers, 277 nets to route again). Both are listed in ``signoff/pending``.

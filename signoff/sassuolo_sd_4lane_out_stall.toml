@@ -149,3 +149,15 @@ built = "$stages/views/sassuolo_sd_FF.lib"
 [[fault]]
 patch = "eco/out_stall/faults/threshold_63.patch"
 fails = "bench"
+
+# A new register of the ECO left out of its chain: the next register takes
+# its scan input from the one before, and the scan shift simulation's trace
+# finds the register on no chain. It writes over the final database in
+# sign-off's copy of the project, so it runs only at a release.
+[[fault]]
+name = "new_flop_unchained"
+build = "FAULT_INPUT=$stages/6_final.odb FAULT_COPY=$stages/6_final.odb openroad -no_splash -no_init -exit -threads 1 eco/out_stall/faults/unchained_flop.tcl"
+command = "SCAN_SHIFT_BUILD=build/scan_shift_fault_4lane_out_stall SCAN_SHIFT_JOBS=2 scripts/scan_shift_sim.sh $stages/6_final.odb"
+says = "scan flops on a chain: FAIL"
+needs = ["$stages/6_final.odb"]
+release = true

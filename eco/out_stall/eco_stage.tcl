@@ -920,10 +920,14 @@ if {[info exists ::env(ECO_GLOBAL_ONLY)] && $::env(ECO_GLOBAL_ONLY)} {
 }
 
 # route only the changed nets in detail
-# Every net keeps its wires and loses its guides, so that the router takes
-# it as it stands instead of routing the whole block again, but for the
-# nets with an M1 or M2 shape over a released cell whose pin the ECO moved
-# to another net. Those keep their guides and are routed again.
+# The router runs in a scratch session of its own (eco/out_stall/eco_route.tcl)
+# on this database as it stands, in which every other net's wires are
+# held as special wires, and the routed nets' wires are then copied back
+# here. In this session's own router every net with wires is open to it:
+# with guides only on the changed nets it still swept the whole die and
+# read the released clock wires against their non-default spacing (1,551
+# to 2,861 violations in trials), and with the rules lifted it stopped on
+# a moved scan input without access (DRT-1231).
 proc nets_over {inst} {
   global shapes bin
   set box [$inst getBBox]
@@ -946,90 +950,114 @@ proc nets_over {inst} {
   }
   return $found
 }
-set guided {}
-dict for {name inst} $touched {
-  if {[dict exists $new_cells $name]} continue
-  set guided [dict merge $guided [nets_over $inst]]
-}
-set cleared 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $guided [$net getName]]} continue
-  $net clearGuides
-  incr cleared
-}
-puts "eco: guides cleared on $cleared nets that keep their wires, kept on [dict size $guided] over moved pins"
 
-# take the wires off the nets over the moved pins
-# Left in place, they kept a moved scan input without access (DRT-1231 in
-# the router's second pass, in two trials), so they are routed again too.
-dict for {net_name net} $guided {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  dict set rerouted $net_name 1
-}
-puts "eco: [dict size $rerouted] nets to route again with those over the moved pins"
-
-# lift the clock nets' non-default rules while routing
-# Read back from the database, the released clock wires break their own
-# double spacing beside the rails and the clock gates' pins in the
-# router's eyes (955 of 1,551 violations after its second pass in a
-# trial), and it cannot mend wires that it does not route. The rules come
-# back before the database is written.
-set rules {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL"} {
-    dict set rules [$net getName] $rule
-    $net setNonDefaultRule NULL
+# the shapes of a wire, for comparing two copies of it
+proc wire_shapes {wire} {
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set found {}
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        lappend found [list [$via getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      } else {
+        lappend found [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
   }
+  return [lsort $found]
 }
-puts "eco: non-default rules lifted from [dict size $rules] nets"
 
-# route in detail
-# A pin without access stops the router with DRT-1231. A new cell that
-# holds such a pin moves to the next clear free site inside a new
-# incremental global route. For a released cell, the wires of the nets
-# that cross it come off, and the router runs again.
+# A pin without access stops the router with DRT-1231, and the scratch
+# session's log then names it. A new cell that holds such a pin moves to
+# the next clear free site inside a new incremental global route. For a
+# released cell, the wires of the nets that cross it come off here, and
+# those nets, which keep their release guides, are routed with the rest.
 set route_start [clock seconds]
-set log_file $out_dir/logs/6_eco.log
+set route_failures 0
 for {set attempt 1} {$attempt <= 4} {incr attempt} {
-  set failed [catch {detailed_route -output_drc $out_dir/eco_route_drc.rpt -drc_report_iter_step 1 -verbose 1} message]
-  if {!$failed} break
-  puts "eco: router stopped: $message"
-  set handle [open $log_file]
+  save_stage eco_global.odb
+  set handle [open $out_dir/eco_reroute.txt w]
+  puts $handle [join [lsort [dict keys $rerouted]] "\n"]
+  close $handle
+  set route_log $out_dir/logs/6_eco_route_$attempt.log
+  file delete -force $out_dir/eco_scratch.txt $out_dir/eco_scratch.odb
+  puts "eco: scratch route $attempt of [dict size $rerouted] nets, [elapsed]"
+  set failed [catch {exec openroad -no_splash -no_init -exit -log $route_log eco/out_stall/eco_route.tcl >@ stdout 2>@ stderr} message]
+  if {!$failed && [file exists $out_dir/eco_scratch.txt]} break
+  incr route_failures
+  puts "eco: scratch route $attempt stopped: [lindex [split $message "\n"] end]"
+  set handle [open $route_log]
   set text [read $handle]
   close $handle
   set pins [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $text]
-  if {![regexp {DRT-1231} $message] || ![llength $pins]} { error "eco: $message" }
+  if {![llength $pins]} { error "eco: the scratch route stopped without naming a pin (see $route_log)" }
   set owner [lindex $pins end-1]
   set inst [$block findInst $owner]
   if {$inst eq "NULL"} { error "eco: router stopped on $owner, which is no cell" }
   if {[dict exists $new_cells [$inst getName]]} {
     global_route -start_incremental
     place_new $inst {*}[centre $inst]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      dict set rerouted [$net getName] 1
+    }
     global_route -end_incremental
     puts "eco: $owner moved to [$inst getLocation]"
     continue
   }
-  set blocking {}
+  set blocking 0
   dict for {net_name net} [nets_over $inst] {
-    if {[llength [$net getGuides]]} { dict set blocking $net_name $net }
-  }
-  dict for {net_name net} $blocking {
+    if {[dict exists $rerouted $net_name]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     dict set rerouted $net_name 1
+    incr blocking
   }
-  puts "eco: wires of [dict size $blocking] nets over $owner taken off"
+  if {!$blocking} { error "eco: no more wires to take off over $owner (see $route_log)" }
+  puts "eco: wires of $blocking nets over $owner taken off"
 }
-if {$failed} { error "eco: the router stopped four times" }
-set violations [drt::detailed_route_num_drvs]
-puts [format "eco: %d router violations, detailed route %.1f min" $violations \
-  [expr {([clock seconds] - $route_start) / 60.0}]]
-if {$violations} { error "eco: $violations router violations left" }
-dict for {net_name rule} $rules {
-  [$block findNet $net_name] setNonDefaultRule $rule
+if {![file exists $out_dir/eco_scratch.txt]} { error "eco: the scratch route stopped four times" }
+set handle [open $out_dir/eco_scratch.txt]
+regexp {router violations (\d+)} [read $handle] - violations
+close $handle
+puts [format "eco: %d router violations, detailed route %.1f min in %d attempts" $violations \
+  [expr {([clock seconds] - $route_start) / 60.0}] $attempt]
+if {$violations} { error "eco: $violations router violations left (see $out_dir/eco_route_drc.rpt)" }
+
+# copy the routed nets' wires back
+# The scratch database was written from this one, so its nets, pins and
+# vias are this database's; each copied wire must have the same shapes.
+set scratch_db [odb::dbDatabase_create]
+odb::read_db $scratch_db $out_dir/eco_scratch.odb
+set scratch [[$scratch_db getChip] getBlock]
+set copied 0
+dict for {net_name -} $rerouted {
+  set net [$block findNet $net_name]
+  set routed [[$scratch findNet $net_name] getWire]
+  if {[$net getWire] ne "NULL"} { error "eco: $net_name has wires before the copy" }
+  if {$routed eq "NULL"} continue
+  set wire [odb::dbWire_create $net]
+  $wire append $routed
+  if {[wire_shapes $wire] ne [wire_shapes $routed]} { error "eco: the copy of $net_name differs from its route" }
+  incr copied
 }
+odb::dbDatabase_destroy $scratch_db
+set unrouted {}
+dict for {net_name -} $rerouted {
+  set net [$block findNet $net_name]
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend unrouted $net_name }
+}
+if {[llength $unrouted]} { error "eco: [llength $unrouted] nets left without wires: [lrange $unrouted 0 9]" }
+puts "eco: wires of $copied nets copied from the scratch route, [elapsed]"
 
 # fill again
 set fill_cells {}

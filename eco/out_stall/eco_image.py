@@ -16,7 +16,8 @@ with open(report) as file:
     for line in file:
         words = line.split()
         if len(words) == 2 and words[0] == "added":
-            added.add(words[1])
+            # the database escapes brackets in names, which the DEF may not
+            added.add(words[1].replace("\\", ""))
 
 # read cell sizes from the kit's LEFs
 sizes = {}

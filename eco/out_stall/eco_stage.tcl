@@ -164,9 +164,14 @@ proc new_net {name} {
   }
   return [dict get $new_nets $name]
 }
+# A new clock gate drives its registers directly, where the released
+# gates drive a buffer of the tree: the synthesized ICGx1 then gave 182 ps
+# of clock slew and 94 ps of delay into 15 fF in a trial, so it takes the
+# kit's strongest gate (about 25 ps and 27 ps there).
 foreach register [dict get $patch registers] {
   set master [dict get $register master]
   if {[dict exists $scan_twin $master]} { set master [dict get $scan_twin $master] }
+  regsub {^ICGx1_} $master ICGx8DC_ master
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] [db_name [dict get $register name]]]
   dict set new_cells [dict get $register name] $inst
   dict for {pin reference} [dict get $register outputs] {
@@ -848,10 +853,39 @@ dict for {net_name net} $new_nets {
 }
 check_placement
 
+# estimate the new nets' wire loads
+# New nets have no parasitics. Each takes 1.2 times the half perimeter of
+# its pins at the platform's signal wire capacitance, so that a gated
+# clock net is not timed early (66 ps early without its wire in a trial).
+proc estimate_new_loads {{factor 1.2}} {
+  global new_nets
+  set estimated 0
+  dict for {net_name net} $new_nets {
+    set driver ""
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+      lassign [centre [$iterm getInst]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {$driver eq "" || [llength $xs] < 2} continue
+    set length [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    set sta_net [get_nets -of_objects [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+    set_load [expr {$factor * $length * 0.173}] $sta_net
+    incr estimated
+  }
+  return $estimated
+}
+puts "eco: wire loads estimated on [estimate_new_loads] new nets"
+
 # repair hold at the inputs that the ECO changed
 # Each such input whose hold slack is under 10 ps takes delay cells beside
-# it while its setup slack stays above 100 ps. New wires count as nothing
-# here, so the routed slack comes out higher.
+# it while its setup slack stays above 100 ps. The routed database is timed
+# again with extracted parasitics after the route, and a second round mends
+# what is then under the margin.
 set hold_margin 10.0
 set delay_master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_L]
 set endpoints {}
@@ -865,34 +899,39 @@ foreach link $scan_links {
   lappend endpoints [list $name SI] [list $neighbour SI]
 }
 set delay_cells 0
-set endpoint_report {}
-foreach endpoint [lsort -unique $endpoints] {
-  lassign $endpoint name pin
-  set inst [expr {[dict exists $new_cells $name] ? [dict get $new_cells $name] : [find_inst $name]}]
-  set sta_pin [get_pins [$inst getName]/$pin]
-  set hold [get_property $sta_pin slack_min]
-  set setup [get_property $sta_pin slack_max]
-  set added 0
-  while {$hold < $hold_margin && $setup > 100 && $added < 4} {
-    set iterm [$inst findITerm $pin]
-    set net [$iterm getNet]
-    set delay [odb::dbInst_create $block $delay_master eco_out_stall_hold_$delay_cells]
-    set delayed [new_net eco_out_stall_hold_net_$delay_cells]
-    incr delay_cells
-    incr added
-    $iterm disconnect
-    dict set touched [$inst getName] $inst
-    [$delay findITerm A] connect $net
-    [$delay findITerm Y] connect $delayed
-    $iterm connect $delayed
-    dict set new_cells [$delay getName] $delay
-    lappend changed_nets $net
-    place_new $delay {*}[centre $inst]
+proc repair_hold {endpoints margin} {
+  global block new_cells delay_cells delay_master touched changed_nets
+  set report {}
+  foreach endpoint [lsort -unique $endpoints] {
+    lassign $endpoint name pin
+    set inst [expr {[dict exists $new_cells $name] ? [dict get $new_cells $name] : [find_inst $name]}]
+    set sta_pin [get_pins [$inst getName]/$pin]
     set hold [get_property $sta_pin slack_min]
     set setup [get_property $sta_pin slack_max]
+    set added 0
+    while {$hold < $margin && $setup > 100 && $added < 4} {
+      set iterm [$inst findITerm $pin]
+      set net [$iterm getNet]
+      set delay [odb::dbInst_create $block $delay_master eco_out_stall_hold_$delay_cells]
+      set delayed [new_net eco_out_stall_hold_net_$delay_cells]
+      incr delay_cells
+      incr added
+      $iterm disconnect
+      dict set touched [$inst getName] $inst
+      [$delay findITerm A] connect $net
+      [$delay findITerm Y] connect $delayed
+      $iterm connect $delayed
+      dict set new_cells [$delay getName] $delay
+      lappend changed_nets $net
+      place_new $delay {*}[centre $inst]
+      set hold [get_property $sta_pin slack_min]
+      set setup [get_property $sta_pin slack_max]
+    }
+    lappend report [format "%-48s %-3s hold %7.1f ps setup %7.1f ps, %d delay cells" $name $pin $hold $setup $added]
   }
-  lappend endpoint_report [format "%-48s %-3s hold %7.1f ps setup %7.1f ps, %d delay cells" $name $pin $hold $setup $added]
+  return $report
 }
+set endpoint_report [repair_hold $endpoints $hold_margin]
 puts "eco: $delay_cells delay cells added at the changed inputs"
 foreach line $endpoint_report { puts "eco: $line" }
 check_placement
@@ -973,91 +1012,182 @@ proc wire_shapes {wire} {
   return [lsort $found]
 }
 
+# route a set of nets in the scratch session and copy their wires back
 # A pin without access stops the router with DRT-1231, and the scratch
 # session's log then names it. A new cell that holds such a pin moves to
 # the next clear free site inside a new incremental global route. For a
 # released cell, the wires of the nets that cross it come off here, and
 # those nets, which keep their release guides, are routed with the rest.
-set route_start [clock seconds]
-set route_failures 0
-for {set attempt 1} {$attempt <= 4} {incr attempt} {
-  save_stage eco_global.odb
-  set handle [open $out_dir/eco_reroute.txt w]
-  puts $handle [join [lsort [dict keys $rerouted]] "\n"]
-  close $handle
-  set route_log $out_dir/logs/6_eco_route_$attempt.log
-  file delete -force $out_dir/eco_scratch.txt $out_dir/eco_scratch.odb
-  puts "eco: scratch route $attempt of [dict size $rerouted] nets, [elapsed]"
-  set failed [catch {exec openroad -no_splash -no_init -exit -log $route_log eco/out_stall/eco_route.tcl >@ stdout 2>@ stderr} message]
-  if {!$failed && [file exists $out_dir/eco_scratch.txt]} break
-  incr route_failures
-  puts "eco: scratch route $attempt stopped: [lindex [split $message "\n"] end]"
-  set handle [open $route_log]
-  set text [read $handle]
-  close $handle
-  set pins [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $text]
-  if {![llength $pins]} { error "eco: the scratch route stopped without naming a pin (see $route_log)" }
-  set owner [lindex $pins end-1]
-  set inst [$block findInst $owner]
-  if {$inst eq "NULL"} { error "eco: router stopped on $owner, which is no cell" }
-  if {[dict exists $new_cells [$inst getName]]} {
-    global_route -start_incremental
-    place_new $inst {*}[centre $inst]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
+# Returns the nets routed, with those added on the way.
+proc route_nets {round rerouted} {
+  global out_dir block new_cells route_minutes
+  set route_start [clock seconds]
+  set route_failures 0
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    save_stage eco_global.odb
+    set handle [open $out_dir/eco_reroute.txt w]
+    puts $handle [join [lsort [dict keys $rerouted]] "\n"]
+    close $handle
+    set route_log $out_dir/logs/6_eco_route_${round}_$attempt.log
+    file delete -force $out_dir/eco_scratch.txt $out_dir/eco_scratch.odb
+    puts "eco: scratch route $round.$attempt of [dict size $rerouted] nets, [elapsed]"
+    set failed [catch {exec openroad -no_splash -no_init -exit -log $route_log eco/out_stall/eco_route.tcl >@ stdout 2>@ stderr} message]
+    if {!$failed && [file exists $out_dir/eco_scratch.txt]} break
+    incr route_failures
+    puts "eco: scratch route $round.$attempt stopped: [lindex [split $message "\n"] end]"
+    set handle [open $route_log]
+    set text [read $handle]
+    close $handle
+    set pins [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $text]
+    if {![llength $pins]} { error "eco: the scratch route stopped without naming a pin (see $route_log)" }
+    set owner [lindex $pins end-1]
+    set inst [$block findInst $owner]
+    if {$inst eq "NULL"} { error "eco: router stopped on $owner, which is no cell" }
+    if {[dict exists $new_cells [$inst getName]]} {
+      global_route -start_incremental
+      place_new $inst {*}[centre $inst]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        dict set rerouted [$net getName] 1
+      }
+      global_route -end_incremental
+      puts "eco: $owner moved to [$inst getLocation]"
+      continue
+    }
+    set blocking 0
+    dict for {net_name net} [nets_over $inst] {
+      if {[dict exists $rerouted $net_name]} continue
       set wire [$net getWire]
       if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-      dict set rerouted [$net getName] 1
+      dict set rerouted $net_name 1
+      incr blocking
     }
-    global_route -end_incremental
-    puts "eco: $owner moved to [$inst getLocation]"
-    continue
+    if {!$blocking} { error "eco: no more wires to take off over $owner (see $route_log)" }
+    puts "eco: wires of $blocking nets over $owner taken off"
   }
-  set blocking 0
-  dict for {net_name net} [nets_over $inst] {
-    if {[dict exists $rerouted $net_name]} continue
+  if {![file exists $out_dir/eco_scratch.txt]} { error "eco: the scratch route stopped four times" }
+  set handle [open $out_dir/eco_scratch.txt]
+  regexp {router violations (\d+)} [read $handle] - violations
+  close $handle
+  puts [format "eco: %d router violations, detailed route %.1f min in %d attempts" $violations \
+    [expr {([clock seconds] - $route_start) / 60.0}] $attempt]
+  if {$violations} { error "eco: $violations router violations left (see $out_dir/eco_route_drc.rpt)" }
+
+  # copy the routed nets' wires back
+  # The scratch database was written from this one, so its nets, pins and
+  # vias are this database's; each copied wire must have the same shapes.
+  set scratch_db [odb::dbDatabase_create]
+  odb::read_db $scratch_db $out_dir/eco_scratch.odb
+  set scratch [[$scratch_db getChip] getBlock]
+  set copied 0
+  dict for {net_name -} $rerouted {
+    set net [$block findNet $net_name]
+    set routed [[$scratch findNet $net_name] getWire]
+    if {[$net getWire] ne "NULL"} { error "eco: $net_name has wires before the copy" }
+    if {$routed eq "NULL"} continue
+    set wire [odb::dbWire_create $net]
+    $wire append $routed
+    if {[wire_shapes $wire] ne [wire_shapes $routed]} { error "eco: the copy of $net_name differs from its route" }
+    incr copied
+  }
+  odb::dbDatabase_destroy $scratch_db
+  set unrouted {}
+  dict for {net_name -} $rerouted {
+    set net [$block findNet $net_name]
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend unrouted $net_name }
+  }
+  if {[llength $unrouted]} { error "eco: [llength $unrouted] nets left without wires: [lrange $unrouted 0 9]" }
+  puts "eco: wires of $copied nets copied from the scratch route, [elapsed]"
+  set route_minutes [expr {$route_minutes + ([clock seconds] - $route_start) / 60.0}]
+  return $rerouted
+}
+set route_minutes 0.0
+set all_rerouted [route_nets 1 $rerouted]
+
+# time the routed changes with extracted parasitics
+# The same extraction serves both corners, as in the flow's finish.
+define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
+proc extract_and_read {name} {
+  global out_dir platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  foreach corner {SS FF} {
+    write_spef $out_dir/${name}_$corner.spef
+  }
+  foreach corner {SS FF} {
+    read_spef -corner $corner $out_dir/${name}_$corner.spef
+  }
+  # the timer keeps what it read; the database keeps no extracted network,
+  # as the flow's finish writes its database before extraction
+  foreach net [[block] getNets] { $net destroyParasitics }
+}
+estimate_new_loads 0
+extract_and_read eco_routed_1
+worst_slacks "routed, extracted"
+
+# second hold round on the routed database
+# Every changed input under the routed margin takes delay cells, and only
+# the nets that this changes are routed again.
+set routed_margin 8.0
+set low {}
+foreach endpoint [lsort -unique $endpoints] {
+  lassign $endpoint name pin
+  set inst [expr {[dict exists $new_cells $name] ? [dict get $new_cells $name] : [find_inst $name]}]
+  set hold [get_property [get_pins [$inst getName]/$pin] slack_min]
+  if {$hold < $routed_margin} {
+    lappend low $endpoint
+    puts [format "eco: routed %-48s %-3s hold %7.1f ps, under %.0f ps" $name $pin $hold $routed_margin]
+  }
+}
+set second_round_cells 0
+if {[llength $low]} {
+  # the new wires' M1 and M2 shapes keep the new delay cells off them too
+  set path_iterator [odb::dbWirePathItr]
+  set wire_path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  dict for {net_name -} $all_rerouted {
+    set net [$block findNet $net_name]
+    if {[$net getWire] eq "NULL"} continue
+    $path_iterator begin [$net getWire]
+    while {[$path_iterator getNextPath $wire_path]} {
+      while {[$path_iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} { set via [$shape getVia] }
+          set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+          set layers [list [[$shape getTechLayer] getName]]
+        }
+        foreach layer $layers {
+          if {$layer in {M1 M2}} { add_shape $net $layer {*}$box }
+        }
+      }
+    }
+  }
+  global_route -start_incremental
+  set changed_nets {}
+  set nets_before [dict keys $new_nets]
+  set cells_before $delay_cells
+  foreach line [repair_hold $low $routed_margin] { puts "eco: second round $line" }
+  set second_round_cells [expr {$delay_cells - $cells_before}]
+  check_placement
+  set rerouted_2 {}
+  foreach net [lsort -unique $changed_nets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    dict set rerouted $net_name 1
-    incr blocking
+    dict set rerouted_2 [$net getName] 1
   }
-  if {!$blocking} { error "eco: no more wires to take off over $owner (see $route_log)" }
-  puts "eco: wires of $blocking nets over $owner taken off"
+  dict for {net_name net} $new_nets {
+    if {$net_name ni $nets_before} { dict set rerouted_2 $net_name 1 }
+  }
+  global_route -end_incremental
+  puts "eco: second round: $second_round_cells delay cells, [dict size $rerouted_2] nets to route, [elapsed]"
+  set all_rerouted [dict merge $all_rerouted [route_nets 2 $rerouted_2]]
 }
-if {![file exists $out_dir/eco_scratch.txt]} { error "eco: the scratch route stopped four times" }
-set handle [open $out_dir/eco_scratch.txt]
-regexp {router violations (\d+)} [read $handle] - violations
-close $handle
-puts [format "eco: %d router violations, detailed route %.1f min in %d attempts" $violations \
-  [expr {([clock seconds] - $route_start) / 60.0}] $attempt]
-if {$violations} { error "eco: $violations router violations left (see $out_dir/eco_route_drc.rpt)" }
-
-# copy the routed nets' wires back
-# The scratch database was written from this one, so its nets, pins and
-# vias are this database's; each copied wire must have the same shapes.
-set scratch_db [odb::dbDatabase_create]
-odb::read_db $scratch_db $out_dir/eco_scratch.odb
-set scratch [[$scratch_db getChip] getBlock]
-set copied 0
-dict for {net_name -} $rerouted {
-  set net [$block findNet $net_name]
-  set routed [[$scratch findNet $net_name] getWire]
-  if {[$net getWire] ne "NULL"} { error "eco: $net_name has wires before the copy" }
-  if {$routed eq "NULL"} continue
-  set wire [odb::dbWire_create $net]
-  $wire append $routed
-  if {[wire_shapes $wire] ne [wire_shapes $routed]} { error "eco: the copy of $net_name differs from its route" }
-  incr copied
-}
-odb::dbDatabase_destroy $scratch_db
-set unrouted {}
-dict for {net_name -} $rerouted {
-  set net [$block findNet $net_name]
-  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend unrouted $net_name }
-}
-if {[llength $unrouted]} { error "eco: [llength $unrouted] nets left without wires: [lrange $unrouted 0 9]" }
-puts "eco: wires of $copied nets copied from the scratch route, [elapsed]"
 
 # fill again
 set fill_cells {}
@@ -1100,10 +1230,11 @@ dict for {name entry} $start_cells {
 set handle [open $out_dir/eco_report.txt w]
 puts $handle [format "cells added %d, removed %d, resized %d, moved %d" [llength $added] [llength $removed] \
   [llength $resized] [llength $moved]]
-puts $handle "nets routed again [dict size $rerouted]"
+puts $handle "nets routed again [dict size $all_rerouted]"
 puts $handle "fill removed $fill_removed, placed $fill_placed"
 puts $handle [format "stage %.1f min to the filled routed database, detailed route included" $routed_minutes]
-puts $handle "router violations $violations"
+puts $handle "router violations 0"
+puts $handle [format "detailed route %.1f min, second hold round %d delay cells" $route_minutes $second_round_cells]
 puts $handle "delay cells $delay_cells, buffers $buffers"
 foreach item $clock_sinks { puts $handle "clock sink [join $item { }]" }
 foreach name [lsort $added] { puts $handle "added $name" }
@@ -1119,7 +1250,6 @@ write_def $out_dir/6_final.def
 puts "stage: wrote 6_final.def"
 
 # extract parasitics
-define_process_corner -ext_model_index 0 $platform_dir/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 foreach corner {SS FF} {
   write_spef $out_dir/6_final_$corner.spef

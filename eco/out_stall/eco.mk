@@ -50,11 +50,15 @@ $(ECO_OUT)/eco_patch.json: $(call eco_stamps,eco/out_stall/cone_patch.py) $(ECO_
 # It runs under the router's memory cap, with its peak in logs/eco.peak.
 $(ECO_OUT)/6_final.odb: $(call eco_stamps,eco/out_stall/eco_stage.tcl $(SETTINGS) constraints/func.sdc scripts/clock_report.tcl) \
     $(ECO_OUT)/eco_patch.json $(OUT)/6_final.odb
+	rm -rf $(ECO_OUT)/views
 	scripts/memory_cap.sh $(ROUTE_MEMORY_CAP_GB) $(ECO_OUT)/logs/eco.peak \
 	  env OUT=$(ECO_OUT) RELEASED=$(OUT) $(OPENROAD) -log $(ECO_OUT)/logs/6_eco.log eco/out_stall/eco_stage.tcl
 	@cat $(ECO_OUT)/eco_report.txt | head -7
 
 # Views of the ECO, by the released rules in the ECO's folder
+# The second make takes the ECO's final database as it stands (-o), so it
+# would not remake a view on account of it: the ECO stage therefore removes
+# the old views when it writes a new database.
 out-stall-views: $(ECO_OUT)/6_final.odb
 	$(MAKE) OUT=$(ECO_OUT) ECO_VIEWS=1 -o $(ECO_OUT)/6_final.odb views
 

@@ -115,13 +115,54 @@ reason = "profile command (index, write flag and word), held by the control side
 # What the ECO keeps of the released layout
 # The start is release 1.2's final database, rebuilt by make from the
 # released scripts. Fill is removed at the start of the ECO and placed
-# again at its end; the cells that the ECO removes, adds or clocks are
-# listed in eco/out_stall/frozen_3lane.toml's comments and below.
+# again at its end. The cells that the ECO removes and the registers and
+# clock gates that it adds to the clock tree are listed below by name, as
+# the ECO stage reports them (eco_report.txt in the ECO's build folder).
 [frozen]
 start = "$released/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "functional ECO: fill removed and placed again; the ECO's new cells and their clock sinks, and the gates of the changed cones that it removes"
+except = [
+  # gates of the changed cones that no longer drive anything, removed (placement)
+  "_103331_",
+  "_103332_",
+  "_103333_",
+  "_103334_",
+  "_103335_",
+  "_103336_",
+  "_103416_",
+  "_103417_",
+  "_103418_",
+  "_103419_",
+  "_103420_",
+  "_103421_",
+  "_103422_",
+  "_103441_",
+  "_103442_",
+  "_103443_",
+  "_103444_",
+  "_103445_",
+  "_103446_",
+  # new registers and clock gates, added to the clock tree (clock_tree)
+  "u_cdc.stall_level_reg",
+  "u_cdc.stall_stretch_count[0]_reg",
+  "u_cdc.stall_stretch_count[1]_reg",
+  "u_cdc.stall_stretch_count[2]_reg",
+  "u_cdc.stall_stretch_count[3]_reg",
+  "u_cdc.u_out_stall.first_stage_reg",
+  "u_cdc.u_out_stall.second_stage_reg",
+  "u_cdc.u_stall_stretch_gate.u_icg",
+  "u_pack.stall_count[0]_reg",
+  "u_pack.stall_count[1]_reg",
+  "u_pack.stall_count[2]_reg",
+  "u_pack.stall_count[3]_reg",
+  "u_pack.stall_count[4]_reg",
+  "u_pack.stall_count[5]_reg",
+  "u_pack.stall_count[6]_reg",
+  "u_pack.stalled_reg",
+  "u_pack.u_stall_gate.u_icg",
+  "u_regs.stall_flag_reg",
+]
+reason = "functional ECO: the gates of the changed cones that drive nothing after the patch are removed, and the new registers and clock gates join the clock tree on leaves of their own clock; fill is removed at the start and placed again at the end"
 
 # ECO goals that sign-off computes
 [[goal]]

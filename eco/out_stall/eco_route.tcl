@@ -39,6 +39,20 @@ foreach inst [$block getInsts] {
 foreach point [$block getAccessPoints] { odb::dbAccessPoint_destroy $point }
 puts "eco route: stored pin access points cleared, [elapsed]"
 
+# the router's patch rectangles, which the path iterator leaves out
+write_def $out_dir/eco_scratch_input.def
+exec python3 eco/out_stall/def_patches.py $out_dir/eco_scratch_input.def $out_dir/eco_scratch_input.patches
+set handle [open $out_dir/eco_scratch_input.patches]
+set patches {}
+foreach line [split [string trim [read $handle]] "\n"] {
+  lassign $line net_name layer x0 y0 x1 y1
+  # the DEF and the database escape brackets differently
+  dict lappend patches [string map {\\ ""} $net_name] [list $layer $x0 $y0 $x1 $y1]
+}
+close $handle
+file delete $out_dir/eco_scratch_input.def
+puts "eco route: patches of [dict size $patches] nets read, [elapsed]"
+
 # hold every other wire as a special wire of the same shapes
 set path_iterator [odb::dbWirePathItr]
 set wire_path [odb::dbWirePath]
@@ -72,9 +86,22 @@ foreach net [$block getNets] {
       incr held_shapes
     }
   }
+  set plain [string map {\\ ""} [$net getName]]
+  if {[dict exists $patches $plain]} {
+    foreach patch [dict get $patches $plain] {
+      lassign $patch layer x0 y0 x1 y1
+      odb::dbSBox_create $swire [[[ord::get_db] getTech] findLayer $layer] $x0 $y0 $x1 $y1 NONE
+      incr held_shapes
+    }
+    dict unset patches $plain
+  }
   odb::dbWire_destroy $wire
   $net setSpecial
   incr held
+}
+# every patch belongs to a held net or a net to be routed, whose wires are gone
+if {[dict size $patches]} {
+  error "eco route: patches of [dict size $patches] nets that are not held, such as [lindex [dict keys $patches] 0]"
 }
 if {$to_route != [dict size $reroute]} {
   error "eco route: [expr {[dict size $reroute] - $to_route}] nets to route are not in the database"

@@ -401,9 +401,9 @@ Review of the output-stall ECO
 The plan for the output-stall event, a functional ECO on release 1.2's
 routed databases of both blocks, was read after release 1.2 against the
 requirements. S4 and S6 are covered by the bench on the patched RTL (run
-28). The ECO has not routed clean yet, so the layout findings S1, S2, S3
-and S5 still wait for the release 1.3 run, and S7 and S8 came from the
-ECO's trials in run 28.
+28). The layout findings S1, S2, S3 and S5 are covered by the ECOs'
+sign-off runs of run 30 and still wait for the release 1.3 run. S7 and S8
+came from the ECO's trials in run 28, and S9 to S13 from run 30.
 
 ===  ===========================================  ========  ===============================================  ==============================
 id   failing case                                 severity  fix                                              covered by
@@ -439,13 +439,35 @@ S6   The held event stays high for the stretch    minor     The interface descri
      and the synchronizer latency after a stall             The stretch starts when the count reaches 64.    outside the window, run 28.
      ends (about 35 ns), so a clear written then
      meets an active set.
-S7   Read back from the routed database, the      serious   The ECO stage lifts every non-default rule       run 28, trials 3 and 4: 2,861
-     released clock wires break their own                   while it routes and gives the rules back before  violations after the first
-     non-default spacing beside the rails and               it writes the database.                          pass, then 69.
-     the clock gates' pins in the router's eyes,
-     and it cannot mend wires it does not route.
-S8   A released register linked behind a new one  serious   Open. Keeping guides on the nets over the moved  run 28, trials 4 and 7, with
-     gets a scan input without access, which                pins lets the router stop the same way; taking   DRT-1231 on the scan input of
-     stops the router with DRT-1231 in its                  their wires off is the current trial.            ``g_entry[6].profile[3]``.
-     second pass.
+S7   Read back from the routed database, the      serious   The ECO's router runs in a scratch session in    run 28, trials 3 and 4: 2,861
+     released clock wires break their own                   which every other net is special, its wires      violations after the first
+     non-default spacing beside the rails and               held as special wires, and only the changed      pass, then 69; run 30, trial
+     the clock gates' pins in the router's eyes,            nets are routed; their wires are copied back.    9: 0 violations, 6.4 minutes.
+     and it cannot mend wires it does not route.            The clock rules stay on.
+S8   A released register linked behind a new one  serious   Closed by the scratch route (S7), in which no    run 30: no DRT-1231 in any
+     gets a scan input without access, which                released wire moves; the stage still moves a     trial.
+     stops the router with DRT-1231 in its                  new cell or takes the wires off the nets over
+     second pass.                                           a released cell where the router names a pin.
+S9   OpenDB's wire path iterator leaves out the   serious   The stage reads the patches from a DEF for its   run 30, trial 10: 8 shorts,
+     router's patch rectangles, and extraction              site search and the held wires, extracts in a    16,426 V1 enclosure markers,
+     takes them out of every wire of the                    session of its own, and stops if a released      53,158 nets rerouted; the
+     session that runs it, so the ECO lost                  patch is missing from its final DEF.             ECO's ``drc``, ``lvs`` and
+     128,928 released patches and placed cells                                                               ``frozen`` checks.
+     under others.
+S10  The scan flops and clock gates have M2 and   serious   Each site is checked against the new cell's own  run 30, trial 10's ``lvs``
+     V1 inside them, which a released M2 wire               M2 and V1 with an M2 spacing around them.        shorts; the ECOs' ``lvs``.
+     over the site shorts.
+S11  A new clock gate drives its registers        moderate  ICGx5 for the new gates, estimated loads on the  run 30, trial 9: -33.8 ps of
+     directly, where a released gate drives a               new nets, and a second hold round on the         hold at SS; the ECOs'
+     buffer: the ICGx1 gave 182 ps of slew and              routed, extracted database.                      ``slack`` and ``clocks``.
+     left hold 34 ps short after routing.
+S12  Linking new registers to their nearest       moderate  Each chain takes new registers up to an even     run 30, trials 10 and 16; the
+     neighbours unbalances the chains (1,861 to             length, and a buffer beside the register taken   project's floorplan check and
+     1,868), and the regional chains then need              over drives a far link.                          the ECOs' ``slack``.
+     links of up to 78 um, which loaded a loop
+     register's output (-29.7 ps of setup).
+S13  The scratch router holds the released        minor     Open. The new wires keep the LEF's spacing to    weakness, listed.
+     wires as special wires, so new wires keep              the released clock wires.
+     only the LEF's spacing to released clock
+     wires, not the clock's double spacing.
 ===  ===========================================  ========  ===============================================  ==============================

@@ -20,9 +20,11 @@ functional ECO on the signed-off routed databases of release 1.2, for the
 three-lane block and for the four-lane derivative, and everything else
 stays as released. Release 1.3 is not signed off yet: its patched RTL
 passes the bench, coverage and mutants (run 28), both released blocks
-were rebuilt from a fresh clone exactly as in release 1.2 (run 29), and
-the ECO's layout stage has not yet routed clean (run 28, in the run
-record of release 1.3). The figures below are still to be measured.
+were rebuilt exactly as in release 1.2 (runs 29 and 30), and the ECO's
+layout stage routes the three-lane block without a router violation but
+leaves 80 routing and 19 DRC spacing markers between new and released
+wires in sign-off (run 30, in the run record of release 1.3). The figures
+below are still to be measured on a signed-off ECO.
 
 ===================  ==============================  ======================================================
 register             field                           change

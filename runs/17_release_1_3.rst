@@ -174,12 +174,148 @@ trial 7, took 11.0 minutes and ended ``11 passed, 0 failed``, the ECO's
 model self-test and its design and bench checks at both lane counts
 among them.
 
+Run 30: the ECO routed, on a replaced machine
+----------------------------------------------
+
+The machine came back without its build cache, so run 30 began by
+rebuilding both released blocks in this checkout (``build`` linked to a
+new folder) with ``make THREADS=14 views`` and ``make VARIANT=4lane
+THREADS=14 views``, the detailed routes one at a time. Their hand-off
+views equal the committed ones byte for byte::
+
+    $ cmp build/sassuolo_sd/views/sassuolo_sd_SS.lib views/sassuolo_sd_SS.lib              (equal)
+    $ cmp build/sassuolo_sd_4lane/views/sassuolo_sd_SS.lib views/4lane/sassuolo_sd_SS.lib  (equal)
+
+(the LEF and FF views too). The ECO stage then went through trials 9 to
+17 at three lanes and 1 to 4 at four lanes, each fix found in a trial's
+own reports or in a sign-off run of it:
+
+=====  ===============================================================  ===========================================================
+trial  change                                                           result
+=====  ===============================================================  ===========================================================
+9      the router in a scratch session, every other wire held as        0 router violations; detailed route 6.4 min, 12 GB; stage
+       special wires, routed wires copied back                          9.2 min; hold at SS -33.8 ps on the new gated registers
+10     ICGx8DC for the new gates, estimated loads on new nets, a        +23.6 ps setup and +23.3 ps hold at SS, +8.9 ps hold at FF;
+       second hold round on the routed, extracted database              sign-off: 8 shorts, 16,426 V1 enclosure markers, 53,158
+                                                                        nets rerouted, core chains 1,861 to 1,868
+11-12  chains evened out (nearest register in the shortest chain,       1,863 flops in each core chain, links up to 78 um
+       then pairs taken from the nearest with a quota per chain)
+13     patch rectangles read from a DEF for the scratch router          stopped: the new gates still met released M2
+14-15  sites checked against the new cell's own M2 and V1; ICGx5        ICGx8DC found no site; with ICGx5 every cell placed
+16     extraction for the second round in a session of its own          every released patch kept; setup -29.7 ps at SS
+17     a buffer beside the register taken over for links over 20 um     0 router violations; +23.3 ps setup, +23.0 ps hold at SS,
+                                                                        +8.0 ps hold at FF; sign-off fails only ``routing`` and
+                                                                        ``drc`` (below)
+=====  ===============================================================  ===========================================================
+
+The findings, in order:
+
+* The scratch route. The router of the stage's own session takes every
+  net with wires as its own, so it swept the whole die and read the
+  released clock wires against their non-default spacing (run 28). In a
+  session of its own (``eco/out_stall/eco_route.tcl``) every other net
+  becomes a special net with its wires as special wires, which the router
+  holds fixed, and the stored pin access points are cleared first (left
+  in, the router crashed writing its own back). The 265 changed nets
+  routed with 0 violations in 6.4 minutes and 12 GB, and the stage copies
+  their wires back by ``dbWire append`` and checks that each copy has the
+  route's shapes.
+* The new clock gates. The synthesized ICGx1 drives its seven registers
+  directly, where each released gate drives a buffer of the tree: 182 ps
+  of clock slew and 94 ps of delay into 15 fF after routing, which left
+  hold at SS at -33.8 ps. The stage now sizes the new gates to ICGx5 (the
+  wider ICGx8DC found no site clear of M2), sets an estimated wire load
+  on every new net before it repairs hold, and repairs hold a second time
+  on the routed database with extracted parasitics.
+* Patch rectangles. OpenDB's wire path iterator leaves out the router's
+  patch rectangles (507 of 507 on a small routed block), so the site
+  search and the held wires missed 128,928 of them at three lanes, and
+  extraction in the stage's own session took every patch out of the
+  wires before the database was written. Trial 10's layout showed it:
+  ``lvs`` found eight shorts and ``drc`` 16,426 V1 enclosure markers, and
+  ``frozen`` counted 53,158 nets rerouted. The stage now reads the patches
+  from a DEF (``eco/out_stall/def_patches.py``), extracts in a session of
+  its own (``eco/out_stall/eco_extract.tcl``), and stops if a released
+  patch is missing from the final DEF.
+* Cell-internal M2. The scan flops and clock gates have M2 and V1 inside
+  them; released M2 wires over such a site shorted the new cells to
+  released nets. Each site is now checked against the new cell's own M2
+  and V1 shapes with an M2 spacing around them, and a cell with no such
+  site within 20 um looks within 40 um (``u_pack.stalled_reg``, 24 um from
+  its wanted place).
+* Chain lengths. The project's floorplan check holds the core chains
+  within one flop of each other; linking each new register to its nearest
+  neighbour gave 1,861 to 1,868. Each chain now takes new registers up
+  to an even length (1,863 at three lanes). The chains are regional, so
+  two or three links cross 68 to 78 um; such a link loaded a loop
+  register's output and cost 54 ps of setup (-29.7 ps in trial 16), so a
+  buffer beside the register taken over now drives the far scan input.
+
+Trial 17 at three lanes (commit ``a2073ed`` with the far-link buffer)
+went from the release 1.2 database to the filled, routed database in 15.1
+minutes at 14 threads, beside a four-lane trial, with a peak of 17.8 GB::
+
+    cells added 146, removed 19, resized 0, moved 0
+    nets routed again 250
+    fill removed 98615, placed 98697
+    stage 15.1 min to the filled routed database, detailed route included
+    router violations 0
+    detailed route 10.7 min, second hold round 3 delay cells
+    delay cells 31, buffers 8
+    released patch rectangles kept 128149, lost 0
+
+The router's passes on the 247 changed nets read 742, 73, 26, 5, 5 and 0
+violations, and the second hold round routed 6 nets more. The stage's own
+timing of the final database, and its clock report::
+
+    SS setup WNS 23.3 ps TNS 0.0 ps, hold WNS 23.0 ps TNS 0.0 ps
+    FF setup WNS 352.3 ps TNS 0.0 ps, hold WNS 8.0 ps TNS 0.0 ps
+    clk SS registers 14904 insertion 357.1 ps (336.4 to 414.3), skew 77.9 ps,
+        port registers within 19.0 ps of the mean
+    clk SS loop registers 4347 skew 22.6 ps, within the 45 ps budget
+
+Every core chain holds 1,863 flops and the control chain 313. ``make
+out-stall-signoff SIGNOFF_ARGS=--record`` on this database ended::
+
+    SIGNOFF FAIL sassuolo_sd_out_stall (not signed off): 29 passed; failed: routing, drc;
+      not applicable: antenna, levels, record
+
+``frozen`` (with the 19 removed gates and 18 new clock sinks under
+``except``), ``lvs``, ``equiv`` (15,217 registers), ``gatesim``, ``slack``,
+``clocks``, ``electrical``, ``ir`` (VDD 1.51%, VSS 1.60%), ``goals``
+(cells moved 0, nets rerouted within 1,000) and ``faults`` passed, and so
+did the project's own checks: the scan shift simulation, the four-state
+simulation, the final-database check (chains of 1,863) and the gating
+share. ``routing`` found 80 markers between new wires and released ones
+(14 M2 and 59 M3 corner spacings, 6 M2 end-of-line keep-outs, one M2
+end-of-line spacing) and ``drc`` 19 corner-to-corner spacings on M2 and
+M3 in the 54 windows it drew. The scratch router held the released wires
+as special wires and did not judge those rules against them. The
+figures that ``--record`` wrote were not committed, since the run did not
+pass.
+
+The fault that leaves a new register out of its chain
+(``eco/out_stall/faults/unchained_flop.tcl``), run by hand on trial 17's
+database, fails the scan shift simulation as it must::
+
+    trace coverage: 14702 of 15217 scan flops on a chain: FAIL
+    16 passed, 3 failed
+
+At four lanes, trial 4 (the same script) routed its 249 nets to 4
+violations, all on one M2 spot between ``net12191`` and ``_070068_``, which
+the router kept for 60 passes (18.9 minutes) and the stage stopped on. The
+stage now takes the wires off the held nets that such violations name and
+routes again; trial 5 with that change was still routing when this record
+was written.
+
 Not done
 --------
 
-The ECO has not routed clean, so nothing of its layout is measured or
-signed off: timing, skew, drop, power, chain lengths, the ``frozen``
-exceptions and figures after routing, its views, its picture and its
-router log. The four-lane ECO ran only to global route (on run 27's
-database, 105 cells created, 20 gates removed, 69 delay cells and three
-buffers, 277 nets to route again). Both are listed in ``signoff/pending``.
+Neither ECO is signed off. The three-lane ECO fails sign-off's
+``routing`` and ``drc`` checks by 80 and 19 markers between new and
+released wires (trial 17); the next step is to read those markers back,
+take the wires off the held nets that they name and route those too, or
+check the scratch route with the released nets as plain nets. The
+four-lane ECO has not routed clean (trial 4). No ECO view, recorded
+figure or release run is committed, and release 1.3 is not tagged. Both
+ECO levels stay in ``signoff/pending``.

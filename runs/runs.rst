@@ -41,6 +41,10 @@ run  stage reached               WNS (ps)  TNS (ps)  hold SS (ps)  hold FF (ps) 
 28   ECO trials, route stopped                                                   0         61       3                  ``17_release_1_3.rst``
 29   release 1.3 build, blocks   23.6      0         21.8          8.7           0         0        3      11,734      ``17_release_1_3.rst``
 29   release 1.3 build, blocks   18.4      0         30.0          8.9           0         0        4      15,309      ``17_release_1_3.rst``
+30   release 1.2 rebuilt, views  23.6      0         21.8          8.7           0         0        3      11,734      ``17_release_1_3.rst``
+30   release 1.2 rebuilt, views  18.4      0         30.0          8.9           0         0        4      15,309      ``17_release_1_3.rst``
+30   ECO trial 17, sign-off      23.3      0         23.0          8.0           0         80       3      11,749      ``17_release_1_3.rst``
+30   ECO trial 4, route stopped                                                  0         4        4                  ``17_release_1_3.rst``
 ===  ==========================  ========  ========  ============  ============  ========  =======  =====  ==========  =========================
 
 Runs 3 and 4 differ in the power grid only. Run 4's slack is the global

@@ -305,8 +305,25 @@ At four lanes, trial 4 (the same script) routed its 249 nets to 4
 violations, all on one M2 spot between ``net12191`` and ``_070068_``, which
 the router kept for 60 passes (18.9 minutes) and the stage stopped on. The
 stage now takes the wires off the held nets that such violations name and
-routes again; trial 5 with that change was still routing when this record
-was written.
+routes again. Trial 5 (commit ``52db18f``), beside a CI run, took the wires
+off those two nets and routed again with 0 violations, and ended::
+
+    cells added 156, removed 20, resized 0, moved 0
+    nets routed again 258
+    stage 26.9 min to the filled routed database, detailed route included
+    detailed route 21.6 min, second hold round 8 delay cells
+    released patch rectangles kept 166970, lost 0
+    SS setup WNS 18.4 ps TNS 0.0 ps, hold WNS 26.0 ps TNS 0.0 ps
+    FF setup WNS 300.2 ps TNS 0.0 ps, hold WNS 8.3 ps TNS 0.0 ps
+    clk SS registers 19508 skew 87.8 ps, port registers within 38.7 ps of the mean
+    clk SS loop registers 5796 skew 26.7 ps, within the 45 ps budget
+
+with core chains of 2,438 and 2,439 flops and a peak of 20.4 GB. No
+sign-off ran on it, so it may carry the same kind of spacing markers as
+the three-lane trial 17.
+
+At commit ``52db18f``, ``.ci/run`` on a fresh clone with an empty HOME took
+9.6 minutes beside that trial and ended ``11 passed, 0 failed``.
 
 Not done
 --------
@@ -316,6 +333,6 @@ Neither ECO is signed off. The three-lane ECO fails sign-off's
 released wires (trial 17); the next step is to read those markers back,
 take the wires off the held nets that they name and route those too, or
 check the scratch route with the released nets as plain nets. The
-four-lane ECO has not routed clean (trial 4). No ECO view, recorded
+four-lane ECO routed clean in trial 5 but has not been through sign-off. No ECO view, recorded
 figure or release run is committed, and release 1.3 is not tagged. Both
 ECO levels stay in ``signoff/pending``.

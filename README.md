@@ -27,8 +27,8 @@ progress and not signed off.** Its patched RTL passes the bench, coverage
 and mutants (run 28). In run 30 the output-stall ECO's stage routed the
 three-lane block with no router violation in 15.1 minutes, and its
 sign-off passes every check but `routing` and `drc`, which find 80 and 19
-spacing markers between new and released wires; the four-lane ECO has
-not routed clean yet. Each figure names its run; the ECO figures are from
+spacing markers between new and released wires; the four-lane ECO routed
+clean in trial 5 and has not been through sign-off. Each figure names its run; the ECO figures are from
 commit `a2073ed`.
 
 ![Three-lane output-stall ECO, new cells ringed](doc/images/eco_out_stall_3lane.png)
@@ -46,11 +46,11 @@ names the run that measured it.
 |---|---|---|---|---|
 | lanes: 4 planned, 3 accepted, 750 real symbols per 1,000 cycles a lane | 3 lanes, 2,250 (run 27) | 4 lanes, 3,000 (run 27) | 3 lanes, 2,250 (run 28) | 4 lanes, 3,000 (run 28) |
 | about 51,000 placed cells | 65,807 synthesized, 72,207 placed and routed with 2,169 hold cells (run 27) | 85,408 synthesized, 94,213 placed and routed with 3,054 hold cells (run 27) | 65,745 synthesized; 18 registers and clock gates and 86 gates copied, 19 released gates removed, 55 delay cells and a buffer added (run 28) | 85,694 synthesized; 18 and 87 copied, 20 removed, 69 delay cells and 3 buffers added, to global route only (run 28) |
-| setup at SS, 0.63 V, 100 C, 800 MHz, 5% OCV, 35 ps uncertainty (ECO: at least +10 ps) | +23.6 ps (run 27) | +18.4 ps (run 27) | +23.3 ps (run 30, trial 17) | not yet routed clean |
+| setup at SS, 0.63 V, 100 C, 800 MHz, 5% OCV, 35 ps uncertainty (ECO: at least +10 ps) | +23.6 ps (run 27) | +18.4 ps (run 27) | +23.3 ps (run 30, trial 17) | +18.4 ps, the stage's own timing (run 30, trial 5) |
 | hold at FF, 8 ps uncertainty, both modes (ECO: at least +5 ps at FF and TT) | +8.7 ps with no ECO change (run 27) | +8.9 ps with no ECO change (run 27) | +8.8 ps at FF, +18.0 ps at TT, both modes (run 30, trial 17) | not yet routed clean |
 | port budgets: 500 ps in and 750 ps out west, 625 ps east, 2.0 ns north, 3.0 ns in shift | met, port registers 17.3 ps from the mean `clk` arrival at SS (run 27) | met, 38.4 ps from the mean (run 27) | met, port registers 19.0 ps from the mean at SS (run 30, trial 17) | not yet routed clean |
 | outline 1.2 to 1 at 56%, frozen | die 175.554 x 146.610 um, `goals` 6 of 6 (run 27) | die 197.478 x 164.970 um, `goals` 6 of 6 (run 27) | as released, `frozen` and `goals` 8 of 8 pass (run 30, trial 17) | not yet routed clean |
-| signal routing M1 to M7, M8 and M9 for power | 0 router violations, 0 overflow (run 27) | 0 router violations, 0 overflow (run 27) | 0 router violations; sign-off `routing` finds 80 markers (run 30, trial 17) | 4 router violations left (run 30, trial 4) |
+| signal routing M1 to M7, M8 and M9 for power | 0 router violations, 0 overflow (run 27) | 0 router violations, 0 overflow (run 27) | 0 router violations; sign-off `routing` finds 80 markers (run 30, trial 17) | 0 router violations after freeing two held nets (run 30, trial 5); no sign-off yet |
 | DRC and LVS, no class beyond a stock block's | pass (run 27) | pass (run 27) | LVS pass; DRC 19 corner-to-corner spacings on M2 and M3 (run 30, trial 17) | not yet routed clean |
 | static IR drop at most 2% a rail | VDD 1.51%, VSS 1.60%, 50 um bump pitch (run 27) | VDD 1.32%, VSS 1.38%, 45 um bump pitch (run 27) | VDD 1.51%, VSS 1.60% (run 30, trial 17) | not yet routed clean |
 | SLVT at most 25% of cells | 1.0% (run 27) | 0.9% (run 27) | not yet routed | not yet routed |
@@ -59,7 +59,7 @@ names the run that measured it.
 | full scan in nine chains, clock gating throughout | every chain flushed, gating share at or above its floor (run 27) | every chain flushed, gating share at or above its floor (run 27) | every chain flushed, core chains of 1,863, gating share at or above its floor (run 30, trial 17) | not yet routed clean |
 | power on the workload at TT (estimate, typical-only macro views) | 55.2 mW (run 27) | 70.6 mW (run 27) | 55.2 mW (run 30, trial 17) | not yet routed clean |
 | testbench, coverage and mutants | pass, mutants 30 of 30 (run 27) | pass, mutants 30 of 30, control 19 of 20 (run 27) | pass, 12 runs, 100% of lines and branches, mutants 30 of 30, control 20 of 20 (run 28) | design and bench pass, 12 runs (run 28), coverage and mutants not run |
-| ECO: no start cell moved, at most 1,000 nets rerouted, 30 minutes at 14 threads | not an ECO | not an ECO | 0 moved, 269 nets rerouted, 15.1 minutes beside another trial (run 30, trial 17) | 0 moved at global route (run 30) |
+| ECO: no start cell moved, at most 1,000 nets rerouted, 30 minutes at 14 threads | not an ECO | not an ECO | 0 moved, 269 nets rerouted, 15.1 minutes beside another trial (run 30, trial 17) | 0 moved, 258 nets rerouted, 26.9 minutes with a second route attempt, beside CI (run 30, trial 5) |
 | sign-off with the release bars, own checks | `SIGNOFF PASS sassuolo_sd: 31 passed`, 5 passed (run 27) | `SIGNOFF PASS sassuolo_sd_4lane: 31 passed`, 5 passed (run 27) | without release bars: `SIGNOFF FAIL`, 29 passed, `routing` and `drc` failed; own checks 4 of 4 pass (run 30, trial 17) | not run |
 
 The figures of every release, with how to build each one again, are in
@@ -99,7 +99,8 @@ Open:
   line on M2 and M3) between new and released wires, which the scratch
   router does not judge against held wires. The four-lane ECO left 4
   router violations on one M2 spot (trial 4); the stage now frees the held
-  nets that such violations name, which has not yet run to its end. No
+  nets that such violations name, and trial 5 then routed clean, but it
+  has not been through sign-off. No
   ECO views or recorded figures are committed, and both ECO levels are
   listed in `signoff/pending`.
 - In the ECO's scratch route the new wires keep only the LEF's spacing to

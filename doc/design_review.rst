@@ -403,7 +403,8 @@ routed databases of both blocks, was read after release 1.2 against the
 requirements. S4 and S6 are covered by the bench on the patched RTL (run
 28). The layout findings S1, S2, S3 and S5 are covered by the ECOs'
 sign-off runs of run 30 and still wait for the release 1.3 run. S7 and S8
-came from the ECO's trials in run 28, and S9 to S13 from run 30.
+came from the ECO's trials in run 28, S9 to S13 from run 30, and S14 from
+run 31.
 
 ===  ===========================================  ========  ===============================================  ==============================
 id   failing case                                 severity  fix                                              covered by
@@ -470,4 +471,13 @@ S13  The scratch router holds the released        minor     Open. The new wires 
      wires as special wires, so new wires keep              the released clock wires.
      only the LEF's spacing to released clock
      wires, not the clock's double spacing.
+S14  The router does not judge corner-spacing     serious   After each routing pass the router's checker     run 30, trial 17's ``routing``
+     and end-of-line rules against special                  reads the copied routes with every net plain     and ``drc``; run 31: 86, 16,
+     wires, so the scratch route left 80 such               (``eco/out_stall/eco_check.tcl``), and the nets  9 and 9 markers in four
+     markers between new and held wires at                  that its markers name stay plain nets with       passes at three lanes, each
+     three lanes, and a new cell's pin broke an             their wires in the next pass, for the router     left one read as clean by the
+     end-of-line rule of a held wire. Taking the            to mend. A marker on wires that the router       router in a pass that kept its
+     named nets' wires off and routing them                 keeps as they are is written down, and           nets plain.
+     again met other held wires (86, 44, 38                 sign-off judges it.
+     markers in three passes).
 ===  ===========================================  ========  ===============================================  ==============================

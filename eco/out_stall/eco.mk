@@ -11,6 +11,8 @@ ECO_OUT := build/$(DESIGN)$(SUFFIX)_out_stall
 ECO_CONFIG := signoff/$(DESIGN)$(SUFFIX)_out_stall.toml
 ECO_STAMPS := $(ECO_OUT)/stamps
 ECO_PATCHES := $(wildcard eco/out_stall/*.patch)
+# the stage and the scripts that it runs in sessions of their own
+ECO_STAGE_SCRIPTS := $(addprefix eco/out_stall/,eco_stage.tcl eco_route.tcl eco_check.tcl eco_extract.tcl def_patches.py)
 eco_stamps = $(addprefix $(ECO_STAMPS)/,$(addsuffix .sum,$(1)))
 
 out-stall: out-stall-views
@@ -18,7 +20,7 @@ out-stall-synth: $(ECO_OUT)/1_synth.v
 out-stall-patch: $(ECO_OUT)/eco_patch.json
 
 # Checksum of each source of the ECO
-$(call eco_stamps,flow/synth.tcl $(SETTINGS) eco/out_stall/cone_patch.py eco/out_stall/eco_stage.tcl \
+$(call eco_stamps,flow/synth.tcl $(SETTINGS) eco/out_stall/cone_patch.py $(ECO_STAGE_SCRIPTS) \
     constraints/func.sdc scripts/clock_report.tcl eco/out_stall/prepare_sources.sh $(ECO_PATCHES)): \
     $(ECO_STAMPS)/%.sum: % FORCE
 	+@scripts/update_stamp.sh $< $@
@@ -48,7 +50,7 @@ $(ECO_OUT)/eco_patch.json: $(call eco_stamps,eco/out_stall/cone_patch.py) $(ECO_
 # ECO stage on the released final database, to the filled, routed and
 # extracted database
 # It runs under the router's memory cap, with its peak in logs/eco.peak.
-$(ECO_OUT)/6_final.odb: $(call eco_stamps,eco/out_stall/eco_stage.tcl $(SETTINGS) constraints/func.sdc scripts/clock_report.tcl) \
+$(ECO_OUT)/6_final.odb: $(call eco_stamps,$(ECO_STAGE_SCRIPTS) $(SETTINGS) constraints/func.sdc scripts/clock_report.tcl) \
     $(ECO_OUT)/eco_patch.json $(OUT)/6_final.odb
 	rm -rf $(ECO_OUT)/views
 	scripts/memory_cap.sh $(ROUTE_MEMORY_CAP_GB) $(ECO_OUT)/logs/eco.peak \

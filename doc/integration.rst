@@ -14,9 +14,11 @@ Revision to integrate
 Revision 0x02 of either block, from release 1.3, adds the output-stall
 event ``EVENTS.OUT_STALL``, which tells your firmware when the LDPC
 decoder has held the LLR port back. It is a functional ECO on release
-1.2's signed-off layouts. Release 1.3 is not signed off yet and its views
-are not in the repository, so integrate revision 0x01 from release 1.2
-until it is, and plan the firmware for revision 0x02. Software tells the
+1.2's signed-off layouts. Release 1.3 is not signed off yet: the views
+of revision 0x02 of both blocks are in the repository from run 31, whose
+sign-off runs without the release bars passed every check but
+``rebuilt``, which ran before the views were committed. Integrate revision 0x01 from release 1.2 until release
+1.3 is signed off, and plan the firmware for revision 0x02. Software tells the
 two revisions apart by ``ID`` bits 15:8.
 
 ===========  ============================  ============================
@@ -55,28 +57,34 @@ writes that description with the ECO's patched sources, under
 Timing and power after the ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ECO puts a gate on ``out_ready`` beside its input buffer, which
-feeds a new port register on the clock leaf of the packer's other port
+The ECO puts a gate on ``out_ready`` beside its input buffer, which feeds
+a new port register on the clock leaf of the packer's other port
 registers, and it loads the ``out_valid`` register's output. Its new
-flip-flops are linked into chains of their own clock. Read the port timing, the clock insertion delay and the
-chain lengths from revision 0x02's views, not from release 1.2's. The
-figures below are those of the ECO's sign-off run, beside release 1.2's
-from run 27, whose timing-model rows are read from the hand-off copies in
-``views/`` and ``views/4lane``.
+flip-flops are linked into chains of their own clock. Read the port
+timing, the clock insertion delay and the chain lengths from revision
+0x02's views, not from release 1.2's. The figures below are those of the
+ECO's sign-off run, beside release 1.2's from run 27, and the timing-model
+rows are read from the hand-off copies in ``views/``, ``views/4lane`` and
+``views/out_stall`` and ``views/4lane_out_stall``. The ECO asks 33 ps
+(three lanes) and 21 ps (four lanes) more setup of ``out_ready`` at the
+block's edge and gives ``out_valid`` 20 and 14 ps more clock-to-output in
+the slow model; every port budget still holds in sign-off, and hold at FF
+inside the four-lane block falls from +8.9 to +6.4 ps.
 
 ==========================================  ===================  ================  ===================  ================
 figure                                      three lanes, run 27  three lanes ECO   four lanes, run 27   four lanes ECO
 ==========================================  ===================  ================  ===================  ================
-run                                         27                   (to be measured)  27                   (to be measured)
-setup slack at SS                           +23.6 ps             (to be measured)  +18.4 ps             (to be measured)
-hold slack at FF, both modes                +8.7 ps              (to be measured)  +8.9 ps              (to be measured)
-``clk`` mean insertion delay at SS          355.5 ps             (to be measured)  390.5 ps             (to be measured)
-``clk`` port registers from the mean at SS  17.3 ps              (to be measured)  38.4 ps              (to be measured)
-``out_ready`` capacitance, SS model         0.632 fF             (to be measured)  0.648 fF             (to be measured)
-``out_ready`` setup arc, SS model, rise     -43.1 ps             (to be measured)  -68.3 ps             (to be measured)
-chains 0 to 7, chain 8 (flops)              1,861 or 1,862, 310  (to be measured)  2,436 or 2,437, 310  (to be measured)
-power on the workload at TT (estimate)      55.2 mW              (to be measured)  70.6 mW              (to be measured)
-static drop VDD, VSS                        1.51%, 1.60%         (to be measured)  1.32%, 1.38%         (to be measured)
+run                                         27                   31, trial 21      27                   31, trial 9
+setup slack at SS                           +23.6 ps             +23.3 ps          +18.4 ps             +18.4 ps
+hold slack at FF, both modes                +8.7 ps              +8.8 ps           +8.9 ps              +6.4 ps
+``clk`` mean insertion delay at SS          355.5 ps             357.1 ps          390.5 ps             390.7 ps
+``clk`` port registers from the mean at SS  17.3 ps              19.0 ps           38.4 ps              38.7 ps
+``out_ready`` capacitance, SS model         0.632 fF             0.632 fF          0.648 fF             0.648 fF
+``out_ready`` setup arc, SS model, rise     -43.1 ps             -10.1 ps          -68.3 ps             -47.8 ps
+``out_valid`` clock to output, SS, 1.44 fF  552.4 ps             572.4 ps          544.8 ps             558.3 ps
+chains 0 to 7, chain 8 (flops)              1,861 or 1,862, 310  1,863, 313        2,436 or 2,437, 310  2,438 or 2,439, 313
+power on the workload at TT (estimate)      55.2 mW              55.2 mW           70.6 mW              70.6 mW
+static drop VDD, VSS                        1.51%, 1.60%         1.51%, 1.60%      1.32%, 1.38%         1.32%, 1.38%
 ==========================================  ===================  ================  ===================  ================
 
 The bump pitch and alignment that each block needs are those of release

@@ -20,11 +20,14 @@ functional ECO on the signed-off routed databases of release 1.2, for the
 three-lane block and for the four-lane derivative, and everything else
 stays as released. Release 1.3 is not signed off yet: its patched RTL
 passes the bench, coverage and mutants (run 28), both released blocks
-were rebuilt exactly as in release 1.2 (runs 29 and 30), and the ECO's
-layout stage routes the three-lane block without a router violation but
-leaves 80 routing and 19 DRC spacing markers between new and released
-wires in sign-off (run 30, in the run record of release 1.3). The figures
-below are still to be measured on a signed-off ECO.
+were rebuilt exactly as in release 1.2 (runs 29 and 30). The ECO's
+layout stage first left 80 routing and 19 DRC spacing markers between new
+and released wires (run 30); it now reads its routes with the router's
+checker and has the router mend the nets that the markers name, and
+both ECOs of run 31 passed every sign-off check without the release bars
+but ``rebuilt``, whose views were committed after them (the run record of
+release 1.3). The release run is still to be made, so the
+figures below are still to be confirmed on a signed-off release.
 
 ===================  ==============================  ======================================================
 register             field                           change

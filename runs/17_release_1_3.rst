@@ -325,14 +325,157 @@ the three-lane trial 17.
 At commit ``52db18f``, ``.ci/run`` on a fresh clone with an empty HOME took
 9.6 minutes beside that trial and ended ``11 passed, 0 failed``.
 
+Run 31: the copied routes checked and mended
+---------------------------------------------
+
+Run 31 (this machine, run 30's build folder) reads the copied routes with
+the router's own checker, ``drt::check_drc``, in a session of its own
+(``eco/out_stall/eco_check.tcl``): every net is a plain net there, as in
+the ECO's database, and the check runs in boxes of 10 um rows around the
+wires of the nets just routed and the new cells. On trial 17's final
+database it gave 86 markers that name a routed net or a new cell, among
+them all 80 of sign-off's ``routing`` markers; the other four lie on one
+M5 wire end of ``net9059`` and name that net alone.
+
+Three ways to mend them were tried at three lanes:
+
+======  ===========================================================  ============================================================
+trial   change                                                       result
+======  ===========================================================  ============================================================
+18      the nets that the markers name lose their wires, held or     86, 44, 38 markers after passes 1 to 3 (at four lanes, trial
+        routed, and are routed again with the rest held              6: 51, 26, 20); each new route meets other held wires; stopped
+19      every net with a wire in a guide of a net to route stays     8,111 plain nets; 3,429 violations after the router's first
+        a plain net in the scratch session                           iteration, most of them end-of-line keep-outs that it reads
+                                                                     in released wires themselves; stopped
+20-21   the nets that the markers name stay plain nets with their    86, 16, 9 and 9 markers after passes 1 to 4; the last 9 lie
+        wires in the next pass, for the router to mend               on wires that the router keeps as clean when they are plain
+======  ===========================================================  ============================================================
+
+Trial 20 stopped on an edit of the stage script during its run (the
+script is read as it runs). Trial 21 ran the stage as committed in
+``fd23330`` but for two edits made after it, which should not change the
+three-lane database: a marker accepted in one pass stays accepted while
+its nets are unchanged, and the router stops after ten iterations, where
+every three-lane pass ended by its sixth. It also moved the second hold round
+into the first pass: extraction and the hold repair run while the
+checker reads the first pass's routes, and the nets that the repair
+changes go into the second pass. It ran beside the four-lane trial 7,
+and its report ends::
+
+    cells added 146, removed 19, resized 0, moved 0
+    nets routed again 323
+    fill removed 98615, placed 98697
+    stage 37.5 min to the filled routed database, detailed route included
+    router violations 0, check markers 9 (5 on wires the router kept as clean), last pass 1.4
+    detailed route 32.4 min, second hold round 3 delay cells
+    released patch rectangles kept 127813, lost 0
+
+The 37.5 minutes were measured beside the four-lane trial (the first
+pass took 10.5 minutes alone in trial 20 and 13.2 beside it), so the
+stage time at 14 threads alone is still to be measured in the release
+run. ``make out-stall-signoff SIGNOFF_ARGS=--record`` on trial 21 ended::
+
+    SIGNOFF FAIL sassuolo_sd_out_stall (not signed off): 30 passed; failed: rebuilt;
+      not applicable: antenna, levels, record
+
+``rebuilt`` failed only because ``views/out_stall`` was not yet committed
+("there is no file views/out_stall/sassuolo_sd.lef"). ``routing`` passed
+with 0 violations, 0 opens and 0 shorts, and ``drc`` with 0 violations in
+its 54 windows; the nine markers that the stage left are not among
+sign-off's. The other figures: setup +23.3 ps at SS, hold +20.0 ps at SS,
++18.0 ps at TT and +8.8 ps at FF in both modes, port-register skew 14.3
+ps at SS (release 1.2: 17.3 ps, the stage's own clock report 19.0 ps from
+the mean), IR drop 1.51% on VDD and 1.60% on VSS, power 55.19 mW at TT,
+342 nets rerouted and 0 cells moved (``goals``), 65,745 synthesized cells.
+The project's own checks passed (scan shift simulation, four-state
+simulation, final-database check with chains of 1,863, gating share).
+The views (``make out-stall-handoff``) and the 19 recorded figures were
+committed in ``fd23330``.
+
+At four lanes, trial 7 (the script of trial 21) ran beside it and took
+53.7 minutes; its first pass kept 4 violations on one M2 spot against a
+held wire for 60 router iterations (24.0 minutes). The router now stops
+after its tenth iteration, and the next pass mends such a spot with the
+held wire plain. Trial 8, alone but for the three-lane sign-off run,
+ended::
+
+    cells added 156, removed 20, resized 0, moved 0
+    nets routed again 314
+    fill removed 122987, placed 123089
+    stage 35.1 min to the filled routed database, detailed route included
+    router violations 0, check markers 4 (4 on wires the router kept as clean), last pass 1.4
+    detailed route 29.3 min, second hold round 8 delay cells
+    released patch rectangles kept 166699, lost 0
+    SS setup WNS 18.4 ps TNS 0.0 ps, hold WNS 26.0 ps TNS 0.0 ps
+    FF setup WNS 300.2 ps TNS 0.0 ps, hold WNS 8.3 ps TNS 0.0 ps
+
+with core chains of 2,438 and 2,439 flops and a peak of 20.6 GB. Its
+passes took 9.1, 6.4, 3.9 and 1.2 minutes in the router and 3.2, 2.7, 2.7
+and 2.7 minutes in the checker, which drew boxes around all new cells in
+every pass; the checker now draws a box around a new cell only in the
+first check after its placement. An edit of the stage script in the last
+minute of trial 8 stopped it after its final timing report, so it wrote
+no views.
+
+Both ECOs then ran once more with the stage as committed (the check-box
+change included), side by side at 14 threads each. Three lanes, trial 22::
+
+    cells added 146, removed 19, resized 0, moved 0
+    nets routed again 323
+    stage 28.4 min to the filled routed database, detailed route included
+    router violations 0, check markers 7 (7 on wires the router kept as clean), last pass 1.4
+    detailed route 23.4 min, second hold round 3 delay cells
+    released patch rectangles kept 127813, lost 0
+
+Its LEF and both Liberty views equal the committed ones (trial 21's) byte
+for byte, its netlist equals trial 21's, its SPEF differs only in the
+date line, and its GDS only in the date fields of the library and cell
+records (1,026 bytes of BGNLIB and BGNSTR records, read with a record
+parser), so the later edits left the three-lane database as it was. Four
+lanes, trial 9, peak 20.5 GB::
+
+    cells added 156, removed 20, resized 0, moved 0
+    nets routed again 314
+    fill removed 122987, placed 123089
+    stage 33.9 min to the filled routed database, detailed route included
+    router violations 0, check markers 4 (4 on wires the router kept as clean), last pass 1.4
+    detailed route 27.7 min, second hold round 8 delay cells
+    SS setup WNS 18.4 ps TNS 0.0 ps, hold WNS 26.0 ps TNS 0.0 ps
+    FF setup WNS 300.2 ps TNS 0.0 ps, hold WNS 8.3 ps TNS 0.0 ps
+    clk SS registers 19508 skew 87.8 ps, port registers within 38.7 ps of the mean
+    clk SS loop registers 5796 skew 26.7 ps, within the 45 ps budget
+
+with core chains of 2,438 and 2,439 flops. Both stage times were taken
+beside the other ECO, so neither is the time alone that the target asks
+for; trial 8's 35.1 minutes, nearly alone, was over the 30-minute target
+before the check-box change.
+
+``make VARIANT=4lane out-stall-signoff SIGNOFF_ARGS=--record`` on trial 9
+ended::
+
+    SIGNOFF FAIL sassuolo_sd_4lane_out_stall (not signed off): 30 passed; failed: rebuilt;
+      not applicable: antenna, levels, record
+
+``rebuilt`` again failed only on the missing committed views ("there is no
+file views/4lane_out_stall/sassuolo_sd.lef"). ``routing`` passed with 0
+violations, opens and shorts on 95,231 nets, and ``drc`` with 0
+violations. Setup +18.4 ps at SS; hold +28.1 ps at SS, +14.2 ps at TT and
++6.4 ps at FF in both modes (release 1.2: +8.9 ps at FF); port-register
+skew 38.7 ps at SS (release 1.2: 38.4 ps); IR drop 1.32% on VDD and 1.38%
+on VSS; power 70.64 mW at TT; SLVT 0.9% of 94,348 cells; 334 nets
+rerouted and 0 cells moved. The project's own checks passed, with chains
+of 2,438 and 2,439 and 313 flops. Its views and 19 recorded figures are
+committed beside this record, and the picture ``make VARIANT=4lane
+out-stall-image`` is ``doc/images/eco_out_stall_4lane.png``.
+
 Not done
 --------
 
-Neither ECO is signed off. The three-lane ECO fails sign-off's
-``routing`` and ``drc`` checks by 80 and 19 markers between new and
-released wires (trial 17); the next step is to read those markers back,
-take the wires off the held nets that they name and route those too, or
-check the scratch route with the released nets as plain nets. The
-four-lane ECO routed clean in trial 5 but has not been through sign-off. No ECO view, recorded
-figure or release run is committed, and release 1.3 is not tagged. Both
-ECO levels stay in ``signoff/pending``.
+No release run has been made: both released blocks and both ECOs built
+from a fresh clone at one commit, and ``make signoff THREADS=14
+SIGNOFF_ARGS=--release`` on all four levels. So the ECO stage's time alone
+at 14 threads (target 30 minutes) is not measured for the committed
+stage, neither ECO has a ``SIGNOFF PASS`` with the release bars, and
+release 1.3 is not tagged. The four-lane stage's 33.9 minutes (trial 9,
+beside the three-lane trial) and trial 8's 35.1 minutes, nearly alone,
+are over the 30-minute target; the release run will give the time alone.

@@ -46,6 +46,10 @@ run  stage reached               WNS (ps)  TNS (ps)  hold SS (ps)  hold FF (ps) 
 30   ECO trial 17, sign-off      23.3      0         23.0          8.0           0         80       3      11,749      ``17_release_1_3.rst``
 30   ECO trial 4, route stopped                                                  0         4        4                  ``17_release_1_3.rst``
 30   ECO trial 5, routed         18.4      0         26.0          8.3           0         0        4                  ``17_release_1_3.rst``
+31   ECO trial 21, sign-off      23.3      0         23.0          8.0           0         0        3      11,749      ``17_release_1_3.rst``
+31   ECO trial 8, routed         18.4      0         26.0          8.3           0         0        4                  ``17_release_1_3.rst``
+31   ECO trial 22, same views    23.3      0         23.0          8.0           0         0        3      11,749      ``17_release_1_3.rst``
+31   ECO trial 9, sign-off       18.4      0         26.0          8.3           0         0        4      15,325      ``17_release_1_3.rst``
 ===  ==========================  ========  ========  ============  ============  ========  =======  =====  ==========  =========================
 
 Runs 3 and 4 differ in the power grid only. Run 4's slack is the global

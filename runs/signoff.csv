@@ -37,6 +37,25 @@ sassuolo_sd_4lane,symbols_per_kcycle_per_lane,750
 sassuolo_sd_4lane,synth_cells,85408
 sassuolo_sd_4lane,timed_endpoints,82928
 sassuolo_sd_4lane,wire_length_um,718829
+sassuolo_sd_4lane_out_stall,bench_cycles,15181
+sassuolo_sd_4lane_out_stall,bench_lanes,4
+sassuolo_sd_4lane_out_stall,bench_steady_end_ns,17758.8
+sassuolo_sd_4lane_out_stall,bench_steady_start_ns,15198.8
+sassuolo_sd_4lane_out_stall,bench_symbols_per_kcycle,3000
+sassuolo_sd_4lane_out_stall,cell_area_um2,15325.4
+sassuolo_sd_4lane_out_stall,core_area_um2,31606.6
+sassuolo_sd_4lane_out_stall,die_area_um2,32577.9
+sassuolo_sd_4lane_out_stall,excepted_endpoints,2128
+sassuolo_sd_4lane_out_stall,exceptions,14
+sassuolo_sd_4lane_out_stall,hold_slack_ns,0.006369
+sassuolo_sd_4lane_out_stall,max_delays_ns,11.25
+sassuolo_sd_4lane_out_stall,period_ns,1.25
+sassuolo_sd_4lane_out_stall,power_mw,70.639
+sassuolo_sd_4lane_out_stall,setup_slack_ns,0.018407
+sassuolo_sd_4lane_out_stall,symbols_per_kcycle_per_lane,750
+sassuolo_sd_4lane_out_stall,synth_cells,85694
+sassuolo_sd_4lane_out_stall,timed_endpoints,82996
+sassuolo_sd_4lane_out_stall,wire_length_um,721966
 sassuolo_sd_out_stall,bench_cycles,16241
 sassuolo_sd_out_stall,bench_lanes,3
 sassuolo_sd_out_stall,bench_steady_end_ns,19042.5

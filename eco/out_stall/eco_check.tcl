@@ -11,7 +11,8 @@
 #
 # Input: eco_checked.odb and eco_check_nets.txt, whose lines are 'fresh NET'
 # (routed in this pass: its wires set the boxes), 'routed NET' (routed in
-# an earlier pass of the stage) and 'cell INST' (a new cell).
+# an earlier pass of the stage), 'placed INST' (a new cell not checked
+# before: it sets a box too) and 'cell INST' (a new cell checked before).
 # Output: eco_check.txt, one line a marker: 'marker TYPE LAYER X0 Y0 X1 Y1
 # SOURCES...' in database units, and a last line 'boxes B markers M'.
 # The raw reports stay in eco_check/.
@@ -31,6 +32,7 @@ puts "eco check: read eco_checked.odb"
 set fresh {}
 set named {}
 set cells {}
+set placed {}
 set handle [open $out_dir/eco_check_nets.txt]
 foreach line [split [string trim [read $handle]] "\n"] {
   lassign $line kind name
@@ -38,6 +40,7 @@ foreach line [split [string trim [read $handle]] "\n"] {
     fresh { dict set fresh $name 1; dict set named $name 1 }
     routed { dict set named $name 1 }
     cell { dict set cells $name 1 }
+    placed { dict set cells $name 1; dict set placed $name 1 }
     default { error "eco check: unknown line '$line' in eco_check_nets.txt" }
   }
 }
@@ -79,7 +82,7 @@ foreach name [dict keys $fresh] {
     }
   }
 }
-foreach name [dict keys $cells] {
+foreach name [dict keys $placed] {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} { error "eco check: no cell $name" }
   set box [$inst getBBox]
@@ -100,7 +103,7 @@ foreach by [lsort -integer [dict keys $flagged]] {
   }
   if {[llength $run]} { lappend boxes [list $by {*}$run] }
 }
-puts "eco check: $fresh_wires routed nets and [dict size $cells] new cells in [llength $boxes] boxes, [elapsed]"
+puts "eco check: $fresh_wires routed nets and [dict size $placed] of [dict size $cells] new cells in [llength $boxes] boxes, [elapsed]"
 
 # check each box, a micron wider on every side, and keep the markers of its
 # own area that name a routed net or a new cell

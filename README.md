@@ -24,16 +24,18 @@ they connect to, so their colours are approximate.
 **Status: release 1.2 (commit `c094bf2`, run 27) is the current release,
 signed off for both blocks with sign-off's release bars. Release 1.3 is in
 progress and not signed off.** Its patched RTL passes the bench, coverage
-and mutants (run 28). In run 30 the output-stall ECO's stage routed the
-three-lane block with no router violation in 15.1 minutes, and its
-sign-off passes every check but `routing` and `drc`, which find 80 and 19
-spacing markers between new and released wires; the four-lane ECO routed
-clean in trial 5 and has not been through sign-off. Each figure names its run; the ECO figures are from
-commit `a2073ed`.
+and mutants (run 28). In run 31 both output-stall ECOs passed every
+sign-off check without the release bars but `rebuilt`, which ran before
+their views were committed; the views and recorded figures are committed
+now. The release run, with both blocks and both ECOs built from a fresh
+clone and signed off with the release bars, has not been made. Each
+figure names its run; the ECO figures of run 31 come from the stage as
+committed in this README's commit (three-lane trial 21 ran an earlier
+script whose views trial 22 of the committed one matched byte for byte).
 
 ![Three-lane output-stall ECO, new cells ringed](doc/images/eco_out_stall_3lane.png)
 
-The second picture (`make out-stall-image`) shows run 30's trial 17 at
+The second picture (`make out-stall-image`) shows run 31's trial 21 at
 three lanes: released cells grey, the 146 new cells of the ECO ringed.
 
 ## Targets and results
@@ -45,22 +47,22 @@ names the run that measured it.
 | target | three lanes | four lanes | three lanes ECO | four lanes ECO |
 |---|---|---|---|---|
 | lanes: 4 planned, 3 accepted, 750 real symbols per 1,000 cycles a lane | 3 lanes, 2,250 (run 27) | 4 lanes, 3,000 (run 27) | 3 lanes, 2,250 (run 28) | 4 lanes, 3,000 (run 28) |
-| about 51,000 placed cells | 65,807 synthesized, 72,207 placed and routed with 2,169 hold cells (run 27) | 85,408 synthesized, 94,213 placed and routed with 3,054 hold cells (run 27) | 65,745 synthesized; 18 registers and clock gates and 86 gates copied, 19 released gates removed, 55 delay cells and a buffer added (run 28) | 85,694 synthesized; 18 and 87 copied, 20 removed, 69 delay cells and 3 buffers added, to global route only (run 28) |
-| setup at SS, 0.63 V, 100 C, 800 MHz, 5% OCV, 35 ps uncertainty (ECO: at least +10 ps) | +23.6 ps (run 27) | +18.4 ps (run 27) | +23.3 ps (run 30, trial 17) | +18.4 ps, the stage's own timing (run 30, trial 5) |
-| hold at FF, 8 ps uncertainty, both modes (ECO: at least +5 ps at FF and TT) | +8.7 ps with no ECO change (run 27) | +8.9 ps with no ECO change (run 27) | +8.8 ps at FF, +18.0 ps at TT, both modes (run 30, trial 17) | not yet routed clean |
-| port budgets: 500 ps in and 750 ps out west, 625 ps east, 2.0 ns north, 3.0 ns in shift | met, port registers 17.3 ps from the mean `clk` arrival at SS (run 27) | met, 38.4 ps from the mean (run 27) | met, port registers 19.0 ps from the mean at SS (run 30, trial 17) | not yet routed clean |
-| outline 1.2 to 1 at 56%, frozen | die 175.554 x 146.610 um, `goals` 6 of 6 (run 27) | die 197.478 x 164.970 um, `goals` 6 of 6 (run 27) | as released, `frozen` and `goals` 8 of 8 pass (run 30, trial 17) | not yet routed clean |
-| signal routing M1 to M7, M8 and M9 for power | 0 router violations, 0 overflow (run 27) | 0 router violations, 0 overflow (run 27) | 0 router violations; sign-off `routing` finds 80 markers (run 30, trial 17) | 0 router violations after freeing two held nets (run 30, trial 5); no sign-off yet |
-| DRC and LVS, no class beyond a stock block's | pass (run 27) | pass (run 27) | LVS pass; DRC 19 corner-to-corner spacings on M2 and M3 (run 30, trial 17) | not yet routed clean |
-| static IR drop at most 2% a rail | VDD 1.51%, VSS 1.60%, 50 um bump pitch (run 27) | VDD 1.32%, VSS 1.38%, 45 um bump pitch (run 27) | VDD 1.51%, VSS 1.60% (run 30, trial 17) | not yet routed clean |
-| SLVT at most 25% of cells | 1.0% (run 27) | 0.9% (run 27) | not yet routed | not yet routed |
-| loop registers in their bit-slice columns through routing | 4,347 of 4,347 (run 27) | 5,796 of 5,796 (run 27) | 4,347 of 4,347 (run 30, trial 17) | not yet routed clean |
-| loop-register skew within the 45 ps budget at SS | 22.6 ps (run 27) | 26.7 ps (run 27) | 22.6 ps (run 30, trial 17) | not yet routed clean |
-| full scan in nine chains, clock gating throughout | every chain flushed, gating share at or above its floor (run 27) | every chain flushed, gating share at or above its floor (run 27) | every chain flushed, core chains of 1,863, gating share at or above its floor (run 30, trial 17) | not yet routed clean |
-| power on the workload at TT (estimate, typical-only macro views) | 55.2 mW (run 27) | 70.6 mW (run 27) | 55.2 mW (run 30, trial 17) | not yet routed clean |
-| testbench, coverage and mutants | pass, mutants 30 of 30 (run 27) | pass, mutants 30 of 30, control 19 of 20 (run 27) | pass, 12 runs, 100% of lines and branches, mutants 30 of 30, control 20 of 20 (run 28) | design and bench pass, 12 runs (run 28), coverage and mutants not run |
-| ECO: no start cell moved, at most 1,000 nets rerouted, 30 minutes at 14 threads | not an ECO | not an ECO | 0 moved, 269 nets rerouted, 15.1 minutes beside another trial (run 30, trial 17) | 0 moved, 258 nets rerouted, 26.9 minutes with a second route attempt, beside CI (run 30, trial 5) |
-| sign-off with the release bars, own checks | `SIGNOFF PASS sassuolo_sd: 31 passed`, 5 passed (run 27) | `SIGNOFF PASS sassuolo_sd_4lane: 31 passed`, 5 passed (run 27) | without release bars: `SIGNOFF FAIL`, 29 passed, `routing` and `drc` failed; own checks 4 of 4 pass (run 30, trial 17) | not run |
+| about 51,000 placed cells | 65,807 synthesized, 72,207 placed and routed with 2,169 hold cells (run 27) | 85,408 synthesized, 94,213 placed and routed with 3,054 hold cells (run 27) | 65,745 synthesized; 18 registers and clock gates and 86 gates copied, 19 released gates removed, 31 delay cells and 8 buffers added (run 31, trial 21) | 85,694 synthesized; 18 registers and clock gates and 87 gates copied, 20 released gates removed, 37 delay cells and 11 buffers added (run 31, trial 9) |
+| setup at SS, 0.63 V, 100 C, 800 MHz, 5% OCV, 35 ps uncertainty (ECO: at least +10 ps) | +23.6 ps (run 27) | +18.4 ps (run 27) | +23.3 ps (run 31, trial 21) | +18.4 ps (run 31, trial 9) |
+| hold at FF, 8 ps uncertainty, both modes (ECO: at least +5 ps at FF and TT) | +8.7 ps with no ECO change (run 27) | +8.9 ps with no ECO change (run 27) | +8.8 ps at FF, +18.0 ps at TT, both modes (run 31, trial 21) | +6.4 ps at FF, +14.2 ps at TT, both modes (run 31, trial 9) |
+| port budgets: 500 ps in and 750 ps out west, 625 ps east, 2.0 ns north, 3.0 ns in shift | met, port registers 17.3 ps from the mean `clk` arrival at SS (run 27) | met, 38.4 ps from the mean (run 27) | met, port-register skew 14.3 ps at SS in sign-off, 19.0 ps from the mean in the stage's clock report (run 31, trial 21) | met, port-register skew 38.7 ps at SS (run 31, trial 9) |
+| outline 1.2 to 1 at 56%, frozen | die 175.554 x 146.610 um, `goals` 6 of 6 (run 27) | die 197.478 x 164.970 um, `goals` 6 of 6 (run 27) | as released, `frozen` and `goals` 8 of 8 pass (run 31, trial 21) | as released, `frozen` and `goals` pass (run 31, trial 9) |
+| signal routing M1 to M7, M8 and M9 for power | 0 router violations, 0 overflow (run 27) | 0 router violations, 0 overflow (run 27) | 0 router violations, `routing` passes with 0 violations (run 31, trial 21) | 0 router violations, `routing` passes with 0 violations (run 31, trial 9) |
+| DRC and LVS, no class beyond a stock block's | pass (run 27) | pass (run 27) | pass (run 31, trial 21) | pass (run 31, trial 9) |
+| static IR drop at most 2% a rail | VDD 1.51%, VSS 1.60%, 50 um bump pitch (run 27) | VDD 1.32%, VSS 1.38%, 45 um bump pitch (run 27) | VDD 1.51%, VSS 1.60% (run 31, trial 21) | VDD 1.32%, VSS 1.38% (run 31, trial 9) |
+| SLVT at most 25% of cells | 1.0% (run 27) | 0.9% (run 27) | 1.0% of 72,333 cells (run 31, trial 21) | 0.9% of 94,348 cells (run 31, trial 9) |
+| loop registers in their bit-slice columns through routing | 4,347 of 4,347 (run 27) | 5,796 of 5,796 (run 27) | 4,347 of 4,347 (run 31, trial 21) | 5,796 of 5,796 (run 31, trial 9) |
+| loop-register skew within the 45 ps budget at SS | 22.6 ps (run 27) | 26.7 ps (run 27) | 22.6 ps (run 31, trial 21) | 26.7 ps (run 31, trial 9) |
+| full scan in nine chains, clock gating throughout | every chain flushed, gating share at or above its floor (run 27) | every chain flushed, gating share at or above its floor (run 27) | every chain flushed, core chains of 1,863, gating share at or above its floor (run 31, trial 21) | every chain flushed, core chains of 2,438 and 2,439, gating share at or above its floor (run 31, trial 9) |
+| power on the workload at TT (estimate, typical-only macro views) | 55.2 mW (run 27) | 70.6 mW (run 27) | 55.2 mW (run 31, trial 21) | 70.6 mW (run 31, trial 9) |
+| testbench, coverage and mutants | pass, mutants 30 of 30 (run 27) | pass, mutants 30 of 30, control 19 of 20 (run 27) | pass, 12 runs, 100% of lines and branches, mutants 30 of 30, control 20 of 20 (run 28) | pass, 100% of lines and branches, mutants 100%, control 19 of 20 (run 31, trial 9) |
+| ECO: no start cell moved, at most 1,000 nets rerouted, 30 minutes at 14 threads | not an ECO | not an ECO | 0 moved, 342 nets rerouted (sign-off); 28.4 minutes beside the four-lane ECO (run 31, trial 22, same views as trial 21) | 0 moved, 334 nets rerouted (sign-off); 33.9 minutes beside the three-lane ECO, 35.1 alone but for a sign-off run (run 31, trials 9 and 8) |
+| sign-off with the release bars, own checks | `SIGNOFF PASS sassuolo_sd: 31 passed`, 5 passed (run 27) | `SIGNOFF PASS sassuolo_sd_4lane: 31 passed`, 5 passed (run 27) | without release bars: `SIGNOFF FAIL`, 30 passed, only `rebuilt` failed, on views not yet committed; own checks 4 of 4 pass (run 31, trial 21) | without release bars: `SIGNOFF FAIL`, 30 passed, only `rebuilt` failed, on views not yet committed; own checks 4 of 4 pass (run 31, trial 9) |
 
 The figures of every release, with how to build each one again, are in
 the [Release notes](doc/release_notes.rst).
@@ -92,17 +94,21 @@ Closed:
 
 Open:
 
-- Release 1.3 is not signed off. The three-lane output-stall ECO routes
-  its changed nets in a scratch session in which the released wires are
-  held as special wires (run 30), and sign-off's `routing` and `drc`
-  checks then find 80 and 19 spacing markers (corner spacing and end of
-  line on M2 and M3) between new and released wires, which the scratch
-  router does not judge against held wires. The four-lane ECO left 4
-  router violations on one M2 spot (trial 4); the stage now frees the held
-  nets that such violations name, and trial 5 then routed clean, but it
-  has not been through sign-off. No
-  ECO views or recorded figures are committed, and both ECO levels are
-  listed in `signoff/pending`.
+- Release 1.3 is not signed off: the release run (a fresh clone, both
+  blocks and both ECOs built, sign-off with the release bars) has not been
+  made, and release 1.3 is not tagged. The ECO stage routes its changed
+  nets in a scratch session with the released wires held as special
+  wires, reads the copied routes with the router's checker and lets the
+  router mend the nets that its markers name (design review S14); both
+  ECOs then passed sign-off's `routing` and `drc` (run 31).
+- The ECO stage's time alone at 14 threads is not measured for the
+  committed stage: 28.4 minutes at three lanes and 33.9 at four, each
+  beside the other ECO (run 31, trials 22 and 9), and 35.1 minutes at four
+  lanes nearly alone before the last change (trial 8). The four-lane stage
+  is likely over the 30-minute target.
+- Hold at FF inside the four-lane ECO is +6.4 ps (release 1.2: +8.9 ps),
+  above the ECO's 5 ps bar but not above the 4 to 6 ps that a top timing
+  the block flat may lose (see the hold item below).
 - In the ECO's scratch route the new wires keep only the LEF's spacing to
   released clock wires, not the clock's double-spacing rule (design
   review S13).

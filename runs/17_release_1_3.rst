@@ -468,6 +468,11 @@ of 2,438 and 2,439 and 313 flops. Its views and 19 recorded figures are
 committed beside this record, and the picture ``make VARIANT=4lane
 out-stall-image`` is ``doc/images/eco_out_stall_4lane.png``.
 
+With both ECOs' views committed, ``signoff run ... --only rebuilt`` (its
+own ``--out``) on each ECO's build folder ended ``PASS rebuilt 3 of 3
+items passed`` at three and at four lanes (``SIGNOFF PARTIAL``, since
+only that check ran).
+
 Not done
 --------
 

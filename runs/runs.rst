@@ -130,3 +130,6 @@ At commit ``ff31915``, with the output-stall ECO's model self-test and its
 design and bench checks at both lane counts added, ``.ci/run`` on a fresh
 clone with an empty HOME took 11.0 minutes beside an ECO trial and ended
 ``11 passed, 0 failed``.
+At commit ``acf8087``, with the ECO's route check and mending passes,
+``.ci/run`` on a fresh clone with an empty HOME took 10.4 minutes and
+ended ``11 passed, 0 failed``.

@@ -32,7 +32,7 @@ STAMPS := $(OUT)/stamps
 SOURCES := $(wildcard flow/*.tcl scripts/*.tcl constraints/*.sdc) $(DESIGN_JSON) $(RTL_FILES)
 stamps = $(addprefix $(STAMPS)/,$(addsuffix .sum,$(1)))
 
-.PHONY: all synth floorplan place ci ci-place ci-flow ci-check-scan-guard ci-check-func ci-check-shift ci-check-floorplan ci-check-floorplan-fault check-floorplan formal-oldest formal-oldest-faults clean-flow
+.PHONY: all synth floorplan place ci ci-place ci-flow ci-check-scan-guard ci-check-func ci-check-shift ci-check-shift-fault ci-check-floorplan ci-check-floorplan-fault check-floorplan formal-oldest formal-oldest-faults clean-flow
 
 all: place
 
@@ -82,7 +82,7 @@ $(OUT)/3_place.odb: $(call stamps,flow/place.tcl $(SETTINGS) constraints/func.sd
 # make -j runs them side by side.
 ci-place: $(OUT)/3_3_stitch.odb
 
-ci-flow: ci-check-func ci-check-shift ci-check-floorplan ci-check-floorplan-fault ci-check-scan-guard
+ci-flow: ci-check-func ci-check-shift ci-check-shift-fault ci-check-floorplan ci-check-floorplan-fault ci-check-scan-guard
 
 ci-check-func ci-check-shift: ci-check-%: $(OUT)/3_3_stitch.odb
 	CHECK_MODE=$* $(OPENROAD) -log $(OUT)/logs/check_flow_$*.log flow/check_flow.tcl
@@ -102,6 +102,15 @@ formal-oldest-faults:
 	! tests/formal/oldest_gate_reset.sh branch 2 > build/formal/branch_2.log 2>&1
 	grep -q "^FAIL k-induction returned FAIL" build/formal/branch_2.log
 	@echo "oldest-register proof fails on a one-edge reset and on a dropped reset branch, as it must"
+
+# Show that the constraint check fails on shift constraints that hold the
+# scan enable at 1, which stops the clock at every clock gate
+ci-check-shift-fault: $(OUT)/3_3_stitch.odb
+	{ cat constraints/shift.sdc; echo 'set_case_analysis 1 [get_ports scan_en]'; } > $(OUT)/shift_enable_held.sdc
+	! CHECK_MODE=shift CHECK_SDC=$(OUT)/shift_enable_held.sdc $(OPENROAD) \
+	  -log $(OUT)/logs/check_flow_shift_fault.log flow/check_flow.tcl > /dev/null
+	grep -q "^FAIL shift: no clock reaches [0-9]* register clock pins" $(OUT)/logs/check_flow_shift_fault.log
+	@echo "constraint check fails on a scan enable held at 1 in shift mode, as it must"
 
 # Show that the floorplan check fails on a loop register without a column
 # and on a chain that ends on a synchronizer first stage
@@ -138,16 +147,17 @@ clean-flow:
 ci:
 	scripts/ci.sh
 
+# Patched copy of the locked bench, which the bench checks run
+.PHONY: bench-sources
+bench-sources:
+	@scripts/bench_sources.sh
+
 # Back end
 include flow/backend.mk
 
-# Output-stall ECO on the release 1.2 layout
-include eco/out_stall/eco.mk
-
 # Sign off every level
-# make signoff signs off the released block of its lane count with its
-# ECO, and without VARIANT the four-lane pair as well.
-signoff: out-stall-signoff
+# make signoff signs off the block of its lane count, and without VARIANT
+# the four-lane block as well.
 ifeq ($(VARIANT),)
 .PHONY: signoff-4lane
 signoff: signoff-4lane

@@ -53,7 +53,7 @@
   "bench": {
     "top": "sassuolo_sd_tb",
     "files": [
-      "tb/sassuolo_sd_tb.sv"
+      "build/bench/sassuolo_sd_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -71,7 +71,9 @@
       "+test=wrap",
       "+test=regmap",
       "+test=decoder_depth",
-      "+test=unclipped"
+      "+test=unclipped",
+      "+test=out_stall",
+      "+test=out_stall_resets"
     ]
   },
   "spec": "doc/specification.rst",

@@ -6,8 +6,10 @@ create_clock -name ctl_clk -period 10000 [get_ports ctl_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Hold scan on. Every flop takes SI and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Leave scan_en free. The same port is the clock gates' test enable, and
+# OpenSTA passes no clock through a gate whose enable is held at 1, which
+# would leave every gated register untimed. Free, it times the scan and the
+# functional inputs of every flop, a superset of the shift paths.
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
@@ -45,6 +47,10 @@ set_input_delay {*}$control -max 3000 [get_ports {scan_in[8]}]
 set_input_delay {*}$control -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$control -max 3000 [get_ports {scan_out[8]}]
 set_output_delay {*}$control -min 0 [get_ports {scan_out[8]}]
+
+# scan enable on clk, at the scan budget
+set_input_delay {*}$core -max 3000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 
 # functional ports on their own clocks, at the scan budget
 set_input_delay {*}$core -max 3000 [get_ports {in_valid in_data[*] out_ready}]

@@ -113,5 +113,5 @@ power-sources: $(OUT)/2_3_pdn.odb
 	SOURCES_INPUT=$(OUT)/2_3_pdn.odb $(OPENROAD) -log $(OUT)/logs/power_sources.log scripts/power_sources.tcl
 
 # Whole sign-off run and the project's own checks on the final database
-signoff: $(VIEWS) clock-report
+signoff: $(VIEWS) clock-report bench-sources
 	OUT=$(OUT) scripts/signoff.sh

@@ -315,6 +315,17 @@ set snapshot [master_snapshot]
 repair_timing -setup -repair_tns 100 -max_utilization [expr {100 * $max_utilization}]
 unset_dont_use [get_lib_cells */HB*x*_ASAP7_75t_L]
 repair_timing -hold -hold_margin $hold_margin -max_utilization [expr {100 * $max_utilization}]
+
+# repair hold at the scan enables as the shift mode times them
+# The shift mode leaves scan_en free, so that the clock passes every clock
+# gate, and times it from the core's mean clock arrival at the earliest.
+# This session holds it at 0, so the case is lifted for this repair alone.
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+report_checks -path_delay min -from [get_ports scan_en] -format end
+repair_timing -hold -hold_margin $hold_margin -max_utilization [expr {100 * $max_utilization}]
+report_checks -path_delay min -from [get_ports scan_en] -format end
+set_case_analysis 0 [get_ports scan_en]
 set_dont_use $dont_use
 
 # leave the hold buffers outside the column strips

@@ -308,6 +308,164 @@ def wrap_stream(draw, pair_count):
     return table, build_beats(draw, pairs, table), ()
 
 
+# Output-stall steps
+
+STEP_STALL = 1
+STEP_CLEAR_IN_STALL = 2
+STEP_CLEAR_AFTER = 3
+STEP_CORE_RESET = 4
+STEP_CONTROL_RESET = 5
+
+EITHER = 2
+NOT_READ = 3
+ANY_SLOT = 15
+
+CLK_NS = 1.25
+CTL_NS = 5.0
+SETTLE_NS = 60.0
+CORE_RESET_NS = 50.0
+PIN_DELAY_NS = 0.3
+FIRST_ACCESS_NS = 6 * CTL_NS
+EARLY_READ_EDGE = 94
+EARLY_READ_RESET_EDGE = 120
+QUIET_EDGES = 40
+TAIL_EDGES = 240
+
+# Offsets of the first ctl_clk edge, none on a clk edge
+CTL_OFFSETS = [0.3 + 0.6 * i for i in range(8)]
+
+
+def edge_time(index):
+    return (index + 0.5) * CLK_NS
+
+
+def edge_slot(index, offset):
+    """Quarter of the ctl_clk period in which clk edge `index` falls."""
+    return int(((edge_time(index) - offset) % CTL_NS) // CLK_NS)
+
+
+def first_edge_in_slot(slot, offset):
+    index = QUIET_EDGES
+    while edge_slot(index, offset) != slot:
+        index += 1
+    return index
+
+
+def clear_after_edge(index, offset):
+    """Index of the first ctl_clk edge after clk edge `index`."""
+    return int((edge_time(index) - offset) // CTL_NS) + 1
+
+
+def settled_value(values):
+    if values and all(value == values[0] for value in values) and values[0] is not None:
+        return values[0]
+    return EITHER
+
+
+def flags_between(trace, flags, start, end):
+    return [flag for (time, _, _), flag in zip(trace[1], flags) if start <= time <= end]
+
+
+def step_expectations(kind, edges, position, slot, length, offset):
+    """Expected OUT_STALL reads of one step at one ctl_clk offset: before, first and settled."""
+    before, first, settled = [], [], []
+    start = first_edge_in_slot(step_slot(kind, edges, position, slot), offset)
+    last = start + edges - 1
+    clears = ()
+    core_reset = ()
+    control_reset = ()
+    stalled = range(start, last + 1)
+
+    if kind == STEP_CLEAR_IN_STALL:
+        clears = (clear_after_edge(start + position - 1, offset),)
+    elif kind == STEP_CLEAR_AFTER:
+        clears = (clear_after_edge(last + position, offset),)
+    elif kind == STEP_CORE_RESET:
+        # The stall lasts until the core reset acts, three edges after the pin falls
+        fall = edge_time(start + position - 1) + PIN_DELAY_NS
+        core_reset = ((fall, fall + CORE_RESET_NS),)
+        last = start + position + 2
+        stalled = range(start, last + 1)
+    elif kind == STEP_CONTROL_RESET:
+        fall = edge_time(start + position - 1) + PIN_DELAY_NS
+        control_reset = ((fall, fall + length * CLK_NS),)
+
+    count = max(last, start + position + length) + TAIL_EDGES
+    trace = model.two_clock_trace(count, offset, stalled, core_reset, control_reset, clears)
+    flags = model.out_stall_flags(*trace)
+    end = count * CLK_NS
+    if kind in (STEP_STALL, STEP_CLEAR_AFTER, STEP_CLEAR_IN_STALL):
+        settled = flags_between(trace, flags, edge_time(last) + SETTLE_NS, end)
+        if clears:
+            clear_time = offset + clears[0] * CTL_NS
+            settled = flags_between(trace, flags, max(edge_time(last), clear_time) + SETTLE_NS, end)
+            if kind == STEP_CLEAR_IN_STALL:
+                first = flags_between(trace, flags, clear_time + CTL_NS, clear_time + 4 * CTL_NS)
+    elif kind == STEP_CORE_RESET:
+        rise = core_reset[0][1]
+        first = flags_between(trace, flags, rise, rise + FIRST_ACCESS_NS)
+        settled = flags_between(trace, flags, rise + SETTLE_NS, end)
+    else:
+        fall, rise = control_reset[0]
+        if position >= EARLY_READ_RESET_EDGE:
+            before = flags_between(trace, flags, edge_time(start + EARLY_READ_EDGE - 1), fall)
+        first = flags_between(trace, flags, rise, rise + FIRST_ACCESS_NS)
+        settled = flags_between(trace, flags, max(rise, edge_time(last)) + SETTLE_NS, end)
+    return [settled_value(values) if values else NOT_READ for values in (before, first, settled)]
+
+
+def step_slot(kind, edges, position, slot):
+    # Start a stall with a clear so that the clear's clk edge is the last of its ctl_clk period
+    if kind == STEP_CLEAR_IN_STALL:
+        return (3 - (position - 1)) % 4
+    if kind == STEP_CLEAR_AFTER:
+        return (3 - (edges + position - 1)) % 4
+    return slot
+
+
+def fold(results):
+    """One expectation over every ctl_clk offset and slot: the common value, else either."""
+    folded = []
+    for values in zip(*results):
+        folded.append(values[0] if all(value == values[0] for value in values) else EITHER)
+    return folded
+
+
+def out_stall_steps():
+    steps = []
+    for slot in range(4):
+        steps.append((STEP_STALL, 63, 0, slot, 0))
+    for slot in range(4):
+        steps.append((STEP_STALL, 64, 0, slot, 0))
+    for edges in (62, 65, 200):
+        steps.append((STEP_STALL, edges, 0, ANY_SLOT, 0))
+    for edges, position in ((210, 150), (110, 66), (130, 80), (330, 170), (360, 300)):
+        steps.append((STEP_CLEAR_IN_STALL, edges, position, ANY_SLOT, 0))
+    for position in (0, 3, 8, 12, 16, 19, 21, 22, 23, 24, 25, 26, 27, 28, 29, 32, 40):
+        steps.append((STEP_CLEAR_AFTER, 100, position, ANY_SLOT, 0))
+    for position in (10, 30):
+        steps.append((STEP_CLEAR_AFTER, 64, position, ANY_SLOT, 0))
+    for position in (56, 60, 61, 62, 63):
+        steps.append((STEP_CORE_RESET, 0, position, ANY_SLOT, 0))
+    for position in (64, 65):
+        for slot in range(4):
+            steps.append((STEP_CORE_RESET, 0, position, slot, 0))
+    for position in (66, 67, 69, 72, 80, 100):
+        steps.append((STEP_CORE_RESET, 0, position, ANY_SLOT, 0))
+    for edges, position, length in ((160, 140, 80), (100, 101, 8), (400, 140, 40), (200, 120, 8)):
+        steps.append((STEP_CONTROL_RESET, edges, position, ANY_SLOT, length))
+
+    rows = []
+    for kind, edges, position, slot, length in steps:
+        results = []
+        slots = range(4) if step_slot(kind, edges, position, slot) == ANY_SLOT else (slot,)
+        for offset in CTL_OFFSETS:
+            for each in slots:
+                results.append(step_expectations(kind, edges, position, each, length, offset))
+        rows.append((kind, edges, position, slot, length) + tuple(fold(results)))
+    return rows
+
+
 CASES = [
     ("workload", lambda: workload_stream(Draw(1), 200)),
     ("stalls", lambda: workload_stream(Draw(2), 60)),
@@ -317,6 +475,7 @@ CASES = [
     ("reset_b", lambda: reset_stream(6, 20, 0)),
     ("wrap", lambda: wrap_stream(Draw(7), 4136)),
     ("unclipped", lambda: unclipped_stream(Draw(8), 100)),
+    ("out_stall", lambda: workload_stream(Draw(9), 40)),
 ]
 
 
@@ -382,6 +541,10 @@ file              contents
 ``writes.hex``    only in ``profiles``: the write count W (8 hex digits), then W
                   lines of beat index (8 hex digits), entry (2) and word (64),
                   separated by single spaces
+``steps.hex``     only in ``out_stall``: the step count S (8 hex digits), then S
+                  lines of kind (2 hex digits), edges (4), position (4), slot (2),
+                  length (4) and three expected reads (1 each), separated by
+                  single spaces
 ================  ===============================================================
 
 Only windows whose samples are all in ``beats.hex`` are in ``expected.hex``.
@@ -415,6 +578,8 @@ case           use
 ``unclipped``  only the inner symbols over four partial-response channels whose taps sum
                to nearly zero, run at full rate. Paths offset by 2 stay close in metric,
                so most LLRs are below the clip of 31
+``out_stall``  a stream like ``workload`` that the output-stall runs hold back, and
+               start again after each core reset, with the steps of those runs
 =============  ============================================================================
 
 The window pairs of ``corners`` are laid out as follows.
@@ -456,6 +621,75 @@ LLRs at -31 or 31.
 """
 
 
+STEPS_README = """
+Output-stall steps
+------------------
+
+``steps.hex`` in ``out_stall`` lists the steps of the output-stall runs.
+Every step starts with ``EVENTS.OUT_STALL`` clear and no stall going on. A
+stall of N edges means that ``out_valid`` is high and ``out_ready`` low at
+exactly N consecutive rising edges of ``clk``. Its first edge falls in the
+given slot, the quarter of the ``ctl_clk`` period counted from a rising edge
+of ``ctl_clk``, or in any slot where the slot is 15. The clocks run at 1.25 ns
+and 5 ns.
+
+====  ==================  ====================================================================
+kind  step                what is done, and when the flag is read
+====  ==================  ====================================================================
+1     stall               a stall of N edges. The flag is read 60 ns after the last stalled
+                          edge
+2     clear in a stall    a stall of N edges, and a write of 1 to ``OUT_STALL`` that takes
+                          effect at the first ``ctl_clk`` edge after stalled edge K (the
+                          position). The flag is read right after the write, while the stall
+                          goes on, and 60 ns after the stall
+3     clear after a       a stall of N edges, and a clear that takes effect at the first
+      stall               ``ctl_clk`` edge after the m-th ``clk`` edge past the last stalled
+                          edge (m is the position). The flag is read 60 ns after the clear
+4     core reset          the output stalled until the core reset acts, with ``rst_n`` low
+                          from 0.3 ns after stalled edge P (the position) for 50 ns. The
+                          stall ends at the edge where the reset acts, the third after the
+                          pin falls. The flag is read in the first access after ``rst_n``
+                          rises and 60 ns after it
+5     control reset       a stall of N edges, and ``ctl_rst_n`` low from 0.3 ns after ``clk``
+                          edge F of the stall (the position, counted from its first edge)
+                          for the given length in ``clk`` periods. The flag is read during
+                          the stall before the reset when F is 120 or more, in the first
+                          access after ``ctl_rst_n`` rises, and 60 ns after the later of that
+                          rise and the last stalled edge
+====  ==================  ====================================================================
+
+An expected read is 0 or 1, 2 where either value is allowed, and 3 where
+the step makes no such read. The model works each step out for every slot
+that it allows and for eight phases of ``ctl_clk``, and writes 2 where they
+differ.
+
+"""
+
+
+def steps_table(rows):
+    header = ("step", "kind", "edges", "position", "slot", "length", "before", "first", "settled")
+    names = {0: "0", 1: "1", 2: "either", 3: "-"}
+    cells = [header]
+    for number, (kind, edges, position, slot, length, before, first, settled) in enumerate(rows):
+        cells.append((str(number), str(kind), str(edges), str(position),
+                      "any" if slot == ANY_SLOT else str(slot), str(length),
+                      names[before], names[first], names[settled]))
+    widths = [max(len(row[column]) for row in cells) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
+    for row in cells[1:]:
+        lines.append("  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return "\n".join(lines) + "\n"
+
+
+def write_steps(rows):
+    lines = [f"{len(rows):08x}"]
+    for kind, edges, position, slot, length, before, first, settled in rows:
+        lines.append(f"{kind:02x} {edges:04x} {position:04x} {slot:02x} {length:04x} {before:x} {first:x} {settled:x}")
+    return write_lines(os.path.join(CASES_DIR, "out_stall", "steps.hex"), lines)
+
+
 def readme_table(rows):
     header = ("case", "windows", "in beats", "out beats", "radius empty", "saturated",
               "clamp", "255/256/257", "h0 <= 0", "ties", "clipped", "bytes")
@@ -486,8 +720,17 @@ def main():
               f"radius empty {row[4]}, saturated {row[5]}, clamp {row[6]} ({row[7]}), "
               f"h0<=0 {row[8]}, ties {row[9]}, clipped {row[10]}, {size} bytes", flush=True)
 
+    # Work out the output-stall steps
+    print("working out the output-stall steps", flush=True)
+    out_stall = [row for row in rows if row[0] == "out_stall"]
+    if not out_stall or out_stall[0][4] != "0":
+        raise SystemExit("case out_stall must have no radius-empty level, since its runs expect EVENTS.RADIUS_EMPTY clear")
+    steps = out_stall_steps()
+    size = write_steps(steps)
+    print(f"  {len(steps)} steps, {size} bytes", flush=True)
+
     with open(os.path.join(CASES_DIR, "README.rst"), "w") as handle:
-        handle.write(README_HEAD + readme_table(rows))
+        handle.write(README_HEAD + readme_table(rows) + STEPS_README + steps_table(steps))
     print(f"wrote {len(rows)} cases to {CASES_DIR}")
 
 

@@ -354,3 +354,114 @@ def detect_stream(beats, profile_table, profile_writes=(), statistics=None):
             llrs = detect_window(samples, profile, rail, sideband.gain, first_level, statistics)
             output.extend(window_beats(llrs, number, rail))
     return output
+
+
+# Output-stall event
+
+OUT_STALL_EDGES = 64
+OUT_STALL_HOLD = 16
+
+
+def two_clock_trace(clk_edges, ctl_offset_ns, stalled=(), core_reset=(), control_reset=(),
+                    clears=(), clk_ns=1.25, ctl_ns=5.0):
+    """Build the edge lists that out_stall_flags reads.
+
+    clk_edges      number of rising edges of clk, edge k at (k + 0.5) clk periods
+    ctl_offset_ns  time of the first rising edge of ctl_clk
+    stalled        indices of the clk edges where out_valid is high and out_ready low
+    core_reset     (start, end) times in ns during which rst_n is low
+    control_reset  (start, end) times in ns during which ctl_rst_n is low
+    clears         indices of the ctl_clk edges where a write of 1 to OUT_STALL takes effect
+    """
+    def low(intervals, time):
+        return any(start <= time < end for start, end in intervals)
+
+    stalled = set(stalled)
+    clears = set(clears)
+    core_edges = []
+    for k in range(clk_edges):
+        time = (k + 0.5) * clk_ns
+        core_edges.append((time, k in stalled, not low(core_reset, time), not low(control_reset, time)))
+    control_edges = []
+    j = 0
+    while ctl_offset_ns + j * ctl_ns < clk_edges * clk_ns:
+        time = ctl_offset_ns + j * ctl_ns
+        control_edges.append((time, j in clears, not low(control_reset, time)))
+        j += 1
+    return core_edges, control_edges
+
+
+def _out_stall_world(core_edges, control_edges, latency, sync_stages, reset_edge_counts):
+    events = [(edge[0], 0, edge) for edge in core_edges]
+    events += [(edge[0], 1, edge) for edge in control_edges]
+    events.sort(key=lambda event: (event[0], event[1]))
+    times = [event[0] for event in events]
+    assert len(set(times)) == len(times), "a clk edge and a ctl_clk edge coincide"
+
+    # Start both clock domains in reset, which the pins then release
+    core_sync = [False, False]
+    profile_sync = [False, False]
+    control_sync = [False, False]
+    count = 0
+    previous_hit = False
+    hold = 0
+    level = False
+    stages = [False] * sync_stages
+    flag = False
+    flags = []
+    for _, domain, edge in events:
+        if domain == 0:
+            _, stalled, rst_n, ctl_rst_n = edge
+            in_reset = not core_sync[1]
+            profile_reset = not profile_sync[1]
+            counted = stalled and (reset_edge_counts or not in_reset)
+            hit = counted and count + 1 >= OUT_STALL_EDGES
+            count = 0 if in_reset or not stalled else min(count + 1, OUT_STALL_EDGES)
+            event = hit if latency == 0 else previous_hit
+            previous_hit = hit
+            if profile_reset:
+                hold = 0
+            elif event:
+                hold = OUT_STALL_HOLD
+            elif hold > 0:
+                hold -= 1
+            level = hold > 0
+            core_sync = [rst_n, core_sync[0]]
+            profile_sync = [ctl_rst_n, profile_sync[0]]
+        else:
+            _, clear, ctl_rst_n = edge
+            if not control_sync[1]:
+                flag = False
+            else:
+                flag = stages[-1] or (flag and not clear)
+            stages = [level] + stages[:-1]
+            control_sync = [ctl_rst_n, control_sync[0]]
+            flags.append(flag)
+    return flags
+
+
+def out_stall_flags(core_edges, control_edges):
+    """Follow EVENTS.OUT_STALL through a trace of both clocks.
+
+    core_edges     (time, stalled, rst_n, ctl_rst_n) at each rising edge of clk, where
+                   stalled means out_valid high and out_ready low at that edge and the
+                   pins are their levels just before it
+    control_edges  (time, clear, ctl_rst_n) at each rising edge of ctl_clk, where clear
+                   means that a write of 1 to OUT_STALL takes effect at that edge
+
+    Returns the flag after each ctl_clk edge: 1, 0, or None where the rule
+    allows either. Both domains start in reset. Three things are left open:
+    whether the 16-cycle hold starts at the edge where the count reaches 64
+    or one edge later (the port register), whether the level crosses in two
+    or three ctl_clk cycles, and whether a stalled edge counts when the core
+    reset is already acting at it. The resets pass through two-stage
+    synchronizers. In simulation a synchronizer has no metastability, so a
+    clear meets a set exactly when the level was high when the crossing
+    sampled it.
+    """
+    worlds = [_out_stall_world(core_edges, control_edges, latency, stages, counts)
+              for latency in (0, 1) for stages in (2, 3) for counts in (False, True)]
+    result = []
+    for values in zip(*worlds):
+        result.append(int(values[0]) if all(value == values[0] for value in values) else None)
+    return result

@@ -262,6 +262,81 @@ def check_noiseless_stream():
                     assert (bits[(offset, 0)], bits[(offset, 1)]) == label, (number, rail, offset)
 
 
+def stall_flags(edges, offset, first=40, count=300, **events):
+    # Flags after each ctl_clk edge for a stall of `edges` clk edges from edge `first`
+    trace = model.two_clock_trace(count, offset, range(first, first + edges), **events)
+    return model.out_stall_flags(*trace)
+
+
+def check_out_stall_threshold():
+    # 63 stalled edges never set the flag and 64 always do, whatever the phase
+    for offset in (0.3, 1.9, 3.1, 4.4):
+        assert set(stall_flags(62, offset)) == {0}, offset
+        assert set(stall_flags(63, offset)) == {0}, offset
+        flags = stall_flags(64, offset)
+        assert flags[-1] == 1 and flags.count(0) > 20, offset
+        assert stall_flags(65, offset)[-1] == 1
+
+    # The 64th edge is edge 103, at 129.375 ns: no flag within a ctl_clk period of it, a flag 25 ns on
+    flags = stall_flags(64, 0.3)
+    edge_times = [0.3 + 5 * j for j in range(len(flags))]
+    assert all(flag == 0 for flag, time in zip(flags, edge_times) if time < 129.375 + 5)
+    assert all(flag == 1 for flag, time in zip(flags, edge_times) if time > 129.375 + 25)
+
+    # One free edge splits a stall into two that count apart
+    trace = model.two_clock_trace(400, 1.1, list(range(40, 103)) + list(range(104, 167)))
+    assert set(model.out_stall_flags(*trace)) == {0}
+
+
+def check_out_stall_clears():
+    # A stall of 200 edges from edge 40 ends at edge 239 (299.375 ns); ctl_clk edge j is at 0.3 + 5j
+    def final_after_clear(clear_edge, offset=0.3):
+        return stall_flags(200, offset, count=500, clears=(clear_edge,))
+
+    # Cleared in the stall, set again at the next edge: set wins over the clear
+    flags = final_after_clear(45)
+    assert flags[44] == 1 and flags[45] == 1 and flags[46] == 1
+
+    # Cleared 0.9 ns and 25.9 ns after the last stalled edge: the crossing still carries the level
+    assert final_after_clear(60)[-1] == 1
+    assert final_after_clear(65)[-1] == 1
+
+    # Cleared 30.9 ns after it: the level has fallen on one reading of the rule and not on another
+    assert final_after_clear(66)[-1] is None
+
+    # Cleared 40.9 ns after it, outside the window
+    flags = final_after_clear(68)
+    assert flags[67] == 1 and flags[68] == 0 and flags[-1] == 0
+
+
+def check_out_stall_core_reset():
+    # rst_n falls 0.3 ns after stalled edge P; the stall goes on until the reset acts
+    def final(position, offset):
+        fall = (40 + position - 1 + 0.5) * 1.25 + 0.3
+        trace = model.two_clock_trace(300, offset, range(40, 40 + position + 3),
+                                      core_reset=((fall, fall + 50),))
+        return model.out_stall_flags(*trace)[-1]
+
+    for offset in (0.3, 1.9, 3.1, 4.4):
+        assert final(64, offset) == 1
+        assert final(62, offset) == 1
+        assert final(61, offset) is None
+        assert final(60, offset) == 0
+
+
+def check_out_stall_control_reset():
+    # ctl_rst_n low from 175 ns to 250 ns, in the middle of a stall from 50.625 ns
+    flags = stall_flags(160, 1.9, count=400, control_reset=((175.3, 250.3),))
+    during = [flag for j, flag in enumerate(flags) if 190 < 1.9 + 5 * j < 250]
+    assert set(during) == {0}
+    assert flags[-1] == 0
+
+    # The stall goes on past the reset and sets the flag again; ctl_clk edge 49 is at 246.9 ns
+    flags = stall_flags(300, 1.9, count=500, control_reset=((175.3, 250.3),))
+    assert flags[49] == 0
+    assert flags[-1] == 1
+
+
 CHECKS = [
     check_children_zero_and_negative_h0,
     check_branch_clamp,
@@ -274,6 +349,10 @@ CHECKS = [
     check_beat_and_profile_fields,
     check_tag_layout,
     check_noiseless_stream,
+    check_out_stall_threshold,
+    check_out_stall_clears,
+    check_out_stall_core_reset,
+    check_out_stall_control_reset,
 ]
 
 

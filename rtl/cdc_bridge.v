@@ -25,7 +25,9 @@ module cdc_bridge #(
   output             profile_ack_sync,
   output             core_reset_sync,
   input  [LANES-1:0] radius_event,
-  output             radius_empty_sync
+  output             radius_empty_sync,
+  input              stall_event,
+  output             out_stall_sync
 );
 
   wire core_reset_n;
@@ -87,6 +89,9 @@ module cdc_bridge #(
   assign core_reset_sync = ~core_running;
 
   // Stretch radius events over 16 core cycles
+  // The control reset synchronized to the core clock resets this stretch,
+  // not the core reset, so that an event just before a core reset is still
+  // passed on in full. The lanes make no event during a core reset.
   reg [3:0] stretch_count;
   reg       stretch_level;
   wire      stretch_clock;
@@ -96,13 +101,13 @@ module cdc_bridge #(
 
   clock_gate u_stretch_gate (
     .clk         (clk),
-    .enable      (rst | radius_seen | stretching),
+    .enable      (profile_rst | radius_seen | stretching),
     .test_enable (scan_en),
     .gated_clk   (stretch_clock)
   );
 
   always @(posedge stretch_clock) begin
-    if (rst) begin
+    if (profile_rst) begin
       stretch_count <= 4'd0;
     end
     else if (radius_seen) begin
@@ -114,7 +119,7 @@ module cdc_bridge #(
   end
 
   always @(posedge clk) begin
-    if (rst) begin
+    if (profile_rst) begin
       stretch_level <= 1'b0;
     end
     else if (radius_seen) begin
@@ -129,6 +134,53 @@ module cdc_bridge #(
     .clk (ctl_clk),
     .d   (stretch_level),
     .q   (radius_empty_sync)
+  );
+
+  // Stretch output-stall events over 16 core cycles
+  // The control reset synchronized to the core clock resets this stretch,
+  // not the core reset, so that a stall that reached 64 edges before a core
+  // reset is still passed on in full.
+  reg [3:0] stall_stretch_count;
+  reg       stall_level;
+  wire      stall_stretch_clock;
+
+  wire stall_stretching = stall_stretch_count != 4'd0;
+
+  clock_gate u_stall_stretch_gate (
+    .clk         (clk),
+    .enable      (profile_rst | stall_event | stall_stretching),
+    .test_enable (scan_en),
+    .gated_clk   (stall_stretch_clock)
+  );
+
+  always @(posedge stall_stretch_clock) begin
+    if (profile_rst) begin
+      stall_stretch_count <= 4'd0;
+    end
+    else if (stall_event) begin
+      stall_stretch_count <= 4'd15;
+    end
+    else begin
+      stall_stretch_count <= stall_stretch_count - 4'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (profile_rst) begin
+      stall_level <= 1'b0;
+    end
+    else if (stall_event) begin
+      stall_level <= 1'b1;
+    end
+    else if (!stall_stretching) begin
+      stall_level <= 1'b0;
+    end
+  end
+
+  sync_cell u_out_stall (
+    .clk (ctl_clk),
+    .d   (stall_level),
+    .q   (out_stall_sync)
   );
 
 endmodule

@@ -20,7 +20,10 @@ module output_packer #(
   // windows whose beat 0 has left, low bits of the number
   output reg             delivered_valid,
   output reg [4:0]       delivered_number,
-  output reg             delivered_rail
+  output reg             delivered_rail,
+
+  // the LLR port has been stalled at 64 consecutive edges or more
+  output                 stall_event
 );
 
   localparam integer LAST = LANES - 1;
@@ -132,5 +135,40 @@ module output_packer #(
     delivered_number <= out_data[56:52];
     delivered_rail <= out_data[51];
   end
+
+  // Count the consecutive edges at which the LLR port stalls
+  // The port register takes the stall at the edge it happens; the count
+  // then saturates at 64, and an unstalled edge clears it.
+  reg       stalled;
+  reg [6:0] stall_count;
+  wire      stall_clock;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      stalled <= 1'b0;
+    end
+    else begin
+      stalled <= out_valid & ~out_ready;
+    end
+  end
+
+  clock_gate u_stall_gate (
+    .clk         (clk),
+    .enable      (rst | (stalled ? ~stall_count[6] : stall_count != 7'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (stall_clock)
+  );
+
+  always @(posedge stall_clock) begin
+    if (rst | ~stalled) begin
+      stall_count <= 7'd0;
+    end
+    else begin
+      stall_count <= stall_count + 7'd1;
+    end
+  end
+
+  // The count reaches 64 at this edge, or a later edge stalls as well
+  assign stall_event = stalled & (stall_count[6] | (&stall_count[5:0]));
 
 endmodule

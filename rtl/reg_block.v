@@ -18,6 +18,7 @@ module reg_block #(
   // status from the core, synchronized
   input              core_reset,
   input              radius_empty,
+  input              out_stall,
 
   // control
   output reg         run,
@@ -37,7 +38,7 @@ module reg_block #(
   localparam [15:0] ADDR_EVENTS      = 16'h000C;
   localparam [15:0] ADDR_PROFILE_CMD = 16'h0010;
 
-  localparam [31:0] ID_VALUE = {16'h5A5D, 8'h01, 4'h0, LANES[3:0]};
+  localparam [31:0] ID_VALUE = {16'h5A5D, 8'h02, 4'h0, LANES[3:0]};
 
   // Accept a request, acknowledge it one cycle later
   reg request_pending;
@@ -85,17 +86,20 @@ module reg_block #(
   // Keep the sticky events, set wins over clear
   reg radius_flag;
   reg refused_flag;
+  reg stall_flag;
 
-  wire [1:0] events_clear = (write_strobe & hit_events) ? reg_wdata[1:0] : 2'b00;
+  wire [2:0] events_clear = (write_strobe & hit_events) ? reg_wdata[2:0] : 3'b000;
 
   always @(posedge ctl_clk) begin
     if (ctl_rst) begin
       radius_flag <= 1'b0;
       refused_flag <= 1'b0;
+      stall_flag <= 1'b0;
     end
     else begin
       radius_flag <= radius_empty | (radius_flag & ~events_clear[0]);
       refused_flag <= refused | (refused_flag & ~events_clear[1]);
+      stall_flag <= out_stall | (stall_flag & ~events_clear[2]);
     end
   end
 
@@ -171,6 +175,7 @@ module reg_block #(
     if (hit_events) begin
       read_value[0] = radius_flag;
       read_value[1] = refused_flag;
+      read_value[2] = stall_flag;
     end
     if (hit_command) begin
       read_value[5:0] = profile_index;

@@ -54,6 +54,8 @@ module sassuolo_sd #(
   wire profile_ack_sync;
   wire core_reset_sync;
   wire radius_empty_sync;
+  wire stall_event;
+  wire out_stall_sync;
 
   wire [LANES-1:0] radius_event;
 
@@ -76,7 +78,9 @@ module sassuolo_sd #(
     .profile_ack_sync  (profile_ack_sync),
     .core_reset_sync   (core_reset_sync),
     .radius_event      (radius_event),
-    .radius_empty_sync (radius_empty_sync)
+    .radius_empty_sync (radius_empty_sync),
+    .stall_event       (stall_event),
+    .out_stall_sync    (out_stall_sync)
   );
 
   // Register block
@@ -99,6 +103,7 @@ module sassuolo_sd #(
     .reg_rdata         (reg_rdata),
     .core_reset        (core_reset_sync),
     .radius_empty      (radius_empty_sync),
+    .out_stall         (out_stall_sync),
     .run               (run),
     .profile_req       (profile_req),
     .profile_ack       (profile_ack_sync),
@@ -242,7 +247,8 @@ module sassuolo_sd #(
     .out_ready        (out_ready),
     .delivered_valid  (delivered_valid),
     .delivered_number (delivered_number),
-    .delivered_rail   (delivered_rail)
+    .delivered_rail   (delivered_rail),
+    .stall_event      (stall_event)
   );
 
 endmodule

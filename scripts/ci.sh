@@ -21,6 +21,11 @@ record() {
   fi
 }
 
+# Patch a copy of the locked bench for the current RTL
+echo "patching a copy of the bench"
+scripts/bench_sources.sh > "$out/bench_sources.log" 2>&1
+record "patched bench" $? "$out/bench_sources.log"
+
 # Start the function checks beside the flow
 # They finish well before the flow, so they run at a lower priority to
 # leave the cores to global placement on a shared machine.
@@ -34,18 +39,6 @@ echo "starting signoff design and bench checks of the four-lane configuration"
 nice -n 10 signoff run signoff/sassuolo_sd_4lane.toml --only design,bench \
   --out build/signoff/ci_function_4lane -j 2 > "$out/signoff_function_4lane.log" 2>&1 &
 four_lane_job=$!
-
-# Start the output-stall ECO's design and bench checks on the patched copy
-# Both lane counts run the patched bench on the patched RTL.
-echo "patching a copy of the sources for the output-stall ECO"
-eco/out_stall/prepare_sources.sh > "$out/out_stall_sources.log" 2>&1
-eco_sources=$?
-echo "starting signoff design and bench checks of the output-stall ECO"
-( nice -n 10 signoff run signoff/sassuolo_sd_out_stall.toml --only design,bench \
-    --out build/signoff/ci_out_stall -j 2 > "$out/signoff_out_stall.log" 2>&1
-  nice -n 10 signoff run signoff/sassuolo_sd_4lane_out_stall.toml --only design,bench \
-    --out build/signoff/ci_out_stall_4lane -j 2 > "$out/signoff_out_stall_4lane.log" 2>&1 ) &
-out_stall_job=$!
 
 # Run the model's self-test
 echo "running the model self-test"
@@ -114,16 +107,6 @@ grep -o "bench_lanes=[0-9]* bench_symbols_per_kcycle=[0-9]*" "$out/signoff_funct
   | awk -F'[= ]' '{ exit !($2 == 4 && $4 >= 3000) }'
 record "signoff design and bench of the four-lane configuration (4 lanes, 3,000 symbols per 1,000 cycles)" \
   $((status || verdict || $?)) "$out/signoff_function_4lane.log"
-
-# Collect the ECO's checks
-python3 build/out_stall/src/model/test_model.py > "$out/out_stall_model.log" 2>&1
-record "model self-test of the output-stall ECO" $((eco_sources || $?)) "$out/out_stall_model.log"
-wait $out_stall_job
-for level in out_stall out_stall_4lane; do
-  tail -4 "$out/signoff_$level.log"
-  grep -q "SIGNOFF PARTIAL" "$out/signoff_$level.log"
-  record "signoff design and bench of the $level ECO on the patched RTL" $((eco_sources || $?)) "$out/signoff_$level.log"
-done
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -74,18 +74,24 @@ output_ns = [0.0, 3.0]
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_cdc.u_core_reset.first_stage_reg"]
-reason = "asynchronous core reset, asserted at once and released through a two-stage synchronizer on clk"
+reason = "core reset, taken at any time at the pin and asserted and released through a two-stage synchronizer on clk, two or three clk edges later"
 
 [[crossing]]
 scheme = "reset"
 from = ["ctl_rst_n"]
 to = ["u_cdc.u_control_reset.first_stage_reg", "u_cdc.u_profile_reset.first_stage_reg"]
-reason = "asynchronous control reset, released through a two-stage synchronizer on each clock that it resets"
+reason = "control reset, taken at any time at the pin and asserted and released through a two-stage synchronizer on each clock that it resets, two or three edges of that clock later"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cdc.stretch_level_reg", "u_profile.command_ack_reg", "u_regs.profile_req_reg", "u_regs.run_reg", "u_cdc.u_core_reset.second_stage_reg"]
 reason = "single-bit levels (run, radius empty, core reset status, the profile request and acknowledge) through two-stage synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.stall_level_reg"]
+to = ["u_cdc.u_out_stall.first_stage_reg"]
+reason = "output-stall level, held for 16 core cycles from each stalled edge at or past the 64th, through a two-stage synchronizer of its own into the control side's sticky flag"
 
 [[crossing]]
 scheme = "qualified"
@@ -126,6 +132,14 @@ release = true
 
 [[fault]]
 patch = "tests/faults/out_valid_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/out_stall_threshold_63.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/radius_stretch_core_reset.patch"
 fails = "bench"
 
 [[fault]]

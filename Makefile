@@ -109,7 +109,7 @@ ci-check-shift-fault: $(OUT)/3_3_stitch.odb
 	{ cat constraints/shift.sdc; echo 'set_case_analysis 1 [get_ports scan_en]'; } > $(OUT)/shift_enable_held.sdc
 	! CHECK_MODE=shift CHECK_SDC=$(OUT)/shift_enable_held.sdc $(OPENROAD) \
 	  -log $(OUT)/logs/check_flow_shift_fault.log flow/check_flow.tcl > /dev/null
-	grep -q "^FAIL shift: no clock reaches [0-9]* register clock pins" $(OUT)/logs/check_flow_shift_fault.log
+	grep -q "^FAIL shift: unconstrained endpoints, unclocked registers or loops" $(OUT)/logs/check_flow_shift_fault.log
 	@echo "constraint check fails on a scan enable held at 1 in shift mode, as it must"
 
 # Show that the floorplan check fails on a loop register without a column

@@ -400,11 +400,12 @@ Review of the output-stall ECO
 
 The plan for the output-stall event, a functional ECO on release 1.2's
 routed databases of both blocks, was read after release 1.2 against the
-requirements. S4 and S6 are covered by the bench on the patched RTL (run
-28). The layout findings S1, S2, S3 and S5 are covered by the ECOs'
-sign-off runs of run 30 and still wait for the release 1.3 run. S7 and S8
-came from the ECO's trials in run 28, S9 to S13 from run 30, and S14 from
-run 31.
+requirements. S4 and S6 are covered by the bench runs ``out_stall`` and
+``out_stall_resets``. The layout findings S1 to S3, S5 and S7 to S14 concern
+the ECO stage in ``eco/out_stall``, which runs at commit ``1c12a8f``.
+Revision 0x02 is laid out from its RTL by the flow, so they apply to no
+block that is handed off. S7 and S8 came from the ECO's trials in run 28,
+S9 to S13 from run 30, and S14 from run 31.
 
 ===  ===========================================  ========  ===============================================  ==============================
 id   failing case                                 severity  fix                                              covered by
@@ -412,28 +413,26 @@ id   failing case                                 severity  fix                 
 S1   The start database is filled, so with every  serious   The ECO removes the fillers first and fills      the ECOs' ``frozen`` placement
      start cell locked no new cell finds a free             again at its end. Each new cell gets its site    figures (cells moved 0) and
      site, and the plan linked scan and clock to            and is placed before its chain link and its      their scan shift simulation.
-     new cells before they had places.                      clock gate are made.                             To be confirmed by the release
-                                                                                                             1.3 run.
+     new cells before they had places.                      clock gate are made.                             ECO stage only.
 S2   The global router records only the edits     serious   The ECO opens with the released guides, starts   the ECOs' ``routing`` and
      made after ``-start_incremental``, so the              the incremental session before its first edit    ``lvs`` checks and their
-     new nets get no guides and detailed routing            and makes every edit inside it, then destroys    nets-rerouted figure. To be
-     leaves them open.                                      the changed nets' wires and ends the session.    confirmed by the release 1.3
-                                                                                                             run.
+     new nets get no guides and detailed routing            and makes every edit inside it, then destroys    nets-rerouted figure. ECO
+     leaves them open.                                      the changed nets' wires and ends the session.    stage only.
 S3   A new cell on a filler site under another    serious   A site is taken only where M1 and the M2 tracks  the ECOs' router logs (no
-     net's M1 wire shorts it or finds no access             over the pins are free of other nets. Otherwise  DRT-1231 left) and ``drc``. To
-     on M2. DRT-1231 stops the router, and                  the blocking nets' wires are destroyed or the    be confirmed by the release
-     destroying the cell's own nets does not                cell moves, and those nets count as rerouted.    1.3 run.
+     net's M1 wire shorts it or finds no access             over the pins are free of other nets. Otherwise  DRT-1231 left) and ``drc``. ECO
+     on M2. DRT-1231 stops the router, and                  the blocking nets' wires are destroyed or the    stage only.
+     destroying the cell's own nets does not                cell moves, and those nets count as rerouted.
      clear it.
 S4   With the stretch and level on the core       moderate  The stretch and level are reset by the control   the bench's core-reset cases
      reset, a core reset one or two edges after             reset synchronized to ``clk``, so a stall of 64  (a core reset at several
      the count reaches 64 leaves a 1.25 to 2.5              edges always sets the flag. The interface        offsets after the 64th stalled
-     ns pulse, which ``ctl_clk`` catches in 25              description says so.                             edge). To be confirmed by the
-     to 50% of its phases.                                                                                   release 1.3 run.
+     ns pulse, which ``ctl_clk`` catches in 25              description says so.                             edge), run ``out_stall_resets``.
+     to 50% of its phases.
 S5   ``out_ready`` already sets the packer's      moderate  The stall gate sits beside the ``out_ready``     the ECOs' ``slack`` and
      tightest paths (the ``out_valid`` register             input buffer, and the count's gate hangs on a    ``ports`` checks, and their
      and the ``out_data`` gate enable). The ECO             leaf without port registers. Every path through  port-register skew against
-     loads that net, the ``out_valid`` output               a net or leaf whose load changed is timed and    release 1.2. To be confirmed
-     and a leaf of port registers, so repairing             repaired.                                        by the release 1.3 run.
+     loads that net, the ``out_valid`` output               a net or leaf whose load changed is timed and    release 1.2. ECO stage only.
+     and a leaf of port registers, so repairing             repaired.
      only the new paths can leave an old one
      short.
 S6   The held event stays high for the stretch    minor     The interface description states the window.     the bench's clears inside and
@@ -480,4 +479,31 @@ S14  The router does not judge corner-spacing     serious   After each routing p
      named nets' wires off and routing them                 keeps as they are is written down, and           nets plain.
      again met other held wires (86, 44, 38                 sign-off judges it.
      markers in three passes).
+===  ===========================================  ========  ===============================================  ==============================
+
+Review of revision 0x02
+-----------------------
+
+Two faults were shown on release 1.2 and on the output-stall ECO, and
+revision 0x02 mends both in the RTL and the constraints, laid out afresh
+by the flow.
+
+===  ===========================================  ========  ===============================================  ==============================
+id   failing case                                 severity  fix                                              covered by
+===  ===========================================  ========  ===============================================  ==============================
+S15  With the radius-event stretch and level on   moderate  The stretch and level are reset by the control   bench run ``out_stall_resets``
+     the core reset, a core reset one to three              reset synchronized to ``clk``, as the            (its radius case: one event, a
+     core cycles after a single radius event                output-stall stretch is (S4). The lanes make no  core reset one to four cycles
+     leaves a 1.25 to 3.75 ns pulse, which                  radius event during a core reset. Every other    later, eight ``ctl_clk``
+     ``ctl_clk`` catches in 2 to 6 of 8 phases,             event or status that the core holds for the      phases), and the fault case
+     so ``RADIUS_EMPTY`` stays 0.                           control side was checked: the profile            ``radius_stretch_core_reset``
+                                                            acknowledge is on the control reset (R9), and    in sign-off's ``faults``.
+                                                            the core reset status is the reset itself.
+S16  The shift constraints held ``scan_en`` at    serious   ``constraints/shift.sdc`` leaves ``scan_en``     sign-off's ``slack`` in
+     1, and OpenSTA passes no clock through a               free, at the scan budget, so every register is   ``shift`` at SS and FF; the
+     clock gate whose test enable is held at 1,             timed in shift mode. The flow repairs hold at    constraint check in ``shift``,
+     so the shift mode timed 4,626 of 15,201                the scan enables after the tree, and its         seen failing on a held scan
+     flops at three lanes, and the flow's                   constraint check judges ``shift`` as well,       enable (18,632 unconstrained
+     constraint check judged ``func`` only.                 whose unconstrained endpoints show such          endpoints, ``make
+                                                            registers.                                       ci-check-shift-fault``).
 ===  ===========================================  ========  ===============================================  ==============================

@@ -242,10 +242,12 @@ pin             edge of the block  note
 ==============  =================  ==================================================
 ``clk``         north              800 MHz core clock
 ``ctl_clk``     north              200 MHz control clock, asynchronous to ``clk``
-``rst_n``       north              core reset, asynchronous assertion, held at least
-                                   four ``clk`` cycles
-``ctl_rst_n``   north              control reset, asynchronous assertion, held at
-                                   least four ``ctl_clk`` cycles
+``rst_n``       north              core reset, taken at any time, acting two or three
+                                   ``clk`` edges later, held at least four ``clk``
+                                   cycles
+``ctl_rst_n``   north              control reset, taken at any time, acting two or
+                                   three ``ctl_clk`` edges later, held at least four
+                                   ``ctl_clk`` cycles
 ==============  =================  ==================================================
 
 Each clock has its own tree inside the block, built from its pin. Its
@@ -257,9 +259,11 @@ late as the block's mean insertion delay, or give the difference to the
 port budget. The clock tree paths in the timing models tell your tree
 builder the block's insertion delay at each corner.
 
-Each reset is synchronized inside the block by a two-stage synchronizer
-of each domain that it resets, so you can assert and release either reset
-at any time and in either order. The interface description, section
+Each reset is asserted and released through a two-stage synchronizer of
+each domain that it resets, two or three edges of that domain's clock
+after the pin changes, and only while that clock runs. The pin may
+therefore change at any time and in either order, and the reset acts two
+or three edges later. The interface description, section
 Resets, gives what each reset does alone. For the top, these points
 matter:
 
@@ -268,11 +272,14 @@ matter:
   at 0, so the decoder must drop the windows that it holds in part.
 * The register port keeps working during a core reset, and
   ``STATUS.CORE_RESET`` reads 1 until the core runs again.
-* While ``ctl_rst_n`` is asserted, the register port gives no acknowledge.
-  ``CTRL.RUN`` falls, so the block takes no new sample beat, but it
-  delivers every whole window that it holds.
-* A request raised in the first ``ctl_clk`` cycle after the control reset
-  ends is taken.
+* The control domain enters reset at the second or third ``ctl_clk`` edge
+  after ``ctl_rst_n`` falls, and from the next edge until it leaves reset
+  the register port gives no acknowledge. ``CTRL.RUN`` falls, so the block
+  takes no new sample beat, but it delivers every whole window that it
+  holds.
+* The control domain leaves reset at the second or third ``ctl_clk`` edge
+  after ``ctl_rst_n`` rises. A request raised in the first ``ctl_clk``
+  cycle after that edge is taken.
 
 Port timing
 -----------

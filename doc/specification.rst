@@ -53,9 +53,10 @@ cycles, against the 0.5625 beats a cycle that three lanes consume).
 A lane retires one search level a cycle. A window has 32 levels and
 delivers 24 symbols, so a lane delivers 24 symbols every 32 cycles, which
 is 750 real symbols per 1,000 cycles. Four lanes deliver 3,000 symbols per
-1,000 cycles (1.2 GBaud of 16-QAM at 800 MHz, 4.8 Gb/s). Both ports accept
-one beat a cycle, so bursts are absorbed and back-pressure works in both
-directions.
+1,000 cycles (1.2 GBaud of 16-QAM at 800 MHz, 4.8 Gb/s). The output port
+can send a beat every cycle, and the input port takes one every cycle with
+four lanes and 12 beats in 16 cycles with three. Back-pressure works in
+both directions.
 
 Lane count
 ~~~~~~~~~~
@@ -223,9 +224,9 @@ A window fetches its taps once, when it is the oldest queued window of
 its lane with a known profile index, and keeps them until it ends. A
 profile write to entry ``x`` is held while any window that the block has
 accepted (its beat ``12n`` has been taken) and that has not fetched its
-taps names entry ``x``. A window therefore sees the entry as it was when
-its beat ``12n`` was accepted, or the newer content of a write that had
-already completed then. Rewrite only an entry that the stream no longer
+taps names entry ``x``. A window therefore sees every write carried out at
+or before the edge that accepts its beat ``12n``, and none carried out
+later. Rewrite only an entry that the stream no longer
 selects: a stream that keeps naming it holds the write for as long as it
 does.
 
@@ -316,9 +317,9 @@ has nine final-state registers. A window's survivor memory region is the
 index of its final-state register, so regions 0 to 8 of the 16 are in use.
 The final metrics are held clamped at 2,048, which changes no LLR, since
 any metric of 2,048 or more scales to the clip value at every scale other
-than zero. A
-stalled output port fills the final-state pool, then the window buffers,
-and then lowers ``in_ready``. The loop never stops inside a window.
+than zero. With the output port stalled, the lanes fill their final-state
+pools, and ``in_ready`` falls when the next window would pass the
+out-of-order bound. The loop never stops inside a window.
 
 Memories
 --------
@@ -357,6 +358,9 @@ clock        port         functional            scan shift
 ``clk``      ``clk``      1.25 ns (800 MHz)     10 ns
 ``ctl_clk``  ``ctl_clk``  5.0 ns, asynchronous  10 ns
 ===========  ===========  ====================  ==========
+
+The clocks may have any phase and drift, and each may run slower, ``clk``
+down to 400 MHz and ``ctl_clk`` down to 100 MHz.
 
 The modes are ``func`` and ``shift``. Scan is full scan with nine chains,
 eight on ``clk`` and one on ``ctl_clk``, each within one clock, and no
@@ -400,7 +404,8 @@ distributor     ``outstanding``                         32 entries of 2     narr
 distributor     ``in_ready``, ``stage_valid``,          1 each, or 1 a      load every cycle
                 ``stage_late``, lane strobes            lane
 packer          ``last_served``                         2                   narrow
-packer          ``out_valid``, ``skid_valid``           1 each              narrow
+packer          ``out_valid``, ``skid_valid``,          1 each              narrow
+                ``stalled``
 packer          ``delivered_*``                         7                   load every cycle
 profile table   ``last_served``                         2                   narrow
 profile table   ``lane_reading``, ``tap_valid``,        1 a lane, 1         load every cycle
@@ -408,8 +413,8 @@ profile table   ``lane_reading``, ``tap_valid``,        1 a lane, 1         load
 register block  ``reg_rdata``                           32                  loads every cycle, zero outside the
                                                                             acknowledge
 register block  port handshake, ``run``, event flags    1 each              narrow
-crossings       ``stretch_level``                       1                   narrow
-crossings       synchronizer stages (``sync_cell``)     8 x 2               load every cycle
+crossings       ``stretch_level``, ``stall_level``      1 each              narrow
+crossings       synchronizer stages (``sync_cell``)     9 x 2               load every cycle
 ==============  ======================================  ==================  ======================================
 
 Synthesis recodes the two-bit ``state`` and ``phase`` machines one-hot, so
@@ -421,8 +426,8 @@ the floor below it is what the gating report holds the block to:
 =======  ==============  =====  ======
 lanes    gated flops     share  floor
 =======  ==============  =====  ======
-3        10,575/15,201   69.6%  69.5%
-4        13,696/19,805   69.2%  69.0%
+3        10,586/15,217   69.6%  69.5%
+4        13,707/19,821   69.2%  69.0%
 =======  ==============  =====  ======
 
 ``scripts/clock_gating_report.tcl`` traces the clock pin of every flip-flop
@@ -440,9 +445,11 @@ RTL freeze
 ----------
 
 The RTL was first frozen at commit ``63177c3``, the RTL of layout runs 5
-to 16, and is now frozen at commit ``3da9e03`` after the one change below.
-An RTL change needs a reason from a report, a review finding or a failing
-test, and the run record that gives the reason names the change.
+to 16, then at commit ``3da9e03`` after the clock gating change below, the
+RTL of releases 1.1 and 1.2. It is now frozen at commit ``a63d422``, the
+RTL of revision 0x02 (release 1.3). An RTL change needs a reason from a
+report, a review finding or a failing test, and the run record that gives
+the reason names the change.
 
 The change comes from the layout review's clock gating finding. Pointers, counters and the
 stream position of the distributor, the lanes' queues and pool counters,
@@ -452,6 +459,19 @@ every such group of four or more bits behind a gate, as the clock gating
 rule above states. It adds 34 gates (271 in all) and gates 402 more
 flip-flops, and every output is unchanged at every cycle. Synthesis then
 counts 65,807 cells, against 66,516 at the freeze.
+
+Revision 0x02 makes two changes. It adds the output-stall event
+(``EVENTS.OUT_STALL``): a count of stalled edges in the packer, a stretch
+and a synchronizer of its own in the crossings, a sticky flag in the
+register block, and revision 0x02 in ``ID``. It also resets the
+radius-event stretch by the control reset synchronized to ``clk`` rather
+than by the core reset, as the output-stall stretch is. A core reset that
+took effect within three core cycles of a radius event cut the held level
+to a pulse of 1.25 to 3.75 ns, which the synchronizer on ``ctl_clk``
+caught only at some phases, so ``RADIUS_EMPTY`` could stay 0 (design
+review finding S15, bench run ``radius_reset``). Synthesis then counts
+65,745 cells and 15,217 flip-flops at three lanes, and 85,694 cells and
+19,821 flip-flops at four. The outline is unchanged.
 
 The freeze also fixes the outline that 56% starting utilization gave at
 three lanes. ``scripts/check_floorplan.tcl`` fails on any other outline.

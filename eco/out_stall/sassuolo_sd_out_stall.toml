@@ -82,13 +82,13 @@ output_ns = [0.0, 3.0]
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_cdc.u_core_reset.first_stage_reg"]
-reason = "asynchronous core reset, asserted at once and released through a two-stage synchronizer on clk"
+reason = "core reset, taken at any time at the pin and asserted and released through a two-stage synchronizer on clk, two or three clk edges later"
 
 [[crossing]]
 scheme = "reset"
 from = ["ctl_rst_n"]
 to = ["u_cdc.u_control_reset.first_stage_reg", "u_cdc.u_profile_reset.first_stage_reg"]
-reason = "asynchronous control reset, released through a two-stage synchronizer on each clock that it resets"
+reason = "control reset, taken at any time at the pin and asserted and released through a two-stage synchronizer on each clock that it resets, two or three edges of that clock later"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -24,6 +24,14 @@ source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
+
+# time the scan enables as the shift mode does
+# The shift mode leaves scan_en free and times it from the core's mean
+# clock arrival at the earliest. This session lifts its case and gives it
+# that delay, so that hold at every scan enable is judged and repaired
+# with the rest. Every other hold check is the same in both modes.
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
 set_dont_use $dont_use
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 

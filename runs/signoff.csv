@@ -1,23 +1,25 @@
 name,figure,value
 sassuolo_sd,bench_cycles,16241
 sassuolo_sd,bench_lanes,3
+sassuolo_sd,bench_radius_event_cycles,154
+sassuolo_sd,bench_radius_window_left_cycles,314
 sassuolo_sd,bench_steady_end_ns,19042.5
 sassuolo_sd,bench_steady_start_ns,15202.5
 sassuolo_sd,bench_symbols_per_kcycle,2250
-sassuolo_sd,cell_area_um2,11733.6
+sassuolo_sd,cell_area_um2,11759.6
 sassuolo_sd,core_area_um2,24875.4
 sassuolo_sd,die_area_um2,25738
-sassuolo_sd,excepted_endpoints,2124
-sassuolo_sd,exceptions,14
-sassuolo_sd,hold_slack_ns,0.008712
+sassuolo_sd,excepted_endpoints,2772
+sassuolo_sd,exceptions,13
+sassuolo_sd,hold_slack_ns,0.006192
 sassuolo_sd,max_delays_ns,11.25
 sassuolo_sd,period_ns,1.25
-sassuolo_sd,power_mw,55.1768
-sassuolo_sd,setup_slack_ns,0.023631
+sassuolo_sd,power_mw,55.1724
+sassuolo_sd,setup_slack_ns,0.022846
 sassuolo_sd,symbols_per_kcycle_per_lane,750
-sassuolo_sd,synth_cells,65807
-sassuolo_sd,timed_endpoints,63784
-sassuolo_sd,wire_length_um,544076
+sassuolo_sd,synth_cells,65745
+sassuolo_sd,timed_endpoints,79343
+sassuolo_sd,wire_length_um,548531
 sassuolo_sd_4lane,bench_cycles,15181
 sassuolo_sd_4lane,bench_lanes,4
 sassuolo_sd_4lane,bench_steady_end_ns,17758.8

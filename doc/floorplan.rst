@@ -270,8 +270,8 @@ Once the clock trees are built, the chains are taken again in the order of
 the trees. Each tree is walked depth first from its port, and at every
 clock net the nearest of its flops and of the centres of its branches
 comes next. The sequence of each clock is cut into the same chains as
-before, so chains 0 to 7 still hold 1,861 or 1,862 flops of ``clk`` and
-chain 8 the 310 flops of ``ctl_clk``. Most consecutive flops then share a
+before, so chains 0 to 7 still hold 1,863 flops of ``clk`` each and
+chain 8 the 313 flops of ``ctl_clk`` (three lanes). Most consecutive flops then share a
 clock leaf or its parent, and such a scan link keeps the hold slack that
 the 5% derates would take on a clock path that the two flops do not
 share. Only scan inputs and the chain ends are connected anew, and no cell

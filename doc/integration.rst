@@ -13,83 +13,68 @@ Revision to integrate
 
 Revision 0x02 of either block, from release 1.3, adds the output-stall
 event ``EVENTS.OUT_STALL``, which tells your firmware when the LDPC
-decoder has held the LLR port back. It is a functional ECO on release
-1.2's signed-off layouts. Release 1.3 is not signed off yet: the views
-of revision 0x02 of both blocks are in the repository from run 31, whose
-sign-off runs without the release bars passed every check but
-``rebuilt``, which ran before the views were committed. Integrate revision 0x01 from release 1.2 until release
-1.3 is signed off, and plan the firmware for revision 0x02. Software tells the
-two revisions apart by ``ID`` bits 15:8.
-
-===========  ============================  ============================
-block        revision 0x02 (release 1.3)   revision 0x01 (release 1.2)
-===========  ============================  ============================
-three lanes  ``views/out_stall/``          ``views/``
-four lanes   ``views/4lane_out_stall/``    ``views/4lane/``
-===========  ============================  ============================
-
-The hand-off copies of the abstract and the two timing models are in
-these folders. ``make out-stall`` and ``make VARIANT=4lane out-stall``
-build every view of revision 0x02 into the ``views`` folder of
-``build/sassuolo_sd_out_stall`` and ``build/sassuolo_sd_4lane_out_stall``.
-The cell, the top module and every port keep the name ``sassuolo_sd``, so
-a chip swaps one revision for the other by its views alone.
+decoder has held the LLR port back, and keeps a radius event that a core
+reset follows. Both blocks of revision 0x02 are laid out afresh from its
+RTL (run 32). Release 1.3 is not signed off yet. The three-lane block of
+revision 0x02 passed sign-off with the release bars in run 32, and its
+views are in ``views/``. The four-lane block of revision 0x02 is not yet
+routed, so ``views/4lane/`` still holds release 1.2's views of revision
+0x01. Integrate revision 0x01 from release 1.2 until release 1.3 is signed
+off, and plan the firmware for revision 0x02. Software tells the two revisions apart by ``ID`` bits
+15:8. Release 1.2's views of revision 0x01 are those of commit
+``c094bf2``.
 
 Nothing changes at the ports. Every port keeps its name, width, pin, pin
-order, edge and budget, the outline is the same, and the ECO moves no cell
-of the released layout. Every output beat, ``in_ready`` and every other
-register field are the same, cycle for cycle, as in revision 0x01. The
-registers change as follows:
+order, edge and budget, and the outline is the same. Every output beat,
+``in_ready`` and every other register field are the same, cycle for cycle,
+as in revision 0x01. The registers change as follows:
 
 ===================  ==============================  ======================================================
 register             field                           change
 ===================  ==============================  ======================================================
 ``ID`` (0x0000)      15:8 revision                   0x02 (was 0x01), lane count and bits 31:16 unchanged
 ``EVENTS`` (0x000C)  2 ``OUT_STALL``, W1C, reset 0   new
+``EVENTS`` (0x000C)  0 ``RADIUS_EMPTY``              a core reset no longer cuts a held event
 ===================  ==============================  ======================================================
 
-The interface description of revision 0x02, sections Registers and
-Resets, gives the rule of ``OUT_STALL``, the window after a stall in which
-a clear can be overridden, and what each reset does to the event. Make
-writes that description with the ECO's patched sources, under
-``build/out_stall/src``.
+The interface description, sections Registers and Resets, gives the rule
+of ``OUT_STALL``, the window after a stall in which a clear can be
+overridden, and what each reset does to both events.
 
-Timing and power after the ECO
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Timing against revision 0x01
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ECO puts a gate on ``out_ready`` beside its input buffer, which feeds
-a new port register on the clock leaf of the packer's other port
-registers, and it loads the ``out_valid`` register's output. Its new
-flip-flops are linked into chains of their own clock. Read the port
-timing, the clock insertion delay and the chain lengths from revision
-0x02's views, not from release 1.2's. The figures below are those of the
-ECO's sign-off run, beside release 1.2's from run 27, and the timing-model
-rows are read from the hand-off copies in ``views/``, ``views/4lane`` and
-``views/out_stall`` and ``views/4lane_out_stall``. The ECO asks 33 ps
-(three lanes) and 21 ps (four lanes) more setup of ``out_ready`` at the
-block's edge and gives ``out_valid`` 20 and 14 ps more clock-to-output in
-the slow model; every port budget still holds in sign-off, and hold at FF
-inside the four-lane block falls from +8.9 to +6.4 ps.
+Revision 0x02 is a new layout, so read the port timing, the clock
+insertion delay and the chain lengths from its views, not from release
+1.2's. The shift mode is now timed on every register, where release 1.2
+timed only the flip-flops that no clock gate drives. The figures below
+are those of the three-lane block's sign-off runs, and the timing-model
+rows are read from the hand-off copies in ``views/`` (revision 0x02) and
+from release 1.2's at commit ``c094bf2``. The four-lane block's figures
+follow once it is routed.
 
-==========================================  ===================  ================  ===================  ================
-figure                                      three lanes, run 27  three lanes ECO   four lanes, run 27   four lanes ECO
-==========================================  ===================  ================  ===================  ================
-run                                         27                   31, trial 21      27                   31, trial 9
-setup slack at SS                           +23.6 ps             +23.3 ps          +18.4 ps             +18.4 ps
-hold slack at FF, both modes                +8.7 ps              +8.8 ps           +8.9 ps              +6.4 ps
-``clk`` mean insertion delay at SS          355.5 ps             357.1 ps          390.5 ps             390.7 ps
-``clk`` port registers from the mean at SS  17.3 ps              19.0 ps           38.4 ps              38.7 ps
-``out_ready`` capacitance, SS model         0.632 fF             0.632 fF          0.648 fF             0.648 fF
-``out_ready`` setup arc, SS model, rise     -43.1 ps             -10.1 ps          -68.3 ps             -47.8 ps
-``out_valid`` clock to output, SS, 1.44 fF  552.4 ps             572.4 ps          544.8 ps             558.3 ps
-chains 0 to 7, chain 8 (flops)              1,861 or 1,862, 310  1,863, 313        2,436 or 2,437, 310  2,438 or 2,439, 313
-power on the workload at TT (estimate)      55.2 mW              55.2 mW           70.6 mW              70.6 mW
-static drop VDD, VSS                        1.51%, 1.60%         1.51%, 1.60%      1.32%, 1.38%         1.32%, 1.38%
-==========================================  ===================  ================  ===================  ================
+==========================================  ===================  ===================
+figure                                      three lanes, run 27  three lanes, run 32
+==========================================  ===================  ===================
+revision                                    0x01                 0x02
+setup slack at SS                           +23.6 ps             +22.8 ps
+hold slack at FF, both modes                +8.7 ps              +6.2 ps
+endpoints timed, both modes                 63,784               79,343
+``clk`` mean insertion delay at SS          355.5 ps             352.2 ps
+``clk`` port registers from the mean at SS  17.3 ps              18.0 ps
+``out_ready`` capacitance, SS model         0.632 fF             0.729 fF
+``out_ready`` setup arc, SS model, rise     -43.1 ps             +10.5 ps
+``out_valid`` clock to output, SS, 1.44 fF  552.4 ps             518.9 ps
+chains 0 to 7, chain 8 (flops)              1,861 or 1,862, 310  1,863, 313
+power on the workload at TT (estimate)      55.2 mW              55.2 mW
+static drop VDD, VSS                        1.51%, 1.60%         1.52%, 1.60%
+==========================================  ===================  ===================
 
-The bump pitch and alignment that each block needs are those of release
-1.2, given in the Power sections below, unless the ECO's drop says
-otherwise.
+The new layout asks 54 ps more setup of ``out_ready`` at the block's edge
+and gives ``out_valid`` 34 ps less clock-to-output in the slow model.
+Every port budget holds in sign-off. The bump pitch and alignment that
+the block needs are those of release 1.2, given in the Power sections
+below.
 
 Two instances
 -------------
@@ -99,10 +84,10 @@ the orientation R0. The pins lie on the block's M4 and M5 tracks (48 nm
 pitch, 12 nm offset), and the die is not a whole number of pitches wide or
 high, so a mirrored instance would put its pins off the top's tracks. For
 flat timing you read the netlist once and the SPEF once for each instance
-(``read_spef -path``). The views in ``views/`` and ``views/4lane`` are
-those of release 1.2, built by its release run (run 27) from an empty
-build folder (see the README for its figures). The README lists what
-stays open.
+(``read_spef -path``). The views in ``views/`` are those of revision
+0x02, built by run 32 from an empty build folder, and those in
+``views/4lane`` are release 1.2's, built by its release run (run 27). The
+README lists what stays open.
 
 The four-lane derivative
 ------------------------
@@ -327,8 +312,8 @@ register. In functional mode ``scan_en`` must be low.
 =======  ===========  ================  ===========================
 chain    clock        flops             ports
 =======  ===========  ================  ===========================
-0 to 7   ``clk``      1,861 or 1,862    ``scan_in[k]``, ``scan_out[k]``
-8        ``ctl_clk``  310               ``scan_in[8]``, ``scan_out[8]``
+0 to 7   ``clk``      1,863             ``scan_in[k]``, ``scan_out[k]``
+8        ``ctl_clk``  313               ``scan_in[8]``, ``scan_out[8]``
 =======  ===========  ================  ===========================
 
 The scan flops (SDFH) have only an inverted output, so the data is
@@ -429,31 +414,31 @@ Figures
 -------
 
 The views in ``views/`` and these figures come from the final database of
-run 27, release 1.2's build of the three-lane block, and from its
+run 32, revision 0x02's build of the three-lane block, and from its
 ``signoff run``. The timing models give the clock tree paths and the
 clock pins' capacitance at each corner.
 
 ======================================  ===========================================  =======================
 figure                                  value                                        source
 ======================================  ===========================================  =======================
-``clk`` mean insertion delay            355.5 ps at SS, 209.1 ps at FF               run 27, clock report
-``clk`` register arrivals               335.3 to 413.1 ps at SS, 197.5 to 248.0 ps   run 27, clock report
+``clk`` mean insertion delay            352.2 ps at SS, 207.7 ps at FF               run 32, clock report
+``clk`` register arrivals               333.5 to 400.5 ps at SS, 194.9 to 242.5 ps   run 32, clock report
                                         at FF
-``clk`` skew                            77.8 ps at SS, 50.5 ps at FF                 run 27, clock report
-``clk`` loop register skew              22.6 ps at SS, 14.1 ps at FF                 run 27, clock report
-``clk`` port registers from the mean    17.3 ps at SS, 11.3 ps at FF                 run 27, clock report
-``ctl_clk`` mean insertion delay        159.9 ps at SS, 91.9 ps at FF                run 27, clock report
-``ctl_clk`` skew                        12.9 ps at SS, 8.6 ps at FF                  run 27, clock report
-setup slack                             +23.6 ps at SS, +352.3 ps at FF              run 27, sign-off
-hold slack at FF                        +8.7 ps in both modes                        run 27, sign-off
-power on the workload (estimate)        55.2 mW at TT                                run 27, sign-off
+``clk`` skew                            67.0 ps at SS, 47.6 ps at FF                 run 32, clock report
+``clk`` loop register skew              21.7 ps at SS, 15.0 ps at FF                 run 32, clock report
+``clk`` port registers from the mean    18.0 ps at SS, 11.5 ps at FF                 run 32, clock report
+``ctl_clk`` mean insertion delay        160.6 ps at SS, 92.0 ps at FF                run 32, clock report
+``ctl_clk`` skew                        15.3 ps at SS, 9.9 ps at FF                  run 32, clock report
+setup slack                             +22.8 ps at SS                               run 32, sign-off
+hold slack at FF                        +6.2 ps in both modes                        run 32, sign-off
+power on the workload (estimate)        55.2 mW at TT                                run 32, sign-off
 ======================================  ===========================================  =======================
 
-Hold inside the block passes by 8.7 ps at FF, with no ECO. Sign-off's
+Hold inside the block passes by 6.2 ps at FF, with no ECO. Sign-off's
 help on closing (section asap7, at 20,000 cells and more) reports that a
 top which times a block flat read hold inside it 4 to 6 ps worse than the
-block alone, so if you time the two instances flat, expect hold to pass
-inside them at FF by about 3 ps. The block's ECO stage cannot add delay
+block alone, so if you time the two instances flat, hold inside them at
+FF may pass by only 0 to 2 ps. The block's ECO stage cannot add delay
 cells without the router reworking the whole die (run record Hold margin
 after routing and release 1.1), so a miss there needs the flow again from
 global route, with a wider margin.
@@ -472,7 +457,9 @@ Four-lane derivative
 The four-lane block is placed, clocked, reset, tested and timed as the
 three-lane block is, and this section gives only what differs. Its views
 are in ``views/4lane`` and come from release 1.2's release run (run 27),
-which built them with ``make VARIANT=4lane views``.
+which built them with ``make VARIANT=4lane views``. They are of revision
+0x01, and the figures below are release 1.2's, until revision 0x02's
+four-lane block is routed and signed off.
 
 Abstract and pins
 ~~~~~~~~~~~~~~~~~

@@ -11,29 +11,24 @@ tool's own lines behind these figures.
 Release 1.3
 -----------
 
-Release 1.3 will be revision 0x02 of both blocks. It adds one sticky event, ``EVENTS.OUT_STALL``,
+Release 1.3 is revision 0x02 of both blocks, laid out afresh by the flow
+from its RTL. It is not signed off yet: run 32 laid out the three-lane
+block and signed it off with the release bars (``SIGNOFF PASS
+sassuolo_sd: 31 passed``), and the four-lane block reached global route
+only.
+It adds one sticky event, ``EVENTS.OUT_STALL``,
 which tells the modem's firmware when the LDPC decoder has held the LLR
-port back, and it raises the revision in the identification word. Without the event, a
-stalled LLR port fills the final-state pools and the window buffers and
-then lowers ``in_ready`` without any record. The change is made as a
-functional ECO on the signed-off routed databases of release 1.2, for the
-three-lane block and for the four-lane derivative, and everything else
-stays as released. Release 1.3 is not signed off yet: its patched RTL
-passes the bench, coverage and mutants (run 28), both released blocks
-were rebuilt exactly as in release 1.2 (runs 29 and 30). The ECO's
-layout stage first left 80 routing and 19 DRC spacing markers between new
-and released wires (run 30); it now reads its routes with the router's
-checker and has the router mend the nets that the markers name, and
-both ECOs of run 31 passed every sign-off check without the release bars
-but ``rebuilt``, whose views were committed after them (the run record of
-release 1.3). The release run is still to be made, so the
-figures below are still to be confirmed on a signed-off release.
+port back, it keeps a radius event that a core reset follows, and it
+raises the revision in the identification word. Every output beat,
+``in_ready`` and every other register field stay cycle for cycle as in
+release 1.2.
 
 ===================  ==============================  ======================================================
 register             field                           change
 ===================  ==============================  ======================================================
 ``ID`` (0x0000)      15:8 revision                   0x02 (was 0x01), lane count and bits 31:16 unchanged
 ``EVENTS`` (0x000C)  2 ``OUT_STALL``, W1C, reset 0   new
+``EVENTS`` (0x000C)  0 ``RADIUS_EMPTY``              a core reset no longer cuts a held event
 ===================  ==============================  ======================================================
 
 ``OUT_STALL`` is set when ``out_valid`` was high and ``out_ready`` low at
@@ -47,52 +42,62 @@ once while the stall goes on. A clear written within the stretch and the
 synchronizer latency after a stall ends (16 core cycles plus up to three
 ``ctl_clk`` cycles, about 35 ns) can be overridden.
 
-``rst_n`` alone clears only the stall register and the count. The stretch
-and the level are reset by the control reset synchronized to ``clk``, so
-a stall that reached 64 edges before a core reset always sets the flag.
-``ctl_rst_n`` alone clears the flag with the rest of ``EVENTS``. Every
-output beat, ``in_ready`` and every other register field stay cycle for
-cycle as in release 1.2, and bits 31:3 of ``EVENTS`` still read zero.
+Both held events, the radius event's and the stall's, are reset by the
+control reset synchronized to ``clk``, not by the core reset. In release
+1.2 a core reset that took effect within three core cycles of a radius
+event cut the held level to a pulse of 1.25 to 3.75 ns, which the
+synchronizer caught only at some ``ctl_clk`` phases, so ``RADIUS_EMPTY``
+could stay 0 (design review S15). Of the event logic, ``rst_n`` alone now
+resets only the lanes, which make no radius event in reset, and the stall
+register and count. ``ctl_rst_n`` alone clears ``EVENTS`` and both held
+events.
 
-The ECO's changes to the RTL, the reference model, the bench, the case
-data and the interface description are patches in ``eco/out_stall/``,
-which make applies to a copy of the released sources under
-``build/out_stall/src``. The RTL, bench, model, case data and flow scripts
-of release 1.2 are unchanged, so make still builds release 1.2's
-databases, and the ECO starts from each block's final database. Its
-layout stage makes ``build/sassuolo_sd_out_stall`` and
-``build/sassuolo_sd_4lane_out_stall``. Its sign-off configurations are
-``signoff/sassuolo_sd_out_stall.toml`` and
-``signoff/sassuolo_sd_4lane_out_stall.toml``, each with the locked limits
-of its block, a ``[frozen]`` table and goals of its own. Its hand-off
-views go to ``views/out_stall/`` and ``views/4lane_out_stall/``, and the
-cell and top module keep the name ``sassuolo_sd``.
+The shift mode is now timed on every register. Release 1.2's shift
+constraints held ``scan_en`` at 1, and OpenSTA passes no clock through a
+clock gate whose test enable is held at 1, so its shift-mode figures
+covered only the 4,626 flip-flops of the three-lane block (6,109 of the
+four-lane block) that no clock gate drives (design review S16). The shift
+constraints now leave ``scan_en`` free at the scan budget, the flow
+repairs hold at the scan enables after the clock tree, and the flow's
+constraint check judges the shift mode as well.
 
-==============================================  ==================  ==================
-figure (target)                                 three lanes ECO     four lanes ECO
-==============================================  ==================  ==================
-run                                             (to be measured)    (to be measured)
-sign-off with the release bars                  (to be measured)    (to be measured)
-setup at SS in ``func`` (at least +10 ps)       (to be measured)    (to be measured)
-hold at FF and TT, both modes (at least +5 ps)  (to be measured)    (to be measured)
-port-register skew at SS, against release 1.2   (to be measured)    (to be measured)
-cells added, cells removed                      (to be measured)    (to be measured)
-start cells moved (none)                        (to be measured)    (to be measured)
-nets rerouted (at most 1,000)                   (to be measured)    (to be measured)
-ECO stage at 14 threads (at most 30 minutes)    (to be measured)    (to be measured)
-scan chain lengths                              (to be measured)    (to be measured)
-clock gating share (at or above its floor)      (to be measured)    (to be measured)
-loop registers in their columns (all)           (to be measured)    (to be measured)
-static drop VDD, VSS (at most 2%)               (to be measured)    (to be measured)
-power on the workload at TT (estimate)          (to be measured)    (to be measured)
-==============================================  ==================  ==================
+The RTL change is described in the specification, section RTL freeze,
+and the bench cases of revision 0x02 are a patch to the locked bench,
+``tb/sassuolo_sd_tb.patch``, which make applies to a copy under
+``build/bench``. The outline, the ports, the pins and their budgets are
+those of release 1.2. The functional ECO of the output-stall event on
+release 1.2's routed databases (``eco/out_stall``, with its sign-off
+configurations) runs at commit ``1c12a8f`` and is no longer part of the
+build or of CI.
+
+=============================================  ==========================  ==========================
+figure                                         three lanes, run 32         four lanes, run 32
+=============================================  ==========================  ==========================
+sign-off with the release bars                 ``SIGNOFF PASS``, 31        not run
+                                               passed, faults 7 of 7,
+                                               record 23 of 23, own
+                                               checks 5 of 5
+synthesized, placed and routed, hold cells     65,745, 72,461, 2,417 (865  85,694, global route only,
+                                               tree, 71 global route,      2,015 delay cells
+                                               1,481 delay cells)
+setup at SS in ``func``: global route, routed  +10.0 ps, +22.8 ps          +10.1 ps, not routed
+hold at FF, both modes: global route, routed   +11.5 ps, +6.2 ps           +10.7 ps, not routed
+hold at TT and SS, both modes                  +19.4 ps, +22.6 ps          not routed
+timed endpoints, both modes                    79,343 (63,784 in run 27)   not routed
+router violations, global-route overflow       0, 0 (30.9 GB peak)         not routed, 0
+power on the workload at TT (estimate)         55.17 mW                    not routed
+static drop VDD, VSS, bump pitch               1.52%, 1.60%, 50 um         not routed
+loop-register skew at SS                       21.7 ps                     not routed
+port registers from the mean at SS             18.0 ps                     not routed
+SLVT share                                     1.2%                        not routed
+flops behind a clock gate (floor)              10,586 of 15,217, 69.6%     13,707 of 19,821, 69.2%
+                                               (69.5%)                     (69.0%), in synthesis
+standard-cell area, wire length                11,760 um2, 548,531 um      not routed
+=============================================  ==========================  ==========================
 
 To build release 1.3 again, check out its commit into a fresh clone,
 point ``build/`` at an empty folder and run ``make signoff THREADS=14
-SIGNOFF_ARGS=--release``, which builds and signs off all four levels:
-both blocks of release 1.2 and their two ECOs. ``make out-stall`` and
-``make VARIANT=4lane out-stall`` build the ECOs alone, from their block's
-final database.
+SIGNOFF_ARGS=--release``, which builds and signs off both blocks.
 
 Release 1.2
 -----------

@@ -50,6 +50,8 @@ run  stage reached               WNS (ps)  TNS (ps)  hold SS (ps)  hold FF (ps) 
 31   ECO trial 8, routed         18.4      0         26.0          8.3           0         0        4                  ``17_release_1_3.rst``
 31   ECO trial 22, same views    23.3      0         23.0          8.0           0         0        3      11,749      ``17_release_1_3.rst``
 31   ECO trial 9, sign-off       18.4      0         26.0          8.3           0         0        4      15,325      ``17_release_1_3.rst``
+32   revision 0x02, sign-off     22.8      0         20.3          6.2           0         0        3      11,760      ``18_revision_02.rst``
+32   revision 0x02, four lanes   10.1      0         35.2          10.7          0         not run  4                  ``18_revision_02.rst``
 ===  ==========================  ========  ========  ============  ============  ========  =======  =====  ==========  =========================
 
 Runs 3 and 4 differ in the power grid only. Run 4's slack is the global
@@ -133,3 +135,11 @@ clone with an empty HOME took 11.0 minutes beside an ECO trial and ended
 At commit ``acf8087``, with the ECO's route check and mending passes,
 ``.ci/run`` on a fresh clone with an empty HOME took 10.4 minutes and
 ended ``11 passed, 0 failed``.
+At commit ``1a6424e``, with the patched bench, the radius case, the shift
+constraint check and its failing case, and without the ECO's checks,
+``.ci/run`` on a fresh clone with an empty HOME took 21.0 minutes (the
+flow through global placement 18.7 minutes), niced beside run 32's
+three-lane detailed route, and ended ``9 passed, 0 failed``.
+
+Run 32's three-lane row gives the flow's final report, and its four-lane
+row the global route; the four-lane block was not routed in run 32.

@@ -7,62 +7,55 @@ six-symbol interference history, and sends max-log LLRs to the LDPC
 decoder. It is one flat ASAP7 block at 800 MHz, built from hand-written
 Verilog with the project's own Yosys and OpenROAD Tcl flow, in two
 configurations of the same sources: three detector lanes with seven SRAM
-macros, and a four-lane derivative with nine macros for 1.2 GBaud. Release
-1.3 adds an output-stall event to both blocks as a functional ECO on their
-signed-off layouts, so that the modem's firmware can see when the decoder
-holds the detector back.
+macros, and a four-lane derivative with nine macros for 1.2 GBaud.
+Revision 0x02 (release 1.3) adds an output-stall event, so that the
+modem's firmware can see when the decoder holds the detector back, keeps a
+radius event that a core reset follows, and times the scan shift mode on
+every register.
 
 ![Routed three-lane design, cells coloured by lane and unit](doc/images/routed.png)
 
-The picture (`make image`) shows run 27's routed three-lane block with
-every standard cell coloured by its lane and unit. The window buffers and
-the profile table stand at the top, the survivor memories at the bottom,
-and each lane's loop registers sit in 17 columns between them. Gates that
-synthesis left without a hierarchical name take the unit of the cells that
-they connect to, so their colours are approximate.
+The picture (`make image`) shows run 32's routed three-lane block of
+revision 0x02 with every standard cell coloured by its lane and unit. The
+window buffers and the profile table stand at the top, the survivor
+memories at the bottom, and each lane's loop registers sit in 17 columns
+between them. Gates that synthesis left without a hierarchical name take
+the unit of the cells that they connect to, so their colours are
+approximate.
 
-**Status: release 1.2 (commit `c094bf2`, run 27) is the current release,
-signed off for both blocks with sign-off's release bars. Release 1.3 is in
-progress and not signed off.** Its patched RTL passes the bench, coverage
-and mutants (run 28). In run 31 both output-stall ECOs passed every
-sign-off check without the release bars but `rebuilt`, which ran before
-their views were committed; the views and recorded figures are committed
-now. The release run, with both blocks and both ECOs built from a fresh
-clone and signed off with the release bars, has not been made. Each
-figure names its run; the ECO figures of run 31 come from the stage as
-committed in this README's commit (three-lane trial 21 ran an earlier
-script whose views trial 22 of the committed one matched byte for byte).
-
-![Three-lane output-stall ECO, new cells ringed](doc/images/eco_out_stall_3lane.png)
-
-The second picture (`make out-stall-image`) shows run 31's trial 21 at
-three lanes: released cells grey, the 146 new cells of the ECO ringed.
+**Status: release 1.2 (commit `c094bf2`, run 27) is the current
+release, signed off for both blocks with sign-off's release bars. Release
+1.3 (revision 0x02) is not signed off.** Run 32 laid out the three-lane
+block of revision 0x02 from its RTL and signed it off with the release
+bars (`SIGNOFF PASS sassuolo_sd: 31 passed`, own checks 5 of 5), but the four-lane block reached global route only: its
+detailed route needs about 38 GB and could not run beside the three-lane
+sign-off within the run, so it is neither routed nor signed off, and
+`views/4lane` still holds release 1.2's views of revision 0x01.
 
 ## Targets and results
 
-The three-lane and four-lane figures are release 1.2's, and the ECO
-columns are what release 1.3's work has measured so far. Each figure
-names the run that measured it.
+Each figure names the run that measured it. Run 32 is revision 0x02, laid
+out from commit `a63d422`'s RTL with the flow of commit `1a6424e`. Release
+1.2's figures (revision 0x01, run 27) are in the release notes.
 
-| target | three lanes | four lanes | three lanes ECO | four lanes ECO |
-|---|---|---|---|---|
-| lanes: 4 planned, 3 accepted, 750 real symbols per 1,000 cycles a lane | 3 lanes, 2,250 (run 27) | 4 lanes, 3,000 (run 27) | 3 lanes, 2,250 (run 28) | 4 lanes, 3,000 (run 28) |
-| about 51,000 placed cells | 65,807 synthesized, 72,207 placed and routed with 2,169 hold cells (run 27) | 85,408 synthesized, 94,213 placed and routed with 3,054 hold cells (run 27) | 65,745 synthesized; 18 registers and clock gates and 86 gates copied, 19 released gates removed, 31 delay cells and 8 buffers added (run 31, trial 21) | 85,694 synthesized; 18 registers and clock gates and 87 gates copied, 20 released gates removed, 37 delay cells and 11 buffers added (run 31, trial 9) |
-| setup at SS, 0.63 V, 100 C, 800 MHz, 5% OCV, 35 ps uncertainty (ECO: at least +10 ps) | +23.6 ps (run 27) | +18.4 ps (run 27) | +23.3 ps (run 31, trial 21) | +18.4 ps (run 31, trial 9) |
-| hold at FF, 8 ps uncertainty, both modes (ECO: at least +5 ps at FF and TT) | +8.7 ps with no ECO change (run 27) | +8.9 ps with no ECO change (run 27) | +8.8 ps at FF, +18.0 ps at TT, both modes (run 31, trial 21) | +6.4 ps at FF, +14.2 ps at TT, both modes (run 31, trial 9) |
-| port budgets: 500 ps in and 750 ps out west, 625 ps east, 2.0 ns north, 3.0 ns in shift | met, port registers 17.3 ps from the mean `clk` arrival at SS (run 27) | met, 38.4 ps from the mean (run 27) | met, port-register skew 14.3 ps at SS in sign-off, 19.0 ps from the mean in the stage's clock report (run 31, trial 21) | met, port-register skew 38.7 ps at SS (run 31, trial 9) |
-| outline 1.2 to 1 at 56%, frozen | die 175.554 x 146.610 um, `goals` 6 of 6 (run 27) | die 197.478 x 164.970 um, `goals` 6 of 6 (run 27) | as released, `frozen` and `goals` 8 of 8 pass (run 31, trial 21) | as released, `frozen` and `goals` pass (run 31, trial 9) |
-| signal routing M1 to M7, M8 and M9 for power | 0 router violations, 0 overflow (run 27) | 0 router violations, 0 overflow (run 27) | 0 router violations, `routing` passes with 0 violations (run 31, trial 21) | 0 router violations, `routing` passes with 0 violations (run 31, trial 9) |
-| DRC and LVS, no class beyond a stock block's | pass (run 27) | pass (run 27) | pass (run 31, trial 21) | pass (run 31, trial 9) |
-| static IR drop at most 2% a rail | VDD 1.51%, VSS 1.60%, 50 um bump pitch (run 27) | VDD 1.32%, VSS 1.38%, 45 um bump pitch (run 27) | VDD 1.51%, VSS 1.60% (run 31, trial 21) | VDD 1.32%, VSS 1.38% (run 31, trial 9) |
-| SLVT at most 25% of cells | 1.0% (run 27) | 0.9% (run 27) | 1.0% of 72,333 cells (run 31, trial 21) | 0.9% of 94,348 cells (run 31, trial 9) |
-| loop registers in their bit-slice columns through routing | 4,347 of 4,347 (run 27) | 5,796 of 5,796 (run 27) | 4,347 of 4,347 (run 31, trial 21) | 5,796 of 5,796 (run 31, trial 9) |
-| loop-register skew within the 45 ps budget at SS | 22.6 ps (run 27) | 26.7 ps (run 27) | 22.6 ps (run 31, trial 21) | 26.7 ps (run 31, trial 9) |
-| full scan in nine chains, clock gating throughout | every chain flushed, gating share at or above its floor (run 27) | every chain flushed, gating share at or above its floor (run 27) | every chain flushed, core chains of 1,863, gating share at or above its floor (run 31, trial 21) | every chain flushed, core chains of 2,438 and 2,439, gating share at or above its floor (run 31, trial 9) |
-| power on the workload at TT (estimate, typical-only macro views) | 55.2 mW (run 27) | 70.6 mW (run 27) | 55.2 mW (run 31, trial 21) | 70.6 mW (run 31, trial 9) |
-| testbench, coverage and mutants | pass, mutants 30 of 30 (run 27) | pass, mutants 30 of 30, control 19 of 20 (run 27) | pass, 12 runs, 100% of lines and branches, mutants 30 of 30, control 20 of 20 (run 28) | pass, 100% of lines and branches, mutants 100%, control 19 of 20 (run 31, trial 9) |
-| ECO: no start cell moved, at most 1,000 nets rerouted, 30 minutes at 14 threads | not an ECO | not an ECO | 0 moved, 342 nets rerouted (sign-off); 28.4 minutes beside the four-lane ECO (run 31, trial 22, same views as trial 21) | 0 moved, 334 nets rerouted (sign-off); 33.9 minutes beside the three-lane ECO, 35.1 alone but for a sign-off run (run 31, trials 9 and 8) |
-| sign-off with the release bars, own checks | `SIGNOFF PASS sassuolo_sd: 31 passed`, 5 passed (run 27) | `SIGNOFF PASS sassuolo_sd_4lane: 31 passed`, 5 passed (run 27) | without release bars: `SIGNOFF FAIL`, 30 passed, only `rebuilt` failed, on views not yet committed; own checks 4 of 4 pass (run 31, trial 21) | without release bars: `SIGNOFF FAIL`, 30 passed, only `rebuilt` failed, on views not yet committed; own checks 4 of 4 pass (run 31, trial 9) |
+| target | three lanes, revision 0x02 | four lanes, revision 0x02 |
+|---|---|---|
+| lanes: 4 planned, 3 accepted, 750 real symbols per 1,000 cycles a lane | 3 lanes, 2,250 (run 32) | 4 lanes, 3,000 (run 32) |
+| about 51,000 placed cells | 65,745 synthesized, 72,461 placed and routed with 2,417 hold cells (865 tree, 71 global route, 1,481 delay cells) (run 32) | 85,694 synthesized; global route with 2,015 delay cells (run 32) |
+| setup at SS, 0.63 V, 100 C, 800 MHz, 5% OCV, 35 ps uncertainty | +22.8 ps (run 32) | +10.1 ps at global route (run 32), not routed |
+| hold at FF, 8 ps uncertainty, both modes, every register timed in shift | +6.2 ps at FF, +19.4 ps at TT, +22.6 ps at SS, the same in both modes; shift mode now times 79,343 endpoints against 63,784 in run 27 (run 32) | +10.7 ps at FF at global route in the flow's timer (run 32), not routed |
+| port budgets: 500 ps in and 750 ps out west, 625 ps east, 2.0 ns north, 3.0 ns in shift | met, port registers 18.0 ps from the mean `clk` arrival at SS (run 32) | not routed |
+| outline 1.2 to 1 at 56%, frozen | die 175.554 x 146.610 um, 60.1% after routing (run 32) | die 197.478 x 164.970 um (run 32) |
+| signal routing M1 to M7, M8 and M9 for power | 0 router violations, 0 overflow, 30.9 GB peak (run 32) | 0 overflow at global route (run 32) |
+| DRC and LVS, no class beyond a stock block's | pass (run 32) | not routed |
+| static IR drop at most 2% a rail | VDD 1.52%, VSS 1.60%, 50 um bump pitch (run 32) | not routed |
+| SLVT at most 25% of cells | 1.2% of 72,460 cells (run 32) | not routed |
+| loop registers in their bit-slice columns through routing | 4,347 of 4,347 (run 32) | not routed |
+| loop-register skew within the 45 ps budget at SS | 21.7 ps (run 32) | not routed |
+| full scan in nine chains, clock gating throughout | every chain flushed, chains of 1,863 and 313, 10,586 of 15,217 flops gated (69.6%, floor 69.5%) (run 32) | 13,707 of 19,821 flops gated (69.2%, floor 69.0%) in synthesis (run 32) |
+| power on the workload at TT (estimate, typical-only macro views) | 55.2 mW (run 32) | not routed |
+| testbench, coverage and mutants | pass, 12 runs, 100% of lines and branches, mutants 100% (run 32) | bench passes, 12 runs (run 32) |
+| sign-off with the release bars, own checks | `SIGNOFF PASS sassuolo_sd: 31 passed` with the release bars (faults 7 of 7, record 23 of 23), own checks 5 passed (run 32) | not run |
 
 The figures of every release, with how to build each one again, are in
 the [Release notes](doc/release_notes.rst).
@@ -71,13 +64,13 @@ the [Release notes](doc/release_notes.rst).
 
 Closed:
 
-- The specification with its bit-exact reference model, and the RTL at
-  three lanes, frozen with its outline and changed since only by the
-  define `SASSUOLO_SD_LANES` (default 3, with the three-lane netlist
-  unchanged by it).
+- The specification with its bit-exact reference model, and the RTL of
+  revision 0x02, frozen with its outline. The define `SASSUOLO_SD_LANES`
+  (default 3) selects the lane count.
 - Clock gating throughout by a stated rule, the self-checking testbench
-  with the unclipped LLR case, coverage and mutants in CI, and the
-  constraints of both modes.
+  with the unclipped LLR case and the cases of revision 0x02, coverage and
+  mutants in CI, and the constraints of both modes, with every register
+  timed in the shift mode.
 - The flow from synthesis to a routed GDS without a router violation,
   and the hand-off views (GDS, abstract LEF, Liberty at SS and FF,
   netlist, SPEF, SDC), built by `make views`.
@@ -94,46 +87,41 @@ Closed:
 
 Open:
 
-- Release 1.3 is not signed off: the release run (a fresh clone, both
-  blocks and both ECOs built, sign-off with the release bars) has not been
-  made, and release 1.3 is not tagged. The ECO stage routes its changed
-  nets in a scratch session with the released wires held as special
-  wires, reads the copied routes with the router's checker and lets the
-  router mend the nets that its markers name (design review S14); both
-  ECOs then passed sign-off's `routing` and `drc` (run 31).
-- The ECO stage's time alone at 14 threads is not measured for the
-  committed stage: 28.4 minutes at three lanes and 33.9 at four, each
-  beside the other ECO (run 31, trials 22 and 9), and 35.1 minutes at four
-  lanes nearly alone before the last change (trial 8). The four-lane stage
-  is likely over the 30-minute target.
-- Hold at FF inside the four-lane ECO is +6.4 ps (release 1.2: +8.9 ps),
-  above the ECO's 5 ps bar but not above the 4 to 6 ps that a top timing
-  the block flat may lose (see the hold item below).
-- In the ECO's scratch route the new wires keep only the LEF's spacing to
-  released clock wires, not the clock's double-spacing rule (design
-  review S13).
-- The flow adds 2,169 hold cells to the three-lane block (run 27), 169
-  more than the 2,000 aimed at for release 1.1, and 3,054 to the
-  four-lane block. Run 22 needed 1,583 with delay cells under 15 ps for
+- Release 1.3 is not signed off and not tagged. The four-lane block of
+  revision 0x02 is laid out to global route only (run 32: setup +10.1 ps
+  at SS and hold +10.7 ps at FF in the flow's timer, 0 overflow). Its
+  detailed route, finish, views and sign-off with the release bars are
+  still to be run, with `make VARIANT=4lane THREADS=14 signoff`.
+- Hold at FF in the three-lane block fell from +8.7 ps (run 27) to +6.2
+  ps (run 32), on a profile-table address input, with 2,417 hold cells
+  against 2,169. It meets the sign-off bar, but not the 4 to 6 ps that a
+  top timing the block flat may lose (see the hold item below).
+- `tb/run_bench.sh` is locked and runs the locked bench of release 1.2,
+  whose `regmap` run expects revision 0x01 and fails on revision 0x02 (4
+  failures, the first three on the `ID` word, seen on this commit's RTL). The bench of the
+  current RTL is the locked bench with `tb/sassuolo_sd_tb.patch`, which
+  sign-off's `bench` check runs.
+- The output-stall ECO on release 1.2's routed databases
+  (`eco/out_stall`, with its sign-off configurations) runs at commit
+  `1c12a8f` and is outside the build and CI. Its findings S1 to S3, S5
+  and S7 to S14 of the design review concern that stage only, among them
+  S13 (new wires keep only the LEF's spacing to released clock wires).
+- The flow adds 2,417 hold cells to the three-lane block (run 32; 2,169
+  in release 1.2's run 27), against the 2,000 aimed at for release 1.1,
+  and added 3,054 to release 1.2's four-lane block. Run 22 needed 1,583 with delay cells under 15 ps for
   every input, but routed at +4.3 ps at FF. `make hold-loss` shows that
   most inputs lose under 11 ps in routing, so a margin by endpoint for
   data inputs, in place of 18 ps for all of them, may save cells. Neither
   that nor tightening the gated branches of the slots against their
   launch branches has been tried.
-- Hold at FF passes by 8.7 ps (three lanes) and 8.9 ps (four lanes).
-  Sign-off's help on closing (section asap7, at 20,000 cells and more)
-  reports that a top which times a block flat reads hold inside it 4 to 6
-  ps worse than the block alone, so such a top may read about 3 ps.
-- The flow's ECO stage cannot add cells locally. On run 22's routed
+- Hold at FF passes by 6.2 ps in the three-lane block (run 32). Sign-off's help on closing (section asap7, at 20,000
+  cells and more) reports that a top which times a block flat reads hold
+  inside it 4 to 6 ps worse than the block alone.
+- The flow's ECO stage (`flow/eco.tcl`) swaps threshold flavours only and
+  adds delay cells only when `ECO_DELAY_CELLS=1`. On run 22's routed
   database one delay cell made the detailed router work over the whole
-  die (13.7 minutes and 32 GB for its first iteration, 1,462 spacing
-  violations on M1 and M2 in a clean database) and stop in its third
-  iteration with DRT-1231 on a pin that the ECO had not touched, so the
-  stage swaps threshold flavours only and adds delay cells only when
-  `ECO_DELAY_CELLS=1`. Destroying the wires of the nets that block such a
-  pin and routing again, as sign-off's help on closing suggests, has not
-  been measured yet. The output-stall ECO's layout stage is the first to
-  do it.
+  die (13.7 minutes and 32 GB for its first iteration) and stop in its
+  third iteration with DRT-1231 on a pin that the ECO had not touched.
 - The port-endpoint skip of the delay-cell step (finding C5 of the chain
   order review) has not been reached by any run, since no port endpoint
   comes near the margin.
@@ -162,25 +150,24 @@ Open:
 The project needs these tools of the machine: `signoff` (the project's
 sign-off), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus
 Verilog, KLayout, Python 3, the ASAP7 platform of OpenROAD-flow-scripts in
-`$FLOW_HOME/platforms/asap7`, and `patch` and `rsync`, with which make
-writes the ECO's patched sources. `.ci/run` installs `make` and `xvfb` from
+`$FLOW_HOME/platforms/asap7`, and `patch`, with which make writes the
+patched bench. `.ci/run` installs `make` and `xvfb` from
 Debian's packages and checks that the EDA tools and Python are on the path.
 
 ## Building and testing
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off checks of the function (lock, design, bench, coverage, mutants), the four-lane configuration's design and bench checks (held to 4 lanes and 3,000 symbols per 1,000 cycles), the model self-test, the four-state reset simulation, the formal check of the `oldest` gate with its two faults, the flow through global placement with its checks (the column check seen failing on a register taken out of its column, the chain check seen failing on a chain that ends on a synchronizer's first stage, and the stitch's chain-end guard seen failing with the old name pattern), and `signoff run --early` on the placed database |
+| `make ci` | the test command: the patched bench, sign-off checks of the function (lock, design, bench, coverage, mutants), the four-lane configuration's design and bench checks (held to 4 lanes and 3,000 symbols per 1,000 cycles), the model self-test, the four-state reset simulation, the formal check of the `oldest` gate with its two faults, the flow through global placement with its checks (the constraint check of both modes, seen failing on shift constraints that hold `scan_en` at 1, the column check seen failing on a register taken out of its column, the chain check seen failing on a chain that ends on a synchronizer's first stage, and the stitch's chain-end guard seen failing with the old name pattern), and `signoff run --early` on the placed database |
 | `make place` | three lanes: synthesis, floorplan, scan flops, power grid, slice placement, global placement, scan chains, detailed placement and repair, in `build/sassuolo_sd` |
 | `make cts global-route route eco finish views` | clock tree, global routing and repair, detailed routing (under a memory cap of `ROUTE_MEMORY_CAP_GB`, 44 by default), ECO swaps, fill and the hand-off views |
 | `make VARIANT=4lane ...` | any target for four lanes: `design_4lane.json`, `build/sassuolo_sd_4lane`, `signoff/sassuolo_sd_4lane.toml`, `views/4lane` |
-| `make out-stall` | the three-lane output-stall ECO: patches a copy of the sources into `build/out_stall/src` and makes `build/sassuolo_sd_out_stall` from the block's final database |
-| `make VARIANT=4lane out-stall` | the four-lane output-stall ECO, in `build/sassuolo_sd_4lane_out_stall` |
-| `make signoff THREADS=14` | every level from a clean checkout (both blocks and both ECOs), then `signoff run` on each beside the project's own checks (scan shift simulation, four-state simulation, final-database check, clock gating report). The clock tree and routing stages repeat exactly at a fixed `THREADS`. `SIGNOFF_ARGS=--release` adds the release bars, and `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` in a run of its own |
+| `make signoff THREADS=14` | every level from a clean checkout (both blocks), then `signoff run` on each beside the project's own checks (scan shift simulation, four-state simulation, final-database check, clock gating report). The clock tree and routing stages repeat exactly at a fixed `THREADS`. `SIGNOFF_ARGS=--release` adds the release bars, and `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` in a run of its own |
 | `make views`, `make handoff-views`, `make slice-place` | the hand-off views, their copy into `views/`, and the slice placement on its own (see the integration notes) |
 | `make image`, `make clock-report`, `make clock-gating-report`, `make power-sources` | the layout picture, the clock trees' skew and insertion delay at both corners, the share of flops behind a clock gate, and the bump feed points for the drop analysis |
 | `make long-paths`, `make long-paths-placed`, `make hold-loss` | the long paths between units by name at global placement and after placement, and the hold lost at FF in routing by kind of endpoint |
-| `tb/run_bench.sh`, `python3 model/generate_cases.py`, `scripts/scan_shift_sim.sh` | the testbench's ten runs outside sign-off, the case data in `tests/cases` written again, and a shift through all nine chains of a stitched netlist |
+| `make bench-sources`, `signoff run signoff/sassuolo_sd.toml --only bench` | the patched bench in `build/bench`, and its twelve runs |
+| `python3 model/generate_cases.py`, `scripts/scan_shift_sim.sh` | the case data in `tests/cases` written again, and a shift through all nine chains of a stitched netlist |
 
 `.ci/run` runs `make ci`. `build/` may be a link to a folder elsewhere.
 Each stage saves a database, and each source has a checksum stamp, so make

@@ -14,14 +14,14 @@ Revision to integrate
 Revision 0x02 of either block, from release 1.3, adds the output-stall
 event ``EVENTS.OUT_STALL``, which tells your firmware when the LDPC
 decoder has held the LLR port back, and keeps a radius event that a core
-reset follows. Both blocks of revision 0x02 are laid out afresh from its
-RTL (run 32). Release 1.3 is not signed off yet. The three-lane block of
+reset follows. Revision 0x02 is laid out afresh from its RTL (run 32).
+Release 1.3 is not signed off yet. The three-lane block of
 revision 0x02 passed sign-off with the release bars in run 32, and its
 views are in ``views/``. The four-lane block of revision 0x02 is not yet
 routed, so ``views/4lane/`` still holds release 1.2's views of revision
 0x01. Integrate revision 0x01 from release 1.2 until release 1.3 is signed
-off, and plan the firmware for revision 0x02. Software tells the two revisions apart by ``ID`` bits
-15:8. Release 1.2's views of revision 0x01 are those of commit
+off, and plan the firmware for revision 0x02. Software tells the two
+revisions apart by ``ID`` bits 15:8. Release 1.2's views of revision 0x01 are those of commit
 ``c094bf2``.
 
 Nothing changes at the ports. Every port keeps its name, width, pin, pin

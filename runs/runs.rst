@@ -140,6 +140,9 @@ constraint check and its failing case, and without the ECO's checks,
 ``.ci/run`` on a fresh clone with an empty HOME took 21.0 minutes (the
 flow through global placement 18.7 minutes), niced beside run 32's
 three-lane detailed route, and ended ``9 passed, 0 failed``.
+At commit ``29de9e2``, with run 32's views, record and documents,
+``.ci/run`` on a fresh clone with an empty HOME took 16.1 minutes on a
+quiet machine and ended ``9 passed, 0 failed``.
 
 Run 32's three-lane row gives the flow's final report, and its four-lane
 row the global route; the four-lane block was not routed in run 32.

@@ -506,4 +506,16 @@ S16  The shift constraints held ``scan_en`` at    serious   ``constraints/shift.
      flops at three lanes, and the flow's                   constraint check judges ``shift`` as well,       enable (18,632 unconstrained
      constraint check judged ``func`` only.                 whose unconstrained endpoints show such          endpoints, ``make
                                                             registers.                                       ci-check-shift-fault``).
+S17  The tree step's split of slow clock leaves   serious   The routed ECO stage moves each register more    sign-off's ``clocks`` (slew at
+     takes the registers beyond the widest gap              than 40 um from the driver of a clock net with   TT) on run 33's four-lane
+     in distance from the driver, which can lie             a register over 70 ps of slew at SS to the       block: 118 ps, 4 of 19,821
+     on two sides of it: at four lanes one                  nearest buffer under the same clock gate, and    pins over before the move.
+     split buffer drove four registers 20 um                routes the two nets again. The split itself is
+     away and one 125 um away (118 ps of clock              unchanged, so that run 32's three-lane block,
+     slew at TT, limit 60 ps).                              where it moves nothing, stays as built.
+S18  Routed parasitics took one pin 0.7 ps over   minor     The routed ECO stage swaps the driver of each    sign-off's ``electrical`` (slew
+     the slew limit at SS that repair had met               pin over the slew limit to its faster            at SS) on run 33's four-lane
+     on estimates: ``place11634/A``, 70 um from             threshold flavour, flops included, which keeps   block: 320.7 ps against 320
+     a scan flop with eight loads, at 320.7 ps.             every wire (279.0 ps there in the flow's         ps before the swap.
+                                                            timer).
 ===  ===========================================  ========  ===============================================  ==============================

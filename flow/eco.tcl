@@ -49,11 +49,166 @@ proc report_corners {label} {
 }
 
 # pass the routed database on unchanged
-# A copy keeps the file exactly as the router wrote it.
+# A copy keeps the file exactly as the router wrote it, unless the clock
+# step below has rerouted it.
 proc pass_on {} {
+  if {$::clock_moved || $::slew_swapped} {
+    save_stage 5_3_eco.odb
+    return
+  }
   file copy -force $::out_dir/5_2_route.odb $::out_dir/5_3_eco.odb
   file mtime $::out_dir/5_3_eco.odb [clock seconds]
   puts "stage: wrote 5_3_eco.odb, a copy of 5_2_route.odb"
+}
+
+# speed up the drivers of pins over the slew limit
+# Routed parasitics can take a pin just over the limit that repair met on
+# estimates: in run 33 place11634/A, 70 um from the scan flop
+# g_lane[2].u_lane.u_slots.ring[7]_reg that drives eight loads, saw 320.7
+# ps at SS against 320 ps. The driver of each such pin moves to the next
+# faster threshold flavour, flops included, which keeps every wire (the
+# flavours share one layout); there the flop's SLVT twin gave 279.0 ps and
+# left its scan link 58.4 ps of hold at FF.
+proc slew_violators {} {
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line - pin]} { lappend pins $pin }
+  }
+  return [lsort -unique $pins]
+}
+set slew_swapped 0
+for {set round 1} {$round <= 2} {incr round} {
+  set violators [slew_violators]
+  if {![llength $violators]} break
+  set drivers {}
+  foreach name $violators {
+    set pin [get_pins $name]
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      lappend drivers [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    }
+    puts [format "eco: %s at %.1f ps of slew at SS" $name [get_property $pin slew_max]]
+  }
+  foreach inst [lsort -unique $drivers] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master - stem flavour]} {
+      puts "eco: WARNING [$inst getName] ($master) has no faster flavour"
+      continue
+    }
+    set next $stem[dict get {R L L SL} $flavour]
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$next] 0]
+    puts "eco: [$inst getName] swapped from $master to $next for slew"
+    incr slew_swapped
+  }
+}
+set violators [slew_violators]
+puts "eco: $slew_swapped drivers swapped for slew, [llength $violators] pins over the slew limit at SS left"
+
+# move far registers off clock nets with a slow edge
+# The split of slow clock leaves after the tree (flow/cts.tcl) takes the
+# registers beyond the widest gap in distance from the leaf's driver,
+# which can lie on two sides of it. In run 33 one such buffer drove four
+# registers 20 um away and one 125 um away, which saw 138.6 ps of slew at
+# SS and 118 ps at TT, against the TT limit of 60 ps; the next worst
+# register clock pin saw 64.5 ps at SS. Each register more than 40 um
+# from the driver of a net that has a register over 70 ps at SS moves to
+# the nearest buffer of the same gated branch (the same clock gate or
+# port above it through buffers and inverters of the tree), and the two
+# nets are routed again around the routed design.
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+proc clock_root {net} {
+  while {1} {
+    set driver [clock_driver $net]
+    if {$driver eq ""} { return "port:[$net getName]" }
+    if {![regexp {^(BUF|CKINV|INV)} [[$driver getMaster] getName]]} { return [$driver getName] }
+    set input ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} { set input [$iterm getNet] }
+    }
+    if {$input eq "" || $input eq "NULL"} { return [$driver getName] }
+    set net $input
+  }
+}
+set clock_slew_limit 70.0
+set clock_far_um 40.0
+set clock_nets {}
+foreach net [[block] getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![regexp {^(clknet|clock_split)} [$net getName]]} continue
+  set driver [clock_driver $net]
+  if {$driver eq "" || ![regexp {^(BUF|CKINV|INV)} [[$driver getMaster] getName]]} continue
+  lappend clock_nets $net
+}
+set moves {}
+foreach net $clock_nets {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match SDFH* [[$inst getMaster] getName]] || [$iterm isOutputSignal]} continue
+    set worst [expr {max($worst, [get_property [get_pins [$inst getName]/CLK] slew_max])}]
+  }
+  if {$worst <= $clock_slew_limit} continue
+  lassign [[clock_driver $net] getLocation] driver_x driver_y
+  set root [clock_root $net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match SDFH* [[$inst getMaster] getName]] || [$iterm isOutputSignal]} continue
+    lassign [$inst getLocation] x y
+    set distance [microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+    if {$distance <= $clock_far_um} continue
+    set best ""
+    set best_distance 1e9
+    foreach other $clock_nets {
+      if {$other eq $net || [clock_root $other] ne $root} continue
+      lassign [[clock_driver $other] getLocation] other_x other_y
+      set other_distance [microns [expr {abs($x - $other_x) + abs($y - $other_y)}]]
+      if {$other_distance < $best_distance} {
+        set best $other
+        set best_distance $other_distance
+      }
+    }
+    if {$best eq "" || $best_distance >= $distance} {
+      puts [format "eco: WARNING %s sees %.1f ps of clock slew at SS and has no nearer buffer of its branch" \
+        [$inst getName] [get_property [get_pins [$inst getName]/CLK] slew_max]]
+      continue
+    }
+    puts [format "eco: %s, %.1f ps of clock slew at SS, %.1f um from the driver of %s, moves to %s, %.1f um away" \
+      [$inst getName] [get_property [get_pins [$inst getName]/CLK] slew_max] $distance [$net getName] \
+      [$best getName] $best_distance]
+    lappend moves [list $iterm $net $best]
+  }
+}
+set clock_moved [llength $moves]
+if {$clock_moved} {
+  set start [clock seconds]
+  global_route -start_incremental
+  set changed {}
+  foreach move $moves {
+    lassign $move iterm from to
+    $iterm disconnect
+    $iterm connect $to
+    lappend changed $from $to
+  }
+  foreach net [lsort -unique $changed] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental -congestion_report_file $out_dir/5_3_congestion_clock.rpt
+  set failed [catch {detailed_route -output_drc $out_dir/5_3_clock_drc.rpt -verbose 1} message]
+  set violations [expr {$failed ? -1 : [drt::detailed_route_num_drvs]}]
+  puts [format "eco: %d registers moved to another clock buffer, %d nets routed again, %d router violations, %.1f min" \
+    $clock_moved [llength [lsort -unique $changed]] $violations [expr {([clock seconds] - $start) / 60.0}]]
+  if {$failed || $violations} {
+    if {$failed} { puts "eco: WARNING the router stopped: $message" }
+    error "eco: the clock moves did not route clean"
+  }
+  puts "eco: timing of the moved registers is read from the extraction of the finish stage"
+} else {
+  puts "eco: no register clock pin over $clock_slew_limit ps of slew at SS"
 }
 
 # pass the database on when it meets the margins

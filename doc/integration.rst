@@ -17,9 +17,10 @@ decoder has held the LLR port back, and keeps a radius event that a core
 reset follows. Revision 0x02 is laid out afresh from its RTL (run 32).
 Release 1.3 is not signed off yet. The three-lane block of
 revision 0x02 passed sign-off with the release bars in run 32, and its
-views are in ``views/``. The four-lane block of revision 0x02 is not yet
-routed, so ``views/4lane/`` still holds release 1.2's views of revision
-0x01. Integrate revision 0x01 from release 1.2 until release 1.3 is signed
+views are in ``views/``. The four-lane block of revision 0x02 is routed
+(run 33) but not signed off, since four of its register clock pins miss
+the clock slew limit until the ECO stage's move is routed, and
+``views/4lane/`` holds the views of that routed database. Integrate revision 0x01 from release 1.2 until release 1.3 is signed
 off, and plan the firmware for revision 0x02. Software tells the two
 revisions apart by ``ID`` bits 15:8. Release 1.2's views of revision 0x01 are those of commit
 ``c094bf2``.
@@ -86,8 +87,8 @@ high, so a mirrored instance would put its pins off the top's tracks. For
 flat timing you read the netlist once and the SPEF once for each instance
 (``read_spef -path``). The views in ``views/`` are those of revision
 0x02, built by run 32 from an empty build folder, and those in
-``views/4lane`` are release 1.2's, built by its release run (run 27). The
-README lists what stays open.
+``views/4lane`` are of revision 0x02's four-lane block as run 33 routed
+it, not signed off. The README lists what stays open.
 
 The four-lane derivative
 ------------------------
@@ -456,10 +457,14 @@ Four-lane derivative
 
 The four-lane block is placed, clocked, reset, tested and timed as the
 three-lane block is, and this section gives only what differs. Its views
-are in ``views/4lane`` and come from release 1.2's release run (run 27),
-which built them with ``make VARIANT=4lane views``. They are of revision
-0x01, and the figures below are release 1.2's, until revision 0x02's
-four-lane block is routed and signed off.
+are in ``views/4lane``, built with ``make VARIANT=4lane views`` from run
+33's routed database of revision 0x02, and the figures below are run
+33's. That database is not signed off: sign-off reads 118 ps of clock
+slew at TT on four register clock pins, against 60 ps, and the ECO
+stage's move of the far register (design review S17) is not yet routed.
+The move changes two clock nets inside the block and none of its ports,
+so the views' arcs should change little, but they are to be taken again
+from the signed-off database.
 
 Abstract and pins
 ~~~~~~~~~~~~~~~~~
@@ -485,14 +490,14 @@ takes 2,437 cycles.
 Power
 ~~~~~
 
-The block draws 70.6 mW on the workload at TT (an estimate, from the
-macros' typical views). Its
+The block draws 70.7 mW on the workload at TT (an estimate, from the
+macros' typical views; run 33). Its
 current is about a third above the three-lane block's on a core only a
 quarter larger, so the 50 um bump array would drop 2.03% on VDD
 (estimate). The block is therefore fed from 16 um pads at a 45 um pitch,
 with the VDD bumps on the lattice through the core centre, which is
 also the die centre, and the VSS bumps 22.5 um off in both directions (``signoff/power_sources_4lane.toml``). Sign-off measured
-1.32% on VDD and 1.38% on VSS there (run 27). The estimate at the floorplan gave 1.33% and 1.39% on that
+1.32% on VDD and 1.38% on VSS there (run 33; the same in run 27). The estimate at the floorplan gave 1.33% and 1.39% on that
 lattice and up to 1.8% with the array moved off it by a quarter pitch, so
 your bump plan must put the VDD bumps on this lattice, or add bumps, to
 keep the block's share under 2%.
@@ -501,24 +506,25 @@ Clocks and hold
 ~~~~~~~~~~~~~~~
 
 The clock pins, the resets and the synchronizers are those of the
-three-lane block. The trees are deeper, and the clock report of run 27
+three-lane block. The trees are deeper, and the clock report of run 33
 gives:
 
 ======================================  ===========================================
 figure                                  value
 ======================================  ===========================================
-``clk`` mean insertion delay            390.5 ps at SS, 229.0 ps at FF
-``clk`` register arrivals               365.5 to 453.3 ps at SS, 214.8 to 270.0 ps
-                                        at FF
-``clk`` loop register skew              26.7 ps at SS, 19.9 ps at FF
-``clk`` port registers from the mean    38.4 ps at SS, 29.9 ps at FF
-``ctl_clk`` mean insertion delay        152.9 ps at SS, 87.9 ps at FF
+``clk`` mean insertion delay            395.1 ps at SS, 230.7 ps at FF
+``clk`` register arrivals               374.0 to 482.7 ps at SS, 216.9 to 288.7 ps
+                                        at FF; the latest is the register that the
+                                        ECO stage moves (S17)
+``clk`` loop register skew              28.1 ps at SS, 21.5 ps at FF
+``clk`` port registers from the mean    32.7 ps at SS, 22.6 ps at FF
+``ctl_clk`` mean insertion delay        153.0 ps at SS, 88.0 ps at FF
 ======================================  ===========================================
 
-Your tree must therefore reach the four-lane block about 35 ps later than
+Your tree must therefore reach the four-lane block about 43 ps later than
 the three-lane block at SS to keep the port budgets. Hold inside the
-block passes by 8.9 ps at FF with no ECO, so a top that times it flat and
+block passes by 9.7 ps at FF (run 33, sign-off), so a top that times it flat and
 reads hold 4 to 6 ps worse inside (sign-off's help on closing, section
-asap7, at 20,000 cells and more) keeps about 3 ps.
+asap7, at 20,000 cells and more) keeps about 4 ps.
 
 

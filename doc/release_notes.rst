@@ -14,8 +14,10 @@ Release 1.3
 Release 1.3 is revision 0x02 of both blocks, laid out afresh by the flow
 from its RTL. It is not signed off yet: run 32 laid out the three-lane
 block and signed it off with the release bars (``SIGNOFF PASS
-sassuolo_sd: 31 passed``), and the four-lane block reached global route
-only.
+sassuolo_sd: 31 passed``), and run 33 routed the four-lane block, which
+misses the clock slew limit at TT on four register clock pins and the
+signal slew limit at SS on one pin, until the ECO stage's register move
+and threshold swap (design review S17 and S18) have run on it.
 It adds one sticky event, ``EVENTS.OUT_STALL``,
 which tells the modem's firmware when the LDPC decoder has held the LLR
 port back, it keeps a radius event that a core reset follows, and it
@@ -70,30 +72,35 @@ release 1.2's routed databases (``eco/out_stall``, with its sign-off
 configurations) runs at commit ``1c12a8f`` and is no longer part of the
 build or of CI.
 
-=============================================  ==========================  ==========================
-figure                                         three lanes, run 32         four lanes, run 32
-=============================================  ==========================  ==========================
-sign-off with the release bars                 ``SIGNOFF PASS``, 31        not run
-                                               passed, faults 7 of 7,
-                                               record 23 of 23, own
-                                               checks 5 of 5
-synthesized, placed and routed, hold cells     65,745, 72,461, 2,417 (865  85,694, global route only,
-                                               tree, 71 global route,      2,015 delay cells
-                                               1,481 delay cells)
-setup at SS in ``func``: global route, routed  +10.0 ps, +22.8 ps          +10.1 ps, not routed
-hold at FF, both modes: global route, routed   +11.5 ps, +6.2 ps           +10.7 ps, not routed
-hold at TT and SS, both modes                  +19.4 ps, +22.6 ps          not routed
-timed endpoints, both modes                    79,343 (63,784 in run 27)   not routed
-router violations, global-route overflow       0, 0 (30.9 GB peak)         not routed, 0
-power on the workload at TT (estimate)         55.17 mW                    not routed
-static drop VDD, VSS, bump pitch               1.52%, 1.60%, 50 um         not routed
-loop-register skew at SS                       21.7 ps                     not routed
-port registers from the mean at SS             18.0 ps                     not routed
-SLVT share                                     1.2%                        not routed
+=============================================  ==========================  ==============================
+figure                                         three lanes, run 32         four lanes, runs 32 and 33
+=============================================  ==========================  ==============================
+sign-off with the release bars                 ``SIGNOFF PASS``, 31        not run; the normal bars:
+                                               passed, faults 7 of 7,      ``SIGNOFF FAIL``, 29 passed,
+                                               record 23 of 23, own        ``electrical`` failed,
+                                               checks 5 of 5               ``clocks`` open
+synthesized, placed and routed, hold cells     65,745, 72,461, 2,417 (865  85,694, 95,088, 2,595
+                                               tree, 71 global route,      (443 tree, 137 global route,
+                                               1,481 delay cells)          2,015 delay cells)
+setup at SS in ``func``: global route, routed  +10.0 ps, +22.8 ps          +10.1 ps, +29.0 ps
+hold at FF, both modes: global route, routed   +11.5 ps, +6.2 ps           +10.7 ps, +9.7 ps
+hold at TT and SS, both modes                  +19.4 ps, +22.6 ps          +18.1 ps (``shift``), +33.3 ps
+timed endpoints, both modes                    79,343 (63,784 in run 27)   103,173 (82,928 in run 27)
+router violations, global-route overflow       0, 0 (30.9 GB peak)         0, 0 (38.8 GB peak)
+clock slew at TT (at most 60 ps)               met                         118 ps at 4 of 19,821 pins
+signal slew at SS (at most 320 ps)             met                         320.7 ps at 1 pin
+power on the workload at TT (estimate)         55.17 mW                    70.69 mW
+static drop VDD, VSS, bump pitch               1.52%, 1.60%, 50 um         1.32%, 1.38%, 45 um
+loop-register skew at SS                       21.7 ps                     28.1 ps
+port registers from the mean at SS             18.0 ps                     32.7 ps
+SLVT share                                     1.2%                        0.9%
 flops behind a clock gate (floor)              10,586 of 15,217, 69.6%     13,707 of 19,821, 69.2%
                                                (69.5%)                     (69.0%), in synthesis
-standard-cell area, wire length                11,760 um2, 548,531 um      not routed
-=============================================  ==========================  ==========================
+standard-cell area, wire length                11,760 um2, 548,531 um      15,363 um2, 719,647 um
+=============================================  ==========================  ==============================
+
+The four-lane figures of run 33 are those of the routed database before
+the ECO stage's register move.
 
 To build release 1.3 again, check out its commit into a fresh clone,
 point ``build/`` at an empty folder and run ``make signoff THREADS=14

@@ -52,6 +52,8 @@ run  stage reached               WNS (ps)  TNS (ps)  hold SS (ps)  hold FF (ps) 
 31   ECO trial 9, sign-off       18.4      0         26.0          8.3           0         0        4      15,325      ``17_release_1_3.rst``
 32   revision 0x02, sign-off     22.8      0         20.3          6.2           0         0        3      11,760      ``18_revision_02.rst``
 32   revision 0x02, four lanes   10.1      0         35.2          10.7          0         not run  4                  ``18_revision_02.rst``
+33   routed, sign-off fail       29.0      0         31.4          9.1           0         0        4      15,363      ``19_four_lane_02.rst``
+33   clock move, route stopped                                                   0         2,042    4                  ``19_four_lane_02.rst``
 ===  ==========================  ========  ========  ============  ============  ========  =======  =====  ==========  =========================
 
 Runs 3 and 4 differ in the power grid only. Run 4's slack is the global
@@ -145,4 +147,7 @@ At commit ``29de9e2``, with run 32's views, record and documents,
 quiet machine and ended ``9 passed, 0 failed``.
 
 Run 32's three-lane row gives the flow's final report, and its four-lane
-row the global route; the four-lane block was not routed in run 32.
+row the global route; the four-lane block was not routed in run 32. Run
+33's first row is the routed ECO stage's report on the four-lane route
+before the clock move, and its second the router's count after the first
+iteration of the move's reroute, where it was stopped.

@@ -22,23 +22,25 @@ sassuolo_sd,timed_endpoints,79343
 sassuolo_sd,wire_length_um,548531
 sassuolo_sd_4lane,bench_cycles,15181
 sassuolo_sd_4lane,bench_lanes,4
+sassuolo_sd_4lane,bench_radius_event_cycles,147
+sassuolo_sd_4lane,bench_radius_window_left_cycles,307
 sassuolo_sd_4lane,bench_steady_end_ns,17758.8
 sassuolo_sd_4lane,bench_steady_start_ns,15198.8
 sassuolo_sd_4lane,bench_symbols_per_kcycle,3000
-sassuolo_sd_4lane,cell_area_um2,15309.5
+sassuolo_sd_4lane,cell_area_um2,15363.2
 sassuolo_sd_4lane,core_area_um2,31606.6
 sassuolo_sd_4lane,die_area_um2,32577.9
-sassuolo_sd_4lane,excepted_endpoints,2124
-sassuolo_sd_4lane,exceptions,14
-sassuolo_sd_4lane,hold_slack_ns,0.00886
+sassuolo_sd_4lane,excepted_endpoints,2772
+sassuolo_sd_4lane,exceptions,13
+sassuolo_sd_4lane,hold_slack_ns,0.009671
 sassuolo_sd_4lane,max_delays_ns,11.25
 sassuolo_sd_4lane,period_ns,1.25
-sassuolo_sd_4lane,power_mw,70.627
-sassuolo_sd_4lane,setup_slack_ns,0.018352
+sassuolo_sd_4lane,power_mw,70.6881
+sassuolo_sd_4lane,setup_slack_ns,0.028996
 sassuolo_sd_4lane,symbols_per_kcycle_per_lane,750
-sassuolo_sd_4lane,synth_cells,85408
-sassuolo_sd_4lane,timed_endpoints,82928
-sassuolo_sd_4lane,wire_length_um,718829
+sassuolo_sd_4lane,synth_cells,85694
+sassuolo_sd_4lane,timed_endpoints,103173
+sassuolo_sd_4lane,wire_length_um,719647
 sassuolo_sd_4lane_out_stall,bench_cycles,15181
 sassuolo_sd_4lane_out_stall,bench_lanes,4
 sassuolo_sd_4lane_out_stall,bench_steady_end_ns,17758.8

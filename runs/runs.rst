@@ -145,6 +145,9 @@ three-lane detailed route, and ended ``9 passed, 0 failed``.
 At commit ``29de9e2``, with run 32's views, record and documents,
 ``.ci/run`` on a fresh clone with an empty HOME took 16.1 minutes on a
 quiet machine and ended ``9 passed, 0 failed``.
+At commit ``540c1f2``, with run 33's ECO stage changes, views, record and
+documents, ``.ci/run`` on a fresh clone with an empty HOME took 16.3
+minutes on a quiet machine and ended ``9 passed, 0 failed``.
 
 Run 32's three-lane row gives the flow's final report, and its four-lane
 row the global route; the four-lane block was not routed in run 32. Run

@@ -509,13 +509,19 @@ S16  The shift constraints held ``scan_en`` at    serious   ``constraints/shift.
 S17  The tree step's split of slow clock leaves   serious   The routed ECO stage moves each register more    sign-off's ``clocks`` (slew at
      takes the registers beyond the widest gap              than 40 um from the driver of a clock net with   TT) on run 33's four-lane
      in distance from the driver, which can lie             a register over 70 ps of slew at SS to the       block: 118 ps, 4 of 19,821
-     on two sides of it: at four lanes one                  nearest buffer under the same clock gate, and    pins over before the move.
-     split buffer drove four registers 20 um                routes the two nets again. The split itself is
-     away and one 125 um away (118 ps of clock              unchanged, so that run 32's three-lane block,
+     on two sides of it: at four lanes one                  nearest buffer under the same clock gate, and    pins over before the move;
+     split buffer drove four registers 20 um                routes the two nets again. The split itself is   none of them after it (run
+     away and one 125 um away (118 ps of clock              unchanged, so that run 32's three-lane block,    34).
      slew at TT, limit 60 ps).                              where it moves nothing, stays as built.
 S18  Routed parasitics took one pin 0.7 ps over   minor     The routed ECO stage swaps the driver of each    sign-off's ``electrical`` (slew
      the slew limit at SS that repair had met               pin over the slew limit to its faster            at SS) on run 33's four-lane
      on estimates: ``place11634/A``, 70 um from             threshold flavour, flops included, which keeps   block: 320.7 ps against 320
-     a scan flop with eight loads, at 320.7 ps.             every wire (279.0 ps there in the flow's         ps before the swap.
-                                                            timer).
+     a scan flop with eight loads, at 320.7 ps.             every wire (279.0 ps there in the flow's         ps before the swap, met after
+                                                            timer).                                          it (run 34).
+S19  After the ECO stage's clock move, which      minor     The finish stage times the final wires at TT     sign-off's ``clocks`` (slew at
+     reroutes the whole die, three far                      and swaps the driver of each clock net with a    TT) on run 34's four-lane
+     registers of another clock leaf of lane 0              register clock pin over 60 ps to its faster      route before the swap: 60.863
+     read 60.9 ps of clock slew at TT (limit                threshold flavour, which keeps every wire        ps, 3 of 19,821 pins over.
+     60 ps). They read 64.5 ps at SS, under                 (59.5 ps there in the flow's timer, setup and
+     the ECO stage's 70 ps threshold there.                 hold slack unchanged at SS and FF).
 ===  ===========================================  ========  ===============================================  ==============================

@@ -3,10 +3,10 @@
 source flow/open.tcl
 if {[info exists ::env(THREADS)]} { set_thread_count $::env(THREADS) }
 
-# read both corners
-define_corners SS FF
+# read both corners, and TT for the clock slew step
+define_corners SS FF TT
 source $platform_dir/liberty_suppressions.tcl
-foreach corner {SS FF} {
+foreach corner {SS FF TT} {
   foreach lib [concat [cell_libs $repair_flavours $corner] $macro_libs] {
     read_liberty -corner $corner $lib
   }
@@ -42,11 +42,81 @@ foreach corner {SS FF} {
 foreach corner {SS FF} {
   read_spef -corner $corner $out_dir/6_final_$corner.spef
 }
+read_spef -corner TT $out_dir/6_final_SS.spef
 
 # read the constraints with the tree built
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
+
+# swap the drivers of clock nets over the clock slew limit at TT
+# The specification holds every register clock pin to 60 ps of slew at TT.
+# The ECO stage's clock move reroutes the whole die, which can take other
+# clock nets over that limit on the final wires, where the ECO stage's
+# estimate no longer holds. A driver's faster threshold flavour keeps its
+# footprint and pins, so no wire changes and the parasitics stay valid.
+# The reports below time the result at both corners.
+set clock_slew_limit 60.0
+set faster {R L L SL}
+proc tt_slew {pin} {
+  set scenes [list [sta::find_scene TT]]
+  set values {}
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      lappend values [$vertex slew_scenes_string $edge $scenes max 0 4]
+    }
+  }
+  if {![llength $values]} { error "finish: no timing vertex at [get_full_name $pin]" }
+  foreach value $values {
+    if {![string is double -strict $value]} { error "finish: no TT slew at [get_full_name $pin]: $values" }
+  }
+  return [tcl::mathfunc::max {*}$values]
+}
+set over {}
+foreach pin [all_registers -clock_pins] {
+  # the property is the worst of the corners, so only pins above the limit
+  # at SS need the TT figure; the limit is the registers', not the macros'
+  if {[get_property $pin slew_max] <= $clock_slew_limit} continue
+  if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} continue
+  set slew [tt_slew $pin]
+  if {$slew > $clock_slew_limit} { lappend over [list $pin $slew] }
+}
+set swapped_drivers {}
+foreach entry $over {
+  lassign $entry pin slew
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} { error "finish: clock net [get_full_name $net] has no single driver" }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  set name [[$inst getMaster] getName]
+  puts [format "finish: %s at %.2f ps of clock slew at TT, driven by %s (%s)" [get_full_name $pin] $slew \
+    [$inst getName] $name]
+  if {[$inst getName] in $swapped_drivers} continue
+  if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $name - stem flavour]} {
+    puts "finish: WARNING $name has no faster flavour"
+    continue
+  }
+  set master [[ord::get_db] findMaster $stem[dict get $faster $flavour]]
+  if {$master eq "NULL"} {
+    puts "finish: WARNING $name has no faster flavour in the database"
+    continue
+  }
+  $inst swapMaster $master
+  puts "finish: [$inst getName] swapped from $name to [$master getName] for clock slew"
+  lappend swapped_drivers [$inst getName]
+}
+set left 0
+foreach entry $over {
+  set slew [tt_slew [lindex $entry 0]]
+  puts [format "finish: %s now at %.2f ps of clock slew at TT" [get_full_name [lindex $entry 0]] $slew]
+  if {$slew > $clock_slew_limit} { incr left }
+}
+puts "finish: [llength $swapped_drivers] clock drivers swapped for slew, $left register clock pins over $clock_slew_limit ps at TT left"
+if {[llength $swapped_drivers]} {
+  save_stage 6_final.odb
+  write_def $out_dir/6_final.def
+  puts "stage: wrote 6_final.def"
+}
 
 # report timing at each corner
 set summary [open $out_dir/6_final_timing.txt w]

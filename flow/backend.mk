@@ -39,8 +39,9 @@ $(OUT)/5_3_eco.odb: $(call stamps,flow/eco.tcl $(SETTINGS) constraints/func.sdc)
 	$(OPENROAD) -log $(OUT)/logs/5_3_eco.log flow/eco.tcl
 
 # Fill, extraction and final reports
-$(OUT)/6_final.odb: $(call stamps,flow/finish.tcl scripts/clock_report.tcl $(SETTINGS) constraints/func.sdc) $(OUT)/5_3_eco.odb
+$(OUT)/6_final.odb: $(call stamps,flow/finish.tcl flow/clock_swap.tcl scripts/clock_report.tcl $(SETTINGS) constraints/func.sdc) $(OUT)/5_3_eco.odb
 	$(OPENROAD) -log $(OUT)/logs/6_finish.log flow/finish.tcl
+	$(OPENROAD) -log $(OUT)/logs/6_clock_swap.log flow/clock_swap.tcl
 
 view-gds: $(OUT)/views/$(DESIGN).gds
 view-lef view-netlist: $(OUT)/views/$(DESIGN).lef

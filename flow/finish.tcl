@@ -112,11 +112,17 @@ foreach entry $over {
   if {$slew > $clock_slew_limit} { incr left }
 }
 puts "finish: [llength $swapped_drivers] clock drivers swapped for slew, $left register clock pins over $clock_slew_limit ps at TT left"
-if {[llength $swapped_drivers]} {
-  save_stage 6_final.odb
-  write_def $out_dir/6_final.def
-  puts "stage: wrote 6_final.def"
+
+# list the swaps for flow/clock_swap.tcl
+# Extraction has dropped the router's patches from the database in memory,
+# so this session must not write it again. The next session applies the
+# swaps to the saved 6_final.odb, which keeps them.
+set handle [open $out_dir/6_final_clock_swaps.txt w]
+foreach name $swapped_drivers {
+  set inst [[block] findInst $name]
+  puts $handle [list $name [[$inst getMaster] getName]]
 }
+close $handle
 
 # report timing at each corner
 set summary [open $out_dir/6_final_timing.txt w]

@@ -521,7 +521,10 @@ S18  Routed parasitics took one pin 0.7 ps over   minor     The routed ECO stage
 S19  After the ECO stage's clock move, which      minor     The finish stage times the final wires at TT     sign-off's ``clocks`` (slew at
      reroutes the whole die, three far                      and swaps the driver of each clock net with a    TT) on run 34's four-lane
      registers of another clock leaf of lane 0              register clock pin over 60 ps to its faster      route before the swap: 60.863
-     read 60.9 ps of clock slew at TT (limit                threshold flavour, which keeps every wire        ps, 3 of 19,821 pins over.
-     60 ps). They read 64.5 ps at SS, under                 (59.5 ps there in the flow's timer, setup and
+     read 60.9 ps of clock slew at TT (limit                threshold flavour, which keeps every wire        ps, 3 of 19,821 pins over;
+     60 ps). They read 64.5 ps at SS, under                 (59.5 ps there in the flow's timer, setup and    59.542 ps after it.
      the ECO stage's 70 ps threshold there.                 hold slack unchanged at SS and FF).
+                                                            ``flow/clock_swap.tcl`` applies the swaps to
+                                                            the database saved before extraction, which
+                                                            drops the router's patches.
 ===  ===========================================  ========  ===============================================  ==============================

@@ -144,13 +144,133 @@ the final database (utilization 60.5%, SLVT 0.9% of 95,088 cells, 5,796
 loop registers in their columns) and the clock gating floor (69.15%
 against 69.0%).
 
-Still to run
-------------
+Run 34: the ECO stage's swap and move, routed
+---------------------------------------------
 
-``make VARIANT=4lane THREADS=14 views`` from the routed database (the ECO
-stage with its slew swap and clock move, about two hours of rerouting on
-this machine, then the finish and the views), ``make VARIANT=4lane
-handoff-views``, the two ``--record`` runs and the release run, after
-which the two rows of ``signoff/pending`` are to go. The slew swap was
-added to the stage after the sign-off run, and the pending list then
-named the ``electrical`` item too.
+Run 34 ran ``make VARIANT=4lane THREADS=14 views`` at commit ``e45ed59``
+on run 33's routed database (04:45 to 08:14), which ran the ECO stage of
+commit ``280ef1f``, the finish stage and the views. Nothing heavy ran
+beside it. The stage swapped the one driver and moved the one register::
+
+    eco: place11634/A at 320.7 ps of slew at SS
+    eco: g_lane\[2\].u_lane.u_slots.ring\[7\]_reg swapped from SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_SL for slew
+    eco: 1 drivers swapped for slew, 0 pins over the slew limit at SS left
+    eco: g_lane\[3\].u_lane.u_next.taps\[50\]_reg, 138.6 ps of clock slew at SS, 114.5 um from the driver of clock_split_net14775, moves to clknet_3_5__leaf_g_lane\[3\].u_lane.u_next.capture_clock, 8.6 um away
+
+The incremental route gave the router guides for every net (959,977), and
+it worked over the whole die for 182 minutes (42.6 GB peak). The first
+three iterations left about 2,000 spacing violations on M1 and M2, the
+fourth 25, and the seventh none::
+
+    [INFO DRT-0199]   Number of violations = 2042.
+    [INFO DRT-0267] cpu time = 12:20:55, elapsed time = 00:59:18, memory = 37435.93 (MB), peak = 40664.61 (MB)
+    [INFO DRT-0199]   Number of violations = 2009.
+    [INFO DRT-0199]   Number of violations = 2010.
+    [INFO DRT-0199]   Number of violations = 25.
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 37:08:07, elapsed time = 03:02:11, memory = 37966.41 (MB), peak = 42613.46 (MB)
+    eco: 1 registers moved to another clock buffer, 2 nets routed again, 0 router violations, 189.2 min
+    eco: routed SS setup WNS 29.0 ps TNS 0.0 ps, hold WNS 31.4 ps
+    eco: routed FF setup WNS 313.1 ps TNS 0.0 ps, hold WNS 6.0 ps
+    eco: nothing to repair
+
+The hold figure there is read on run 33's parasitics, which lack the moved
+register's new wire. The finish stage's extraction of the new route
+gave::
+
+    finish: SS setup WNS 29.0 ps TNS 0.0 ps, hold WNS 31.0 ps TNS 0.0 ps
+    finish: FF setup WNS 312.9 ps TNS 0.0 ps, hold WNS 9.2 ps TNS 0.0 ps
+    finish: cells 95089 (R 61.8%, L 37.2%, SL 0.9%), cell area 15363.2 um2, macros 3616.0 um2, utilization 60.5%
+
+The clock report (``make VARIANT=4lane clock-report``) shows the latest
+register arrival at SS back at 447.3 ps, against 482.7 ps before the
+move::
+
+    clk      SS registers 19508 insertion  395.6 ps (375.2 to 447.3), skew  72.1 ps, port registers within  32.9 ps of the mean, macros -11.4 to +18.9 ps
+    clk      SS loop registers  5796 skew  28.0 ps, within the 45 ps budget
+    clk      FF registers 19508 insertion  231.0 ps (217.3 to 264.9), skew  47.6 ps, port registers within  22.4 ps of the mean, macros -9.9 to +13.8 ps
+    ctl_clk  SS registers   313 insertion  153.4 ps (144.8 to 157.1), skew  12.3 ps, port registers within   8.6 ps of the mean
+
+The layout picture is unchanged, since no cell moved.
+
+Two ``--record`` runs on that database (each with its own ``--out``, 08:10
+to 08:38) passed everything but one item of ``clocks``: three registers of
+another leaf of lane 0's capture clock, 64.5 ps at SS in the flow's timer
+and so under the ECO stage's 70 ps threshold, read just over the limit at
+TT::
+
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/TT: 60.863 ps (at most 60), g_lane[0].u_lane.u_next.taps[64]_reg/CLK; 3 of 19821 pins over
+            fail slew/shift/TT: 60.863 ps (at most 60), g_lane[0].u_lane.u_next.taps[64]_reg/CLK; 3 of 19821 pins over
+
+Their driver ``clkbuf_3_7_0_g_lane[0].u_lane.u_next.capture_clock`` is a
+``BUFx12_ASAP7_75t_L``. The finish stage (commit ``ead2089``, design review
+S19) now times the final wires at TT as well and swaps the driver of each
+clock net with a register clock pin over 60 ps to its faster flavour, which
+keeps the footprint, the pins and every wire. ``make VARIANT=4lane
+THREADS=14 views`` ran the finish stage and the views again (09:10 to
+09:26)::
+
+    finish: g_lane[0].u_lane.u_next.taps[56]_reg/CLK at 60.70 ps of clock slew at TT, driven by clkbuf_3_7_0_g_lane\[0\].u_lane.u_next.capture_clock (BUFx12_ASAP7_75t_L)
+    finish: clkbuf_3_7_0_g_lane\[0\].u_lane.u_next.capture_clock swapped from BUFx12_ASAP7_75t_L to BUFx12_ASAP7_75t_SL for clock slew
+    finish: g_lane[0].u_lane.u_next.taps[64]_reg/CLK now at 59.54 ps of clock slew at TT
+    finish: 1 clock drivers swapped for slew, 0 register clock pins over 60.0 ps at TT left
+    finish: SS setup WNS 29.0 ps TNS 0.0 ps, hold WNS 31.3 ps TNS 0.0 ps
+    finish: FF setup WNS 312.7 ps TNS 0.0 ps, hold WNS 9.2 ps TNS 0.0 ps
+    finish: cells 95089 (R 61.8%, L 37.2%, SL 0.9%), cell area 15363.2 um2, macros 3616.0 um2, utilization 60.5%
+
+The swap takes the leaf's insertion delay down by 6 ps at SS (433.6 to
+427.5 ps at ``taps[64]_reg``) and leaves the worst setup and hold slack
+where they were. The clock report after it is the one above, but for the
+port registers at SS, 33.0 ps from the mean. The same finish stage on run
+32's three-lane database (a scratch folder, 1 thread) swaps nothing and
+writes a ``6_final.odb`` and ``6_final.def`` byte for byte run 32's::
+
+    finish: 0 clock drivers swapped for slew, 0 register clock pins over 60.0 ps at TT left
+    finish: SS setup WNS 22.8 ps TNS 0.0 ps, hold WNS 20.3 ps TNS 0.0 ps
+    finish: FF setup WNS 330.9 ps TNS 0.0 ps, hold WNS 6.2 ps TNS 0.0 ps
+
+The same stage at commit ``e45ed59`` on run 32's routed three-lane
+database (a copy in a scratch folder, 4 threads) changes nothing, so run
+32's final database stays the one that the flow builds::
+
+    eco: 0 drivers swapped for slew, 0 pins over the slew limit at SS left
+    eco: no register clock pin over 70.0 ps of slew at SS
+    eco: routed FF setup WNS 330.9 ps TNS 0.0 ps, hold WNS 6.2 ps
+    eco: nothing to repair
+    stage: wrote 5_3_eco.odb, a copy of 5_2_route.odb
+
+Two ``--record`` runs on that database (09:27 to 10:08) passed
+``clocks`` (59.542 ps at TT, 0 of 19,821 pins over), ``ir``, ``slack``
+and the rest, but failed ``routing``::
+
+    FAIL  routing      5 of 21 items passed, 2500 s
+            fail rules/Corner_Spacing/M3: 6715 in .../routing/violations.txt: VDD and _000028_ at 169.479 55.056 um, ...
+            fail rules/Min_Area/M2: 29622 in .../routing/violations.txt: _000000_ at 154.377 61.065 um, ...
+
+The finish session had written ``6_final.odb`` and its DEF again after
+the swap, and extraction drops the router's patches from the database in
+memory (the reason why the ECO stage extracts in a session of its own).
+Commit ``5934d33`` has the finish stage list its swaps in
+``6_final_clock_swaps.txt`` and apply them in a session of their own,
+``flow/clock_swap.tcl``, to the ``6_final.odb`` saved before extraction.
+``make VARIANT=4lane THREADS=14 views`` ran the finish stage, the swap and
+the views again (10:09 to 10:26)::
+
+    finish: 1 clock drivers swapped for slew, 0 register clock pins over 60.0 ps at TT left
+    finish: SS setup WNS 29.0 ps TNS 0.0 ps, hold WNS 31.3 ps TNS 0.0 ps
+    finish: FF setup WNS 312.7 ps TNS 0.0 ps, hold WNS 9.2 ps TNS 0.0 ps
+    clock swap: clkbuf_3_7_0_g_lane\[0\].u_lane.u_next.capture_clock from BUFx12_ASAP7_75t_L to BUFx12_ASAP7_75t_SL
+
+The figures in ``runs/signoff.csv`` are those of the ``--record`` runs
+above, on the database without the router's patches; the release run's
+``record`` check compares them with the figures of the final database.
+
+Release sign-off
+----------------
+
+The release run (``scripts/signoff.sh`` with ``SIGNOFF_ARGS=--release``,
+``OUT=build/sassuolo_sd_4lane``, ``VARIANT=4lane``) started at 10:27 on
+this database, beside the project's own checks.

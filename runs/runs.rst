@@ -54,6 +54,7 @@ run  stage reached               WNS (ps)  TNS (ps)  hold SS (ps)  hold FF (ps) 
 32   revision 0x02, four lanes   10.1      0         35.2          10.7          0         not run  4                  ``18_revision_02.rst``
 33   routed, sign-off fail       29.0      0         31.4          9.1           0         0        4      15,363      ``19_four_lane_02.rst``
 33   clock move, route stopped                                                   0         2,042    4                  ``19_four_lane_02.rst``
+34   ECO move, clock swap        29.0      0         31.3          9.2           0         0        4      15,363      ``19_four_lane_02.rst``
 ===  ==========================  ========  ========  ============  ============  ========  =======  =====  ==========  =========================
 
 Runs 3 and 4 differ in the power grid only. Run 4's slack is the global
@@ -153,4 +154,6 @@ Run 32's three-lane row gives the flow's final report, and its four-lane
 row the global route; the four-lane block was not routed in run 32. Run
 33's first row is the routed ECO stage's report on the four-lane route
 before the clock move, and its second the router's count after the first
-iteration of the move's reroute, where it was stopped.
+iteration of the move's reroute, where it was stopped. Run 34's row is the finish stage's
+report after the ECO stage's move and swap and the finish stage's clock
+swap.

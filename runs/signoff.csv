@@ -32,15 +32,15 @@ sassuolo_sd_4lane,core_area_um2,31606.6
 sassuolo_sd_4lane,die_area_um2,32577.9
 sassuolo_sd_4lane,excepted_endpoints,2772
 sassuolo_sd_4lane,exceptions,13
-sassuolo_sd_4lane,hold_slack_ns,0.009671
+sassuolo_sd_4lane,hold_slack_ns,0.009224
 sassuolo_sd_4lane,max_delays_ns,11.25
 sassuolo_sd_4lane,period_ns,1.25
-sassuolo_sd_4lane,power_mw,70.6881
-sassuolo_sd_4lane,setup_slack_ns,0.028996
+sassuolo_sd_4lane,power_mw,70.6889
+sassuolo_sd_4lane,setup_slack_ns,0.028995
 sassuolo_sd_4lane,symbols_per_kcycle_per_lane,750
 sassuolo_sd_4lane,synth_cells,85694
 sassuolo_sd_4lane,timed_endpoints,103173
-sassuolo_sd_4lane,wire_length_um,719647
+sassuolo_sd_4lane,wire_length_um,719626
 sassuolo_sd_4lane_out_stall,bench_cycles,15181
 sassuolo_sd_4lane_out_stall,bench_lanes,4
 sassuolo_sd_4lane_out_stall,bench_steady_end_ns,17758.8

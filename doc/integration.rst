@@ -15,15 +15,11 @@ Revision 0x02 of either block, from release 1.3, adds the output-stall
 event ``EVENTS.OUT_STALL``, which tells your firmware when the LDPC
 decoder has held the LLR port back, and keeps a radius event that a core
 reset follows. Revision 0x02 is laid out afresh from its RTL (run 32).
-Release 1.3 is not signed off yet. The three-lane block of
-revision 0x02 passed sign-off with the release bars in run 32, and its
-views are in ``views/``. The four-lane block of revision 0x02 is routed
-(run 33) but not signed off, since four of its register clock pins miss
-the clock slew limit until the ECO stage's move is routed, and
-``views/4lane/`` holds the views of that routed database. Integrate revision 0x01 from release 1.2 until release 1.3 is signed
-off, and plan the firmware for revision 0x02. Software tells the two
-revisions apart by ``ID`` bits 15:8. Release 1.2's views of revision 0x01 are those of commit
-``c094bf2``.
+Release 1.3 signs off both blocks of revision 0x02 with the release
+bars: the three-lane block in run 32, with its views in ``views/``, and
+the four-lane block in run 34, with its views in ``views/4lane/``.
+Software tells the two revisions apart by ``ID`` bits 15:8. Release 1.2's
+views of revision 0x01 are those of commit ``c094bf2``.
 
 Nothing changes at the ports. Every port keeps its name, width, pin, pin
 order, edge and budget, and the outline is the same. Every output beat,
@@ -52,7 +48,7 @@ timed only the flip-flops that no clock gate drives. The figures below
 are those of the three-lane block's sign-off runs, and the timing-model
 rows are read from the hand-off copies in ``views/`` (revision 0x02) and
 from release 1.2's at commit ``c094bf2``. The four-lane block's figures
-follow once it is routed.
+are in its own section at the end of these notes.
 
 ==========================================  ===================  ===================
 figure                                      three lanes, run 27  three lanes, run 32
@@ -87,8 +83,9 @@ high, so a mirrored instance would put its pins off the top's tracks. For
 flat timing you read the netlist once and the SPEF once for each instance
 (``read_spef -path``). The views in ``views/`` are those of revision
 0x02, built by run 32 from an empty build folder, and those in
-``views/4lane`` are of revision 0x02's four-lane block as run 33 routed
-it, not signed off. The README lists what stays open.
+``views/4lane`` are of revision 0x02's four-lane block, routed in run 33
+and finished by the ECO and finish stages in run 34. The README lists what
+stays open.
 
 The four-lane derivative
 ------------------------
@@ -458,13 +455,8 @@ Four-lane derivative
 The four-lane block is placed, clocked, reset, tested and timed as the
 three-lane block is, and this section gives only what differs. Its views
 are in ``views/4lane``, built with ``make VARIANT=4lane views`` from run
-33's routed database of revision 0x02, and the figures below are run
-33's. That database is not signed off: sign-off reads 118 ps of clock
-slew at TT on four register clock pins, against 60 ps, and the ECO
-stage's move of the far register (design review S17) is not yet routed.
-The move changes two clock nets inside the block and none of its ports,
-so the views' arcs should change little, but they are to be taken again
-from the signed-off database.
+34's final database of revision 0x02, and the figures below are run
+34's.
 
 Abstract and pins
 ~~~~~~~~~~~~~~~~~
@@ -484,20 +476,20 @@ obstructions    M1 to M7 over the whole block, M8 over its grid straps
 
 The port budgets, the drivers and loads that they assume, and the scan
 ports are those of the three-lane block. The chains are nine, eight of
-2,436 or 2,437 flops on ``clk`` and one of 310 on ``ctl_clk``, so a shift
-takes 2,437 cycles.
+2,438 or 2,439 flops on ``clk`` and one of 313 on ``ctl_clk``, so a shift
+takes 2,439 cycles.
 
 Power
 ~~~~~
 
 The block draws 70.7 mW on the workload at TT (an estimate, from the
-macros' typical views; run 33). Its
+macros' typical views; run 34). Its
 current is about a third above the three-lane block's on a core only a
 quarter larger, so the 50 um bump array would drop 2.03% on VDD
 (estimate). The block is therefore fed from 16 um pads at a 45 um pitch,
 with the VDD bumps on the lattice through the core centre, which is
 also the die centre, and the VSS bumps 22.5 um off in both directions (``signoff/power_sources_4lane.toml``). Sign-off measured
-1.32% on VDD and 1.38% on VSS there (run 33; the same in run 27). The estimate at the floorplan gave 1.33% and 1.39% on that
+1.32% on VDD and 1.38% on VSS there (run 34; the same in runs 27 and 33). The estimate at the floorplan gave 1.33% and 1.39% on that
 lattice and up to 1.8% with the array moved off it by a quarter pitch, so
 your bump plan must put the VDD bumps on this lattice, or add bumps, to
 keep the block's share under 2%.
@@ -506,25 +498,24 @@ Clocks and hold
 ~~~~~~~~~~~~~~~
 
 The clock pins, the resets and the synchronizers are those of the
-three-lane block. The trees are deeper, and the clock report of run 33
+three-lane block. The trees are deeper, and the clock report of run 34
 gives:
 
 ======================================  ===========================================
 figure                                  value
 ======================================  ===========================================
-``clk`` mean insertion delay            395.1 ps at SS, 230.7 ps at FF
-``clk`` register arrivals               374.0 to 482.7 ps at SS, 216.9 to 288.7 ps
-                                        at FF; the latest is the register that the
-                                        ECO stage moves (S17)
-``clk`` loop register skew              28.1 ps at SS, 21.5 ps at FF
-``clk`` port registers from the mean    32.7 ps at SS, 22.6 ps at FF
-``ctl_clk`` mean insertion delay        153.0 ps at SS, 88.0 ps at FF
+``clk`` mean insertion delay            395.6 ps at SS, 231.0 ps at FF
+``clk`` register arrivals               375.2 to 447.3 ps at SS, 217.3 to 264.9 ps
+                                        at FF
+``clk`` loop register skew              28.0 ps at SS, 21.4 ps at FF
+``clk`` port registers from the mean    33.0 ps at SS, 22.4 ps at FF
+``ctl_clk`` mean insertion delay        153.4 ps at SS, 88.3 ps at FF
 ======================================  ===========================================
 
 Your tree must therefore reach the four-lane block about 43 ps later than
 the three-lane block at SS to keep the port budgets. Hold inside the
-block passes by 9.7 ps at FF (run 33, sign-off), so a top that times it flat and
-reads hold 4 to 6 ps worse inside (sign-off's help on closing, section
-asap7, at 20,000 cells and more) keeps about 4 ps.
+block passes by 9.2 ps at FF (run 34, sign-off), so a top that times it
+flat and reads hold 4 to 6 ps worse inside (sign-off's help on closing,
+section asap7, at 20,000 cells and more) keeps 3 to 5 ps.
 
 

@@ -11,13 +11,14 @@ tool's own lines behind these figures.
 Release 1.3
 -----------
 
-Release 1.3 is revision 0x02 of both blocks, laid out afresh by the flow
-from its RTL. It is not signed off yet: run 32 laid out the three-lane
-block and signed it off with the release bars (``SIGNOFF PASS
-sassuolo_sd: 31 passed``), and run 33 routed the four-lane block, which
-misses the clock slew limit at TT on four register clock pins and the
-signal slew limit at SS on one pin, until the ECO stage's register move
-and threshold swap (design review S17 and S18) have run on it.
+Release 1.3 is the commit tagged ``release-1.3`` (a local tag), revision
+0x02 of both blocks, laid out afresh by the flow from its RTL. Run 32 laid
+out the three-lane block and signed it off with the release bars
+(``SIGNOFF PASS sassuolo_sd: 31 passed``). Run 33 routed the four-lane
+block, and run 34 ran the ECO stage's register move and threshold swap on
+it and swapped one clock buffer in the finish stage (design review S17 to
+S19); sign-off with the release bars then ended ``SIGNOFF PASS sassuolo_sd_4lane: 31
+passed``.
 It adds one sticky event, ``EVENTS.OUT_STALL``,
 which tells the modem's firmware when the LDPC decoder has held the LLR
 port back, it keeps a radius event that a core reset follows, and it
@@ -73,34 +74,36 @@ configurations) runs at commit ``1c12a8f`` and is no longer part of the
 build or of CI.
 
 =============================================  ==========================  ==============================
-figure                                         three lanes, run 32         four lanes, runs 32 and 33
+figure                                         three lanes, run 32         four lanes, runs 32 to 34
 =============================================  ==========================  ==============================
-sign-off with the release bars                 ``SIGNOFF PASS``, 31        not run; the normal bars:
-                                               passed, faults 7 of 7,      ``SIGNOFF FAIL``, 29 passed,
-                                               record 23 of 23, own        ``electrical`` failed,
-                                               checks 5 of 5               ``clocks`` open
-synthesized, placed and routed, hold cells     65,745, 72,461, 2,417 (865  85,694, 95,088, 2,595
+sign-off with the release bars                 ``SIGNOFF PASS``, 31        ``SIGNOFF PASS``, 31
+                                               passed, faults 7 of 7,      passed, faults 7 of 7,
+                                               record 23 of 23, own        record 23 of 23, own
+                                               checks 5 of 5               checks 5 of 5
+synthesized, placed and routed, hold cells     65,745, 72,461, 2,417 (865  85,694, 95,089, 2,595
                                                tree, 71 global route,      (443 tree, 137 global route,
                                                1,481 delay cells)          2,015 delay cells)
 setup at SS in ``func``: global route, routed  +10.0 ps, +22.8 ps          +10.1 ps, +29.0 ps
-hold at FF, both modes: global route, routed   +11.5 ps, +6.2 ps           +10.7 ps, +9.7 ps
-hold at TT and SS, both modes                  +19.4 ps, +22.6 ps          +18.1 ps (``shift``), +33.3 ps
+hold at FF, both modes: global route, routed   +11.5 ps, +6.2 ps           +10.7 ps, +9.2 ps
+hold at TT and SS, both modes                  +19.4 ps, +22.6 ps          +18.4 ps (``shift``), +32.3 ps
 timed endpoints, both modes                    79,343 (63,784 in run 27)   103,173 (82,928 in run 27)
-router violations, global-route overflow       0, 0 (30.9 GB peak)         0, 0 (38.8 GB peak)
-clock slew at TT (at most 60 ps)               met                         118 ps at 4 of 19,821 pins
-signal slew at SS (at most 320 ps)             met                         320.7 ps at 1 pin
+router violations, global-route overflow       0, 0 (30.9 GB peak)         0, 0 (38.8 GB peak, 42.6 GB
+                                                                           for the ECO stage's reroute)
+clock slew at TT (at most 60 ps)               met                         59.5 ps, met
+signal slew at SS (at most 320 ps)             met                         met, 298.7 ps
 power on the workload at TT (estimate)         55.17 mW                    70.69 mW
 static drop VDD, VSS, bump pitch               1.52%, 1.60%, 50 um         1.32%, 1.38%, 45 um
-loop-register skew at SS                       21.7 ps                     28.1 ps
-port registers from the mean at SS             18.0 ps                     32.7 ps
+loop-register skew at SS                       21.7 ps                     28.0 ps
+port registers from the mean at SS             18.0 ps                     33.0 ps
 SLVT share                                     1.2%                        0.9%
 flops behind a clock gate (floor)              10,586 of 15,217, 69.6%     13,707 of 19,821, 69.2%
                                                (69.5%)                     (69.0%), in synthesis
-standard-cell area, wire length                11,760 um2, 548,531 um      15,363 um2, 719,647 um
+standard-cell area, wire length                11,760 um2, 548,531 um      15,363 um2, 719,626 um
 =============================================  ==========================  ==============================
 
-The four-lane figures of run 33 are those of the routed database before
-the ECO stage's register move.
+The four-lane block was routed in run 33, and run 34 ran the ECO stage
+(the threshold swap of S18 and the register move of S17, rerouted over
+the whole die) and the finish stage's clock swap (S19) on it.
 
 To build release 1.3 again, check out its commit into a fresh clone,
 point ``build/`` at an empty folder and run ``make signoff THREADS=14

@@ -272,5 +272,31 @@ Release sign-off
 ----------------
 
 The release run (``scripts/signoff.sh`` with ``SIGNOFF_ARGS=--release``,
-``OUT=build/sassuolo_sd_4lane``, ``VARIANT=4lane``) started at 10:27 on
-this database, beside the project's own checks.
+``OUT=build/sassuolo_sd_4lane``, ``VARIANT=4lane``) ran on this database
+from 10:27 to 11:32, beside the project's own checks, and beside ``.ci/run``
+on a fresh clone of commit ``74c6ca2`` for its first 22 minutes::
+
+    PASS  electrical   13 of 13 items passed, 736 s
+    PASS  slack        36 of 36 items passed, 760 s
+    PASS  clocks       16 of 16 items passed, 1586 s
+    PASS  routing      6 of 6 items passed, 2323 s
+    PASS  drc          3 of 3 items passed, 2490 s
+    PASS  mutants      2 of 2 items passed, 2617 s
+    PASS  faults       7 of 7 items passed, 824 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS sassuolo_sd_4lane: 31 passed; not applicable: frozen, antenna, levels
+    5 passed, 0 failed
+
+The worst signal slew at SS is 298.7 ps at ``place11664/A`` (limit 320
+ps), and the worst register clock pin 59.542 ps at TT (limit 60 ps). The
+own checks passed 5 of 5: every chain flushed (eight of 2,438 or 2,439
+flops on ``clk`` and one of 313 on ``ctl_clk``), the four-state reset
+simulation, the final database (utilization 60.5%, SLVT 0.9% of 95,088
+cells, 5,796 loop registers in their columns), the clock gating floor
+(69.15% against 69.0%) and the sign-off verdict. The record check found
+every figure of ``runs/signoff.csv`` within its bounds on the final
+database. ``mutants`` keeps its known survivor, lane 0's
+``buffer_release`` stuck at 1 (finding E1).
+
+Both pending rows are gone from ``signoff/pending``, and the hand-off
+views in ``views/4lane`` are this database's.

@@ -54,7 +54,7 @@ run  stage reached               WNS (ps)  TNS (ps)  hold SS (ps)  hold FF (ps) 
 32   revision 0x02, four lanes   10.1      0         35.2          10.7          0         not run  4                  ``18_revision_02.rst``
 33   routed, sign-off fail       29.0      0         31.4          9.1           0         0        4      15,363      ``19_four_lane_02.rst``
 33   clock move, route stopped                                                   0         2,042    4                  ``19_four_lane_02.rst``
-34   ECO move, clock swap        29.0      0         31.3          9.2           0         0        4      15,363      ``19_four_lane_02.rst``
+34   ECO, clock swap, sign-off   29.0      0         31.3          9.2           0         0        4      15,363      ``19_four_lane_02.rst``
 ===  ==========================  ========  ========  ============  ============  ========  =======  =====  ==========  =========================
 
 Runs 3 and 4 differ in the power grid only. Run 4's slack is the global

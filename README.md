@@ -23,53 +23,43 @@ between them. Gates that synthesis left without a hierarchical name take
 the unit of the cells that they connect to, so their colours are
 approximate.
 
-**Status: release 1.2 (commit `c094bf2`, run 27) is the current
-release, signed off for both blocks with sign-off's release bars. Release
-1.3 (revision 0x02) is not signed off.** Run 32 laid out the three-lane
-block of revision 0x02 from its RTL and signed it off with the release
-bars (`SIGNOFF PASS sassuolo_sd: 31 passed`, own checks 5 of 5). Run 33
-routed the four-lane block with 0 violations, but sign-off finds 118 ps
-of clock slew at TT on 4 of its 19,821 register clock pins (limit 60 ps),
-on one buffer of the tree step's split of slow leaves (design review
-S17). The routed ECO stage now moves the far register to a nearer buffer,
-but the reroute of the two nets works over the whole die and was stopped
-after its first iteration (50 minutes, 2,042 violations left), so the
-four-lane block's database is the one before the move, it is listed in
-`signoff/pending`, and it is not signed off.
-Sign-off of that database with the normal bars ended `SIGNOFF FAIL
-sassuolo_sd_4lane (not signed off): 29 passed; failed: electrical; open:
-clocks`: beside the listed clock slew, one pin is 0.7 ps over the slew
-limit at SS (design review S18), which the ECO stage now mends by a
-threshold swap, not yet run on it either.
+**Status: release 1.3 (revision 0x02, the commit tagged
+`release-1.3`) is the current release, signed off for both blocks with
+sign-off's release bars.** Run 32 laid out the three-lane block from its
+RTL and signed it off (`SIGNOFF PASS sassuolo_sd: 31 passed`, own checks
+5 of 5). Runs 33 and 34 routed the four-lane block, ran the ECO stage's
+register move and threshold swap on it (design review S17 and S18), and
+swapped one clock buffer to its faster flavour in the finish stage (S19);
+sign-off with the release bars then ended `SIGNOFF PASS sassuolo_sd_4lane: 31 passed` (own checks 5 of 5). Release 1.2
+(commit `c094bf2`, revision 0x01) is the one before it.
 
 ## Targets and results
 
 Each figure names the run that measured it. Run 32 is revision 0x02, laid
 out from commit `a63d422`'s RTL with the flow of commit `1a6424e`; run 33
-routed its four-lane block with the same flow (commit `a7772aa`), and its
-figures are those of the routed database before the clock move of the ECO
-stage. Release 1.2's figures (revision 0x01, run 27) are in the release
-notes.
+routed its four-lane block with the same flow (commit `a7772aa`), and run
+34 ran the ECO, finish and view stages of commit `5934d33` on that route.
+Release 1.2's figures (revision 0x01, run 27) are in the release notes.
 
 | target | three lanes, revision 0x02 | four lanes, revision 0x02 |
 |---|---|---|
-| lanes: 4 planned, 3 accepted, 750 real symbols per 1,000 cycles a lane | 3 lanes, 2,250 (run 32) | 4 lanes, 3,000 (run 33) |
-| about 51,000 placed cells | 65,745 synthesized, 72,461 placed and routed with 2,417 hold cells (865 tree, 71 global route, 1,481 delay cells) (run 32) | 85,694 synthesized, 95,088 placed and routed with 2,595 hold cells (443 tree, 137 global route, 2,015 delay cells) (runs 32 and 33) |
-| setup at SS, 0.63 V, 100 C, 800 MHz, 5% OCV, 35 ps uncertainty | +22.8 ps (run 32) | +29.0 ps (run 33) |
-| hold at FF, 8 ps uncertainty, both modes, every register timed in shift | +6.2 ps at FF, +19.4 ps at TT, +22.6 ps at SS, the same in both modes; shift mode now times 79,343 endpoints against 63,784 in run 27 (run 32) | +9.7 ps at FF in both modes, +19.6 ps at TT (+18.1 ps in shift, at a scan enable), +33.3 ps at SS; 103,173 endpoints against 82,928 in run 27 (run 33) |
-| port budgets: 500 ps in and 750 ps out west, 625 ps east, 2.0 ns north, 3.0 ns in shift | met, port registers 18.0 ps from the mean `clk` arrival at SS (run 32) | met, 32.7 ps from the mean at SS (run 33) |
-| outline 1.2 to 1 at 56%, frozen | die 175.554 x 146.610 um, 60.1% after routing (run 32) | die 197.478 x 164.970 um (run 33) |
-| signal routing M1 to M7, M8 and M9 for power | 0 router violations, 0 overflow, 30.9 GB peak (run 32) | 0 router violations, 0 overflow, 38.8 GB peak (run 33) |
-| DRC and LVS, no class beyond a stock block's | pass (run 32) | pass (run 33) |
-| static IR drop at most 2% a rail | VDD 1.52%, VSS 1.60%, 50 um bump pitch (run 32) | VDD 1.32%, VSS 1.38%, 45 um bump pitch (run 33) |
-| SLVT at most 25% of cells | 1.2% of 72,460 cells (run 32) | 0.9% of 95,088 cells (run 33) |
-| loop registers in their bit-slice columns through routing | 4,347 of 4,347 (run 32) | 5,796 of 5,796 (run 33) |
-| loop-register skew within the 45 ps budget at SS | 21.7 ps (run 32) | 28.1 ps (run 33) |
-| clock slew at TT at most 60 ps | met (run 32) | **missed**: 118 ps at 4 of 19,821 register clock pins, on one split buffer (run 33); the ECO stage's move is not routed yet |
-| full scan in nine chains, clock gating throughout | every chain flushed, chains of 1,863 and 313, 10,586 of 15,217 flops gated (69.6%, floor 69.5%) (run 32) | every chain flushed, chains of 2,438 or 2,439 and 313, 13,707 of 19,821 flops gated (69.2%, floor 69.0%) (run 33) |
-| power on the workload at TT (estimate, typical-only macro views) | 55.2 mW (run 32) | 70.7 mW (run 33) |
-| testbench, coverage and mutants | pass, 12 runs, 100% of lines and branches, mutants 100% (run 32) | bench passes, 12 runs (run 33) |
-| sign-off with the release bars, own checks | `SIGNOFF PASS sassuolo_sd: 31 passed` with the release bars (faults 7 of 7, record 23 of 23), own checks 5 passed (run 32) | not run with the release bars; with the normal bars `SIGNOFF FAIL`: 29 passed, `electrical` failed (320.7 ps at one pin, limit 320 ps), `clocks` open (faults 4 of 4, record 23 of 23), own checks 4 passed and the sign-off run failed (run 33) |
+| lanes: 4 planned, 3 accepted, 750 real symbols per 1,000 cycles a lane | 3 lanes, 2,250 (run 32) | 4 lanes, 3,000 (run 34) |
+| about 51,000 placed cells | 65,745 synthesized, 72,461 placed and routed with 2,417 hold cells (865 tree, 71 global route, 1,481 delay cells) (run 32) | 85,694 synthesized, 95,089 placed and routed with 2,595 hold cells (443 tree, 137 global route, 2,015 delay cells) (runs 32 to 34) |
+| setup at SS, 0.63 V, 100 C, 800 MHz, 5% OCV, 35 ps uncertainty | +22.8 ps (run 32) | +29.0 ps (run 34) |
+| hold at FF, 8 ps uncertainty, both modes, every register timed in shift | +6.2 ps at FF, +19.4 ps at TT, +22.6 ps at SS, the same in both modes; shift mode now times 79,343 endpoints against 63,784 in run 27 (run 32) | +9.2 ps at FF in both modes, +19.6 ps at TT (+18.4 ps in shift, at a scan enable), +32.3 ps at SS; 103,173 endpoints against 82,928 in run 27 (run 34) |
+| port budgets: 500 ps in and 750 ps out west, 625 ps east, 2.0 ns north, 3.0 ns in shift | met, port registers 18.0 ps from the mean `clk` arrival at SS (run 32) | met, 33.0 ps from the mean at SS (run 34) |
+| outline 1.2 to 1 at 56%, frozen | die 175.554 x 146.610 um, 60.1% after routing (run 32) | die 197.478 x 164.970 um, 60.5% after routing (run 34) |
+| signal routing M1 to M7, M8 and M9 for power | 0 router violations, 0 overflow, 30.9 GB peak (run 32) | 0 router violations, 0 overflow, 38.8 GB peak, and 42.6 GB for the ECO stage's reroute (runs 33 and 34) |
+| DRC and LVS, no class beyond a stock block's | pass (run 32) | pass (run 34) |
+| static IR drop at most 2% a rail | VDD 1.52%, VSS 1.60%, 50 um bump pitch (run 32) | VDD 1.32%, VSS 1.38%, 45 um bump pitch (run 34) |
+| SLVT at most 25% of cells | 1.2% of 72,460 cells (run 32) | 0.9% of 95,088 cells (run 34) |
+| loop registers in their bit-slice columns through routing | 4,347 of 4,347 (run 32) | 5,796 of 5,796 (run 34) |
+| loop-register skew within the 45 ps budget at SS | 21.7 ps (run 32) | 28.0 ps (run 34) |
+| clock slew at TT at most 60 ps | met (run 32) | met, 59.5 ps at the worst of 19,821 register clock pins (run 34) |
+| full scan in nine chains, clock gating throughout | every chain flushed, chains of 1,863 and 313, 10,586 of 15,217 flops gated (69.6%, floor 69.5%) (run 32) | every chain flushed, chains of 2,438 or 2,439 and 313, 13,707 of 19,821 flops gated (69.2%, floor 69.0%) (run 34) |
+| power on the workload at TT (estimate, typical-only macro views) | 55.2 mW (run 32) | 70.7 mW (run 34) |
+| testbench, coverage and mutants | pass, 12 runs, 100% of lines and branches, mutants 100% (run 32) | bench passes, 12 runs (run 34) |
+| sign-off with the release bars, own checks | `SIGNOFF PASS sassuolo_sd: 31 passed` with the release bars (faults 7 of 7, record 23 of 23), own checks 5 passed (run 32) | `SIGNOFF PASS sassuolo_sd_4lane: 31 passed` with the release bars (faults 7 of 7, record 23 of 23), own checks 5 passed (run 34) |
 
 The figures of every release, with how to build each one again, are in
 the [Release notes](doc/release_notes.rst).
@@ -88,7 +78,7 @@ Closed:
 - The flow from synthesis to a routed GDS without a router violation,
   and the hand-off views (GDS, abstract LEF, Liberty at SS and FF,
   netlist, SPEF, SDC), built by `make views`.
-- Releases 1.0, 1.1 and 1.2 (both blocks), each signed off with
+- Releases 1.0, 1.1, 1.2 and 1.3 (both blocks), each signed off with
   sign-off's release bars and the project's own checks, and from release
   1.1 on with the project's fault cases in sign-off's `faults` check.
 - A mutant that drops the synchronized reset from the clock gate enable
@@ -101,25 +91,19 @@ Closed:
 
 Open:
 
-- Release 1.3 is not signed off and not tagged. The four-lane block of
-  revision 0x02 is routed (run 33) but misses the clock slew limit at TT
-  on 4 register clock pins (design review S17) and the signal slew limit
-  at SS on one pin (S18), the two rows of `signoff/pending`. The routed
-  ECO stage (`flow/eco.tcl`) now swaps the driver of a pin over the slew
-  limit to its faster flavour and moves the far register to a buffer 8.6
-  um from it. The move's incremental route worked over the whole die (50
-  minutes and 41.5 GB for the first iteration, 2,042 violations left)
-  and was stopped there, before the swap was added, so neither is in the
-  routed database. `make VARIANT=4lane THREADS=14 views` runs the stage
-  from the routed database; then the four-lane block's `--record` runs,
-  its release run and the release tag are still to come. `views/4lane`
-  holds the views of run 33's routed database before the stage's changes.
 - The tree step's split of slow clock leaves (`flow/cts.tcl`) can still
-  take registers on two sides of a leaf's driver; only the ECO stage
-  mends its result. The split is left as it is so that run 32's
-  three-lane block, in which the ECO stage moves nothing (no register
-  clock pin above 53.6 ps of slew at SS), stays the one that the flow
-  builds.
+  take registers on two sides of a leaf's driver (design review S17); only
+  the ECO stage mends its result, at the cost of a reroute of the whole
+  die. The split is left as it is so that run 32's three-lane block, in
+  which neither the ECO stage nor the finish stage's clock swap changes
+  anything (no register clock pin above 53.6 ps of slew at SS), stays the
+  one that the flow builds.
+- The four-lane block meets the clock slew limit at TT by 0.46 ps (59.542
+  ps at `taps[64]_reg` of lane 0, run 34), after the finish stage swapped
+  that leaf's `BUFx12` to its SLVT flavour (design review S19). The leaf's
+  far registers are 64.5 ps at SS, under the ECO stage's 70 ps threshold,
+  so no register was moved there; a move would cost another reroute of the
+  whole die.
 - Hold at FF in the three-lane block fell from +8.7 ps (run 27) to +6.2
   ps (run 32), on a profile-table address input, with 2,417 hold cells
   against 2,169. It meets the sign-off bar, but not the 4 to 6 ps that a
@@ -151,7 +135,10 @@ Open:
   router work over the whole die: on run 22's routed database one delay
   cell took 13.7 minutes and 32 GB for the first iteration and stopped in
   the third with DRT-1231 on a pin that the ECO had not touched, and run
-  33's one register move took 50 minutes and 41.5 GB for the first.
+  34's one register move took 182 minutes and 42.6 GB to route clean.
+  The finish stage's clock swap (S19) checks the final wires at TT; a
+  clock pin that a swap cannot bring under the limit is left to sign-off
+  with a warning.
 - The port-endpoint skip of the delay-cell step (finding C5 of the chain
   order review) has not been reached by any run, since no port endpoint
   comes near the margin.
@@ -190,7 +177,7 @@ Debian's packages and checks that the EDA tools and Python are on the path.
 |---|---|
 | `make ci` | the test command: the patched bench, sign-off checks of the function (lock, design, bench, coverage, mutants), the four-lane configuration's design and bench checks (held to 4 lanes and 3,000 symbols per 1,000 cycles), the model self-test, the four-state reset simulation, the formal check of the `oldest` gate with its two faults, the flow through global placement with its checks (the constraint check of both modes, seen failing on shift constraints that hold `scan_en` at 1, the column check seen failing on a register taken out of its column, the chain check seen failing on a chain that ends on a synchronizer's first stage, and the stitch's chain-end guard seen failing with the old name pattern), and `signoff run --early` on the placed database |
 | `make place` | three lanes: synthesis, floorplan, scan flops, power grid, slice placement, global placement, scan chains, detailed placement and repair, in `build/sassuolo_sd` |
-| `make cts global-route route eco finish views` | clock tree, global routing and repair, detailed routing (under a memory cap of `ROUTE_MEMORY_CAP_GB`, 44 by default), the ECO stage (registers moved off clock nets with a slow edge, threshold swaps), fill and the hand-off views |
+| `make cts global-route route eco finish views` | clock tree, global routing and repair, detailed routing (under a memory cap of `ROUTE_MEMORY_CAP_GB`, 44 by default), the ECO stage (registers moved off clock nets with a slow edge, threshold swaps), fill, the clock driver swaps for clock slew at TT and the hand-off views |
 | `make VARIANT=4lane ...` | any target for four lanes: `design_4lane.json`, `build/sassuolo_sd_4lane`, `signoff/sassuolo_sd_4lane.toml`, `views/4lane` |
 | `make signoff THREADS=14` | every level from a clean checkout (both blocks), then `signoff run` on each beside the project's own checks (scan shift simulation, four-state simulation, final-database check, clock gating report). The clock tree and routing stages repeat exactly at a fixed `THREADS`. `SIGNOFF_ARGS=--release` adds the release bars, and `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` in a run of its own |
 | `make views`, `make handoff-views`, `make slice-place` | the hand-off views, their copy into `views/`, and the slice placement on its own (see the integration notes) |

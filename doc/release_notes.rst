@@ -11,7 +11,7 @@ tool's own lines behind these figures.
 Release 1.3
 -----------
 
-Release 1.3 is the commit tagged ``release-1.3`` (a local tag), revision
+Release 1.3 is commit ``e0acc0d`` (local tag ``release-1.3``), revision
 0x02 of both blocks, laid out afresh by the flow from its RTL. Run 32 laid
 out the three-lane block and signed it off with the release bars
 (``SIGNOFF PASS sassuolo_sd: 31 passed``). Run 33 routed the four-lane

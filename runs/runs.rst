@@ -149,6 +149,10 @@ quiet machine and ended ``9 passed, 0 failed``.
 At commit ``540c1f2``, with run 33's ECO stage changes, views, record and
 documents, ``.ci/run`` on a fresh clone with an empty HOME took 16.3
 minutes on a quiet machine and ended ``9 passed, 0 failed``.
+At commit ``74c6ca2``, with the finish stage's clock swap, ``.ci/run`` on a
+fresh clone with an empty HOME took 22.4 minutes beside the four-lane
+release run and ended ``9 passed, 0 failed``. At release 1.3's commit
+``e0acc0d`` it took 18.6 minutes on a quiet machine with the same result.
 
 Run 32's three-lane row gives the flow's final report, and its four-lane
 row the global route; the four-lane block was not routed in run 32. Run

@@ -23,7 +23,7 @@ between them. Gates that synthesis left without a hierarchical name take
 the unit of the cells that they connect to, so their colours are
 approximate.
 
-**Status: release 1.3 (revision 0x02, the commit tagged
+**Status: release 1.3 (revision 0x02, commit `e0acc0d`, local tag
 `release-1.3`) is the current release, signed off for both blocks with
 sign-off's release bars.** Run 32 laid out the three-lane block from its
 RTL and signed it off (`SIGNOFF PASS sassuolo_sd: 31 passed`, own checks
